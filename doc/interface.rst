@@ -184,6 +184,11 @@ one configuration request outstanding per partition. Every port is registered at
      - 11
      - spine
      - Not used by flush
+   * - ``cfg_overflow_clear``
+     - in
+     - 1
+     - spine
+     - One-cycle pulse that clears the overflow counter
    * - ``cfg_done``
      - out
      - 1
@@ -204,11 +209,11 @@ one configuration request outstanding per partition. Every port is registered at
      - 1
      - spine
      - Level, high while a flush runs
-   * - ``cfg_overflow``
+   * - ``cfg_overflow_count``
      - out
-     - 1
+     - 32
      - spine
-     - One-cycle pulse per refused append
+     - Appends refused by a full list since reset or the last clear, driven by the counter flops
    * - ``cfg_init_done``
      - out
      - 1
@@ -731,8 +736,11 @@ nothing:
      - 0
 
 Counters are 32 bits and wrap. A write of any value clears a counter. An event in the same core cycle as the clearing
-write may or may not be counted. Counters, CONTROL, STASH, the hash rows, DIR_SELECT, DIR_ECC_INVERT, SUB_RESULT and
-the fail registers reset with the core reset only. BIST does not change them apart from the fail registers.
+write may or may not be counted. The overflow counters are kept in the partitions, and a write to
+``OVERFLOW_COUNT[p]`` clears partition p's counter through ``cfg_overflow_clear`` two core cycles after the write
+cycle, so refusals counted in those two cycles are cleared as well. The clear has taken effect long before the write
+completes on APB. Counters, CONTROL, STASH, the hash rows, DIR_SELECT, DIR_ECC_INVERT, SUB_RESULT and the fail
+registers reset with the core reset only. BIST does not change them apart from the fail registers.
 
 BIST_FAIL_PART[p] bit order follows the macro order of the partition: LVS banks 0 to 3, then the SUB macros, then
 the PEND macros (banks 0 to 3, then banks 0 to 3 of the second set), then the ORD macros 0 to ORD_MACROS-1.
@@ -817,7 +825,7 @@ the partition reports ``cfg_done``, with ``apb_pslverr`` if the partition sets `
 The host must keep every client at or below 256 subscriptions, and it counts an unsubscribed instrument against that
 cap until a query shows its pending bit clear. A client's pending bit for an instrument is set exactly while the
 instrument is in its list, so a list then never exceeds 256 entries. If the cap is broken anyway, a full list refuses
-the append, the pending bit is not set, and ``OVERFLOW_COUNT[p]`` is incremented.
+the append, the pending bit is not set, and the partition's overflow counter (``OVERFLOW_COUNT[p]``) counts it.
 
 Requests that meet
 ------------------

@@ -154,8 +154,8 @@ The tick pipeline is fixed in length and never stalls.
      - The tick computes newly = subscribed AND NOT pending for its client lane, merges the payload into its half of
        the LVS word, and writes the LVS word and the newly bits of PEND (masked). Newly is registered.
    * - P4
-     - Each client in newly appends the index to its list. A full list refuses the append and pulses
-       ``cfg_overflow``.
+     - Each client in newly appends the index to its list. A full list refuses the append, and the refusals of
+       the tick are added to the partition's overflow counter one edge later.
 
 The LVS read data feeds the write data of the same macro, whose pins lie on one edge, so the read-modify-write stays
 local. Because ticks come at least two cycles apart, the next tick's read at P2 always follows the previous tick's

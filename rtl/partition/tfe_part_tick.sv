@@ -3,7 +3,8 @@
 // P0 is the partition's input register. At P1 we keep a tick of a known type while the partition is in service,
 // and SUB, PEND and LVS are read at P2. Between P2 and P3 the new pending set is formed from the subscribed and
 // pending lanes and the list-full flags, and at P3 it is written to PEND while the LVS word takes the payload.
-// The set is registered at P3 and every client in it appends at P4.
+// The set is registered at P3 and every client in it appends at P4, where we also count the clients that a full
+// list refused.
 module tfe_part_tick
   import tfe_pkg::*;
 (
@@ -36,7 +37,9 @@ module tfe_part_tick
   output logic                 append_valid,
   output logic [INDEX_W-1:0]   append_index,
   output logic [CLIENTS-1:0]   append_clients,
-  output logic                 overflow
+
+  // P4, counted at P5
+  output logic [CLIENT_W:0]    refused_count
 );
 
   logic [INDEX_W-1:0]   read_index;
@@ -44,9 +47,7 @@ module tfe_part_tick
   logic                 payload_clk;
   logic [CLIENTS-1:0]   refused;
   logic [CLIENTS-1:0]   refused_q;
-  logic [CLIENT_W:0]    refused_count;
-  logic [7:0]           backlog;
-  logic [8:0]           backlog_sum;
+  logic [CLIENT_W:0]    refused_sum;
 
   assign accept = tick_valid && ready && ((tick_type == TYPE_UPDATE) || (tick_type == TYPE_IMAGE));
 
@@ -102,22 +103,19 @@ module tfe_part_tick
     append_index <= write_index;
   end
 
-  // Refused appends leave as one pulse each, from a saturating backlog
+  // Refused appends of one tick
   always_comb begin
-    refused_count = '0;
+    refused_sum = '0;
     for (int c = 0; c < CLIENTS; c++) begin
-      refused_count = refused_count + {{CLIENT_W{1'b0}}, refused_q[c]};
+      refused_sum = refused_sum + {{CLIENT_W{1'b0}}, refused_q[c]};
     end
   end
 
-  assign overflow = (backlog != 8'd0);
-  assign backlog_sum = {1'b0, backlog} + {{(8 - CLIENT_W){1'b0}}, refused_count} - {8'd0, overflow};
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      backlog <= 8'd0;
+      refused_count <= '0;
     end else begin
-      backlog <= backlog_sum[8] ? 8'd255 : backlog_sum[7:0];
+      refused_count <= refused_sum;
     end
   end
 

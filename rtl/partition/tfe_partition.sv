@@ -21,12 +21,13 @@ module tfe_partition
   input  logic [1:0]            cfg_op,
   input  logic [CLIENT_W-1:0]   cfg_client,
   input  logic [INDEX_W-1:0]    cfg_index,
+  input  logic                  cfg_overflow_clear,
   output logic                  cfg_done,
   output logic                  cfg_subscribed,
   output logic                  cfg_pending,
   output logic                  cfg_error,
   output logic                  cfg_flush_busy,
-  output logic                  cfg_overflow,
+  output logic [31:0]           cfg_overflow_count,
   output logic                  cfg_init_done,
 
   // BIST
@@ -69,6 +70,7 @@ module tfe_partition
   logic [TYPE_W-1:0]    tick_type_q;
   logic [PAYLOAD_W-1:0] tick_payload_q;
   logic                 cfg_valid_q;
+  logic                 cfg_overflow_clear_q;
   logic [1:0]           cfg_op_q;
   logic [CLIENT_W-1:0]  cfg_client_q;
   logic [INDEX_W-1:0]   cfg_index_q;
@@ -80,12 +82,14 @@ module tfe_partition
     if (!reset_n) begin
       tick_valid_q <= 1'b0;
       cfg_valid_q <= 1'b0;
+      cfg_overflow_clear_q <= 1'b0;
       bist_enable_q <= 1'b0;
       bist_start_q <= 1'b0;
       client_ready_q <= '0;
     end else begin
       tick_valid_q <= tick_valid;
       cfg_valid_q <= cfg_valid;
+      cfg_overflow_clear_q <= cfg_overflow_clear;
       bist_enable_q <= bist_enable;
       bist_start_q <= bist_start;
       client_ready_q <= client_ready;
@@ -159,7 +163,7 @@ module tfe_partition
   logic                 append_valid;
   logic [INDEX_W-1:0]   append_index;
   logic [CLIENTS-1:0]   append_clients;
-  logic                 overflow;
+  logic [CLIENT_W:0]    refused_count;
   logic [CLIENTS-1:0]   list_full;
 
   tfe_part_tick u_tick (
@@ -184,7 +188,7 @@ module tfe_partition
     .append_valid   (append_valid),
     .append_index   (append_index),
     .append_clients (append_clients),
-    .overflow       (overflow)
+    .refused_count  (refused_count)
   );
 
   // Drain
@@ -394,7 +398,6 @@ module tfe_partition
       cfg_subscribed <= 1'b0;
       cfg_pending <= 1'b0;
       cfg_flush_busy <= 1'b0;
-      cfg_overflow <= 1'b0;
       cfg_init_done <= 1'b0;
       bist_done <= 1'b0;
       bist_fail <= '0;
@@ -404,10 +407,33 @@ module tfe_partition
       cfg_subscribed <= cfg_subscribed_d;
       cfg_pending <= cfg_pending_d;
       cfg_flush_busy <= cfg_flush_busy_d;
-      cfg_overflow <= overflow;
       cfg_init_done <= init_done;
       bist_done <= march_done;
       bist_fail <= {ord_fail, pend_fail, sub_fail, lvs_fail};
+    end
+  end
+
+  // Overflow counter, which is its own output register
+  logic overflow_load;
+  logic overflow_clk;
+
+  assign overflow_load = !reset_n || cfg_overflow_clear_q || (refused_count != '0);
+
+  tfe_clock_gate u_overflow_gate (
+    .clk         (clk),
+    .enable      (overflow_load),
+    .test_enable (scan_en),
+    .gated_clk   (overflow_clk)
+  );
+
+  // A clear wins over refusals counted in the same cycle
+  always_ff @(posedge overflow_clk) begin
+    if (!reset_n) begin
+      cfg_overflow_count <= 32'd0;
+    end else if (cfg_overflow_clear_q) begin
+      cfg_overflow_count <= 32'd0;
+    end else begin
+      cfg_overflow_count <= cfg_overflow_count + 32'(refused_count);
     end
   end
 

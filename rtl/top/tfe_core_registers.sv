@@ -40,8 +40,10 @@ module tfe_core_registers (
   input  logic [1:0]                         way_double,
   input  logic [1:0]                         directory_fail,
   input  logic [7:0][tfe_pkg::MACROS-1:0]    partition_fail,
-  input  logic [12:0][31:0]                  count,
-  output logic [12:0]                        count_clear,
+  input  logic [4:0][31:0]                   count,
+  output logic [4:0]                         count_clear,
+  input  logic [7:0][31:0]                   overflow_count,
+  output logic [7:0]                         overflow_clear,
   output logic                               stash_write,
   output logic [2:0]                         stash_entry,
   output logic [27:0]                        stash_word,
@@ -90,7 +92,8 @@ module tfe_core_registers (
   localparam int T_SUB_ACCESS = 14;
   localparam int T_SUB_RESULT = 15;
   localparam int T_FLUSH_BUSY = 16;
-  localparam int TARGETS = 17;
+  localparam int T_OVERFLOW = 17;
+  localparam int TARGETS = 18;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -112,7 +115,8 @@ module tfe_core_registers (
   logic                     refused_q;
   logic                     active;
   logic                     do_write;
-  logic [3:0]               count_select;
+  logic                     read_clk;
+  logic [31:0]              overflow_read;
   logic [TARGETS-1:0][31:0] field;
   logic [TARGETS:0][31:0]   selected;
   logic [31:0]              read_value;
@@ -142,7 +146,8 @@ module tfe_core_registers (
       A_FLUSH_BUSY: target[T_FLUSH_BUSY] = 1'b1;
       default: begin
         target[T_BIST_FAIL_PART] = access_address[9:3] == 7'h01;
-        target[T_COUNT] = ((access_address[9:3] == 7'h02) && (low <= 3'd4)) || (access_address[9:3] == 7'h03);
+        target[T_COUNT] = (access_address[9:3] == 7'h02) && (low <= 3'd4);
+        target[T_OVERFLOW] = access_address[9:3] == 7'h03;
         target[T_STASH] = access_address[9:3] == 7'h0c;
         target[T_HASH0] = (access_address[9:4] == 6'h08) && (access_address[3:0] <= 4'd10);
         target[T_HASH1] = (access_address[9:4] == 6'h09) && (access_address[3:0] <= 4'd10);
@@ -184,6 +189,18 @@ module tfe_core_registers (
       target_q <= target;
       refused_q <= refused;
     end
+  end
+
+  // The overflow counts come from the partitions up the spine, so the selected one is registered at the decode
+  tfe_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (access_start),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    overflow_read <= overflow_count[low];
   end
 
   assign active = state == ACCESS;
@@ -346,10 +363,20 @@ module tfe_core_registers (
   assign stash_write = do_write && target_q[T_STASH];
   assign stash_entry = low;
   assign stash_word = access_wdata[27:0];
-  assign count_select = access_address[3] ? 4'd5 + {1'b0, low} : {1'b0, low};
 
-  for (genvar i = 0; i < 13; i++) begin : g_clear
-    assign count_clear[i] = do_write && target_q[T_COUNT] && (count_select == i);
+  for (genvar i = 0; i < 5; i++) begin : g_clear
+    assign count_clear[i] = do_write && target_q[T_COUNT] && (low == i);
+  end
+
+  // Overflow clears leave for the partitions from flops
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      overflow_clear <= 8'd0;
+    end else begin
+      for (int p = 0; p < 8; p++) begin
+        overflow_clear[p] <= do_write && target_q[T_OVERFLOW] && (low == 3'(p));
+      end
+    end
   end
 
   // Subscription access
@@ -378,7 +405,8 @@ module tfe_core_registers (
     field[T_STATUS][6:0] = {bist_state, fail_any, bist_done, bist_busy, init_done};
     field[T_BIST_FAIL_TOP][1:0] = directory_fail;
     field[T_BIST_FAIL_PART][tfe_pkg::MACROS-1:0] = partition_fail[low];
-    field[T_COUNT] = count[count_select];
+    field[T_COUNT] = count[low];
+    field[T_OVERFLOW] = overflow_read;
     field[T_DIR_SELECT][12] = select_way;
     field[T_DIR_SELECT][10:0] = host_row;
     field[T_DIR_ECC_INVERT][6:0] = host_invert;

@@ -7,36 +7,21 @@ module tfe_counters (
   input  logic             miss,
   input  logic             ecc_drop,
   input  logic [1:0]       corrected,
-  input  logic [7:0]       overflow,
-  input  logic [12:0]      clear,
-  output logic [12:0][31:0] count
+  input  logic [4:0]       clear,
+  output logic [4:0][31:0] count
 );
 
-  logic [7:0]        overflow_q;
-  logic [12:0][31:0] step;
+  logic [4:0][31:0] step;
 
-  // Overflow pulses come down the spine, so they are registered first
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      overflow_q <= 8'd0;
-    end else begin
-      overflow_q <= overflow;
-    end
-  end
-
-  // Counter order: feed, miss, type drop, ECC drop, ECC corrected, overflow 0 to 7
+  // Counter order: feed, miss, type drop, ECC drop, ECC corrected
   assign step[0] = {31'd0, feed_beat};
   assign step[1] = {31'd0, miss};
   assign step[2] = {31'd0, type_drop};
   assign step[3] = {31'd0, ecc_drop};
   assign step[4] = {30'd0, corrected};
 
-  for (genvar p = 0; p < 8; p++) begin : g_overflow_step
-    assign step[5 + p] = {31'd0, overflow_q[p]};
-  end
-
   // A clearing write wins over a count in the same cycle
-  for (genvar i = 0; i < 13; i++) begin : g_count
+  for (genvar i = 0; i < 5; i++) begin : g_count
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         count[i] <= 32'd0;

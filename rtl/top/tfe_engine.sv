@@ -217,9 +217,8 @@ module tfe_engine
   end
 
   // Counters
-  logic [7:0]        cfg_overflow;
-  logic [12:0]       count_clear;
-  logic [12:0][31:0] count;
+  logic [4:0]        count_clear;
+  logic [4:0][31:0]  count;
 
   tfe_counters u_counters (
     .clk       (clk),
@@ -229,7 +228,6 @@ module tfe_engine
     .miss      (miss),
     .ecc_drop  (ecc_drop),
     .corrected (corrected),
-    .overflow  (cfg_overflow),
     .clear     (count_clear),
     .count     (count)
   );
@@ -298,6 +296,8 @@ module tfe_engine
   logic [2:0]                bist_state;
   logic                      bist_request;
   logic [7:0][MACROS-1:0]    partition_fail;
+  logic [7:0][31:0]          cfg_overflow_count;
+  logic [7:0]                cfg_overflow_clear;
   logic                      cfg_request;
   logic [1:0]                cfg_request_op;
   logic [2:0]                cfg_request_partition;
@@ -345,6 +345,8 @@ module tfe_engine
     .partition_fail    (partition_fail),
     .count             (count),
     .count_clear       (count_clear),
+    .overflow_count    (cfg_overflow_count),
+    .overflow_clear    (cfg_overflow_clear),
     .stash_write       (stash_write),
     .stash_entry       (stash_entry),
     .stash_word        (stash_word),
@@ -428,35 +430,36 @@ module tfe_engine
   // Partitions, west then east in each pair from south to north
   for (genvar n = 0; n < 8; n++) begin : g_partition
     tfe_partition u_part (
-      .clk            (clk),
-      .rst_n          (core_rst_n),
-      .tick_valid     (station_valid[n / 2]),
-      .tick_index     (station_index[n / 2]),
-      .tick_type      (station_type[n / 2]),
-      .tick_payload   (station_payload[n / 2]),
-      .cfg_valid      (cfg_valid[n]),
-      .cfg_op         (cfg_op),
-      .cfg_client     (cfg_client),
-      .cfg_index      (cfg_index),
-      .cfg_done       (cfg_done[n]),
-      .cfg_subscribed (cfg_subscribed[n]),
-      .cfg_pending    (cfg_pending[n]),
-      .cfg_error      (cfg_error[n]),
-      .cfg_flush_busy (cfg_flush_busy[n]),
-      .cfg_overflow   (cfg_overflow[n]),
-      .cfg_init_done  (cfg_init_done[n]),
-      .bist_enable    (bist_enable),
-      .bist_start     (bist_start),
-      .bist_done      (partition_done[n]),
-      .bist_fail      (partition_fail[n]),
-      .test_mode      (test_mode),
-      .scan_en        (scan_en),
-      .scan_in        (scan_in[12 * n +: 12]),
-      .scan_out       (scan_out[12 * n +: 12]),
-      .egress_valid   (egress_valid[n]),
-      .egress_ready   (egress_ready[n]),
-      .egress_data    (egress_data[96 * n +: 96]),
-      .client_ready   (client_ready[CLIENTS * n +: CLIENTS])
+      .clk                (clk),
+      .rst_n              (core_rst_n),
+      .tick_valid         (station_valid[n / 2]),
+      .tick_index         (station_index[n / 2]),
+      .tick_type          (station_type[n / 2]),
+      .tick_payload       (station_payload[n / 2]),
+      .cfg_valid          (cfg_valid[n]),
+      .cfg_op             (cfg_op),
+      .cfg_client         (cfg_client),
+      .cfg_index          (cfg_index),
+      .cfg_overflow_clear (cfg_overflow_clear[n]),
+      .cfg_done           (cfg_done[n]),
+      .cfg_subscribed     (cfg_subscribed[n]),
+      .cfg_pending        (cfg_pending[n]),
+      .cfg_error          (cfg_error[n]),
+      .cfg_flush_busy     (cfg_flush_busy[n]),
+      .cfg_overflow_count (cfg_overflow_count[n]),
+      .cfg_init_done      (cfg_init_done[n]),
+      .bist_enable        (bist_enable),
+      .bist_start         (bist_start),
+      .bist_done          (partition_done[n]),
+      .bist_fail          (partition_fail[n]),
+      .test_mode          (test_mode),
+      .scan_en            (scan_en),
+      .scan_in            (scan_in[12 * n +: 12]),
+      .scan_out           (scan_out[12 * n +: 12]),
+      .egress_valid       (egress_valid[n]),
+      .egress_ready       (egress_ready[n]),
+      .egress_data        (egress_data[96 * n +: 96]),
+      .client_ready       (client_ready[CLIENTS * n +: CLIENTS])
     );
   end
 
