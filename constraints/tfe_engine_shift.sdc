@@ -1,0 +1,55 @@
+# Sumbing-TFE engine, scan shift mode (ps, fF)
+
+# Core clock
+create_clock -name clk -period 5000 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# APB clock
+# The tester drives both clocks from one edge, so apb_clk runs in phase with clk and the two are timed together.
+create_clock -name apb_clk -period 5000 [get_ports apb_clk]
+set_clock_uncertainty -setup 28 [get_clocks apb_clk]
+set_clock_uncertainty -hold 8 [get_clocks apb_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The directory SRAM has a typical view only, so it gets twice the derate of the cells.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_2048x39]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_2048x39]
+
+# Test controls
+# Every flop shifts, and test_mode hands the raw port resets to the registers, so the tester controls them directly.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# Port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set apb_outside [at_mean_arrival apb_clk]
+
+# Core-side ports
+set core_inputs [get_ports {rst_n feed_valid feed_data* egress_ready* client_ready* test_mode scan_en scan_in*}]
+set core_outputs [get_ports {feed_ready egress_valid* egress_data* scan_out*}]
+set_input_delay {*}$outside -max 2500 $core_inputs
+set_input_delay {*}$outside -min 0 $core_inputs
+set_output_delay {*}$outside -max 2500 $core_outputs
+set_output_delay {*}$outside -min 0 $core_outputs
+
+# APB
+set apb_inputs [get_ports {apb_rst_n apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_input_delay {*}$apb_outside -max 2500 $apb_inputs
+set_input_delay {*}$apb_outside -min 0 $apb_inputs
+set_output_delay {*}$apb_outside -max 2500 $apb_outputs
+set_output_delay {*}$apb_outside -min 0 $apb_outputs

@@ -1,0 +1,68 @@
+#!/usr/bin/env python3
+"""Print the top's [power] sources: modelled bumps on the M9 straps of a placed database.
+
+Run as: openroad -python -exit flow/power_bumps.py build/tfe_engine/2_floorplan.odb OUTPUT
+"""
+import sys
+
+import odb
+
+PITCH_UM = 50.0
+PAD_UM = 16.0
+EDGE_UM = 20.0
+
+
+def straps(block, net_name):
+    """x of the centre of every M9 strap of the net, in um."""
+    found = set()
+    net = block.findNet(net_name)
+    for swire in net.getSWires():
+        for box in swire.getWires():
+            layer = box.getTechLayer()
+            if layer is None or layer.getName() != "M9":
+                continue
+            found.add((box.xMin() + box.xMax()) / 2000.0)
+    return sorted(found)
+
+
+def columns(xs, start, width):
+    """Straps at least one bump pitch apart, from start onwards."""
+    chosen = []
+    for x in xs:
+        if x < start or x > width - EDGE_UM:
+            continue
+        if not chosen or x - chosen[-1] >= PITCH_UM:
+            chosen.append(x)
+    return chosen
+
+
+database = odb.dbDatabase.create()
+odb.read_db(database, sys.argv[1])
+block = database.getChip().getBlock()
+die = block.getDieArea()
+width = die.xMax() / 1000.0
+height = die.yMax() / 1000.0
+
+# Each rail has its own array of bumps at least 50 um apart. VSS sits between the VDD columns and half a pitch up,
+# and each pad is modelled by three points along the strap beneath it.
+vdd_columns = columns(straps(block, "VDD"), EDGE_UM, width)
+vss_columns = columns(straps(block, "VSS"), vdd_columns[0] + PAD_UM, width)
+rails = {"VDD": (vdd_columns, EDGE_UM), "VSS": (vss_columns, EDGE_UM + PITCH_UM / 2)}
+span = PAD_UM * 3 / 8
+
+lines = [f"# {len(vdd_columns)} VDD and {len(vss_columns)} VSS bump columns on the {width:.1f} x {height:.1f} um die"]
+for net, (xs, first_y) in rails.items():
+    points = []
+    for x in xs:
+        y = first_y
+        while y <= height - EDGE_UM:
+            for dy in (-span, 0.0, span):
+                points.append(f'["M9", {x:.3f}, {y + dy:.3f}]')
+            y += PITCH_UM
+    lines.append(f"sources.{net} = [")
+    for start in range(0, len(points), 4):
+        lines.append("  " + ", ".join(points[start:start + 4]) + ",")
+    lines.append("]")
+
+with open(sys.argv[2], "w") as output:
+    output.write("\n".join(lines) + "\n")

@@ -1,0 +1,111 @@
+# Sumbing-TFE partition, hardened once and placed eight times
+include = "signoff/tfe_partition.limits.toml"
+design = "designs/tfe_partition.json"
+
+[files]
+synth = "build/tfe_partition/1_synth.v"
+odb = "build/tfe_partition/6_final.odb"
+gds = "build/tfe_partition/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/tfe_partition_func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/tfe_partition_bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tfe_partition_shift.sdc"]
+
+# Port budgets, one set for all eight placements (derived in the functional SDC)
+[[timing.port]]
+name = "tick_*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.424]
+against = "mean"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.424]
+against = "mean"
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.424]
+output_ns = [0.0, 0.377]
+against = "mean"
+
+[[timing.port]]
+name = "bist_*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.424]
+output_ns = [0.0, 0.377]
+against = "mean"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.424]
+against = "mean"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "bist"]
+output_ns = [0.0, 0.377]
+against = "mean"
+
+[[timing.port]]
+name = "egress_*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.472]
+output_ns = [0.0, 0.472]
+against = "mean"
+
+[[timing.port]]
+name = "client_ready*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.472]
+against = "mean"
+
+[[timing.port]]
+name = "*"
+modes = ["func", "bist"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+against = "mean"
+
+# Memories
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/fakeregfile_128x64.v"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched on the placed database, so the chains exist only after layout"
+
+[[allow]]
+what = "constant_output"
+names = ["egress_data[79]"]
+reason = "the top bit of the update word's client field is 0 while CLIENTS is 16"
