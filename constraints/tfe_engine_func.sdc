@@ -64,8 +64,9 @@ set_output_delay {*}$outside -max 472 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # The chains move only in shift mode, which times these ports against its own 5 ns clock. Here they carry nothing,
-# and the runs to the partitions' chains would otherwise be held to the functional cycle.
-set_false_path -from [get_ports scan_in*]
+# and the runs to the partitions' chains would otherwise be held to the functional cycle. Hold stays checked, since
+# the first flop of each chain still samples its scan input.
+set_false_path -setup -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]
 
 # Resets
