@@ -81,10 +81,11 @@ set_false_path -hold -from [get_ports {rst_n apb_rst_n}]
 
 # APB to core crossing
 # The clocks are asynchronous, so crossing paths get a bound in place of a timed check, and hold has no meaning.
-# Request and acknowledge pass two-flop synchronizers, and the fields they qualify are held meanwhile. The core copies
-# address, write data and direction straight from the APB ports, whose paths start at the ports' 5000 ps budget, so
-# paths into the core are bounded to that budget plus one core period. Paths back get one core period.
-set_max_delay -ignore_clock_latency 5943 -from [get_clocks apb_clk] -to [get_clocks clk]
+# Request and acknowledge pass two-flop synchronizers, and the fields they qualify are held meanwhile. Every path
+# starts at a flop in either direction, since the core copies address, write data and direction from APB-side
+# registers loaded as the request rises. One core period in each direction keeps the runs short, and the copy comes
+# at least two core cycles after the request is first sampled.
+set_max_delay -ignore_clock_latency 943 -from [get_clocks apb_clk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency 943 -from [get_clocks clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]

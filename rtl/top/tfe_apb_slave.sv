@@ -3,7 +3,8 @@
 // other address is passed to the core, which answers with held read data and
 // an error flag under its acknowledge. A core access waits until the core shows
 // neither busy nor acknowledge, which also covers an APB reset alone, and then
-// completes at once with PSLVERR if the core is not ready.
+// completes at once with PSLVERR if the core is not ready. Address, write data
+// and direction are registered as the request rises and held while it is high.
 module tfe_apb_slave (
   input  logic        apb_clk,
   input  logic        apb_rst_n,
@@ -14,10 +15,14 @@ module tfe_apb_slave (
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0] apb_paddr,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [31:0] apb_pwdata,
   output logic [31:0] apb_prdata,
   output logic        apb_pready,
   output logic        apb_pslverr,
   output logic        request,
+  output logic [9:0]  request_address,
+  output logic [31:0] request_wdata,
+  output logic        request_write,
   input  logic        core_ready,
   input  logic        core_busy,
   input  logic        core_ack,
@@ -35,6 +40,8 @@ module tfe_apb_slave (
   logic        local_id;
   logic        local_status;
   logic        complete;
+  logic        request_start;
+  logic        request_clk;
   logic [31:0] complete_data;
   logic        complete_error;
   logic        data_load;
@@ -106,6 +113,8 @@ module tfe_apb_slave (
   end
 
   // Request, held until the acknowledge or until the core falls out of ready
+  assign request_start = !request && access && !local_id && !local_status && ready_sync && !busy_sync && !ack_sync;
+
   always_ff @(posedge apb_clk) begin
     if (!apb_rst_n) begin
       request <= 1'b0;
@@ -113,9 +122,24 @@ module tfe_apb_slave (
       if (ack_sync || !ready_sync) begin
         request <= 1'b0;
       end
-    end else if (access && !local_id && !local_status && ready_sync && !busy_sync && !ack_sync) begin
+    end else if (request_start) begin
       request <= 1'b1;
     end
+  end
+
+  // Fields under the request. They have no reset, so an APB reset during an
+  // access leaves them as the core may still copy them.
+  tfe_clock_gate u_request_gate (
+    .clk         (apb_clk),
+    .enable      (request_start),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    request_address <= apb_paddr[11:2];
+    request_wdata <= apb_pwdata;
+    request_write <= apb_pwrite;
   end
 
   // Response

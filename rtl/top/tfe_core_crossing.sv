@@ -1,19 +1,17 @@
 // Core side of the APB request/acknowledge crossing. A synchronized request
-// copies the held APB address, write data and direction into core registers,
-// starts one access and, when it is done, raises the acknowledge with the read
-// data and error held until the request falls. After a core reset a request
-// is taken only once the request has been seen low, so a request raised
-// before the reset ended is dropped.
+// copies the address, write data and direction that the APB side holds in its
+// own registers, starts one access and, when it is done, raises the
+// acknowledge with the read data and error held until the request falls.
+// After a core reset a request is taken only once the request has been seen
+// low, so a request raised before the reset ended is dropped.
 module tfe_core_crossing (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        request,
-  input  logic        apb_pwrite,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [11:0] apb_paddr,
-  /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [31:0] apb_pwdata,
+  input  logic [9:0]  request_address,
+  input  logic [31:0] request_wdata,
+  input  logic        request_write,
   output logic        access_start,
   output logic [9:0]  access_address,
   output logic [31:0] access_wdata,
@@ -81,9 +79,9 @@ module tfe_core_crossing (
   );
 
   always_ff @(posedge copy_clk) begin
-    access_address <= apb_paddr[11:2];
-    access_wdata <= apb_pwdata;
-    access_write <= apb_pwrite;
+    access_address <= request_address;
+    access_wdata <= request_wdata;
+    access_write <= request_write;
   end
 
   // Result held under the acknowledge

@@ -1,6 +1,7 @@
 // Core register block. An access copied over the crossing is decoded into a
-// one-hot target in its first cycle and carried out in the next, where a
-// register access completes. A directory access waits for a free directory
+// one-hot target in its first cycle and carried out in the next, where writes
+// take effect and the read data is selected into a register, and a register
+// access completes in the third. A directory access waits for a free directory
 // cycle (and two more for read data), and a subscription access waits for the
 // configuration sequencer. The hash rows, directory select, check-bit
 // inversion and CONTROL live here.
@@ -97,7 +98,8 @@ module tfe_core_registers (
 
   typedef enum logic [2:0] {
     IDLE,
-    ACCESS,
+    SELECT,
+    RESPOND,
     DIR_GRANT,
     DIR_DATA,
     DIR_DECODE,
@@ -106,6 +108,13 @@ module tfe_core_registers (
 
   state_t                   state;
   logic [2:0]               low;
+  logic [2:0]               entry;
+  logic [10:0]              row_select;
+  logic [7:0]               partition_select;
+  logic                     partition_count;
+  logic                     partition_target;
+  logic [31:0]              partition_count_word;
+  logic [tfe_pkg::MACROS-1:0] partition_fail_word;
   logic [TARGETS-1:0]       target;
   logic [TARGETS-1:0]       target_q;
   logic                     read_only;
@@ -116,10 +125,13 @@ module tfe_core_registers (
   logic                     active;
   logic                     do_write;
   logic                     read_clk;
-  logic [31:0]              overflow_read;
+  logic                     partition_clk;
+  logic [31:0]              partition_read;
+  logic                     partition_fail_any;
   logic [TARGETS-1:0][31:0] field;
   logic [TARGETS:0][31:0]   selected;
   logic [31:0]              read_value;
+  logic [31:0]              read_data;
   logic [31:0]              directory_value;
   logic                     fail_any;
   logic                     subscribed_result;
@@ -184,26 +196,56 @@ module tfe_core_registers (
                 || (bist_busy && held_in_bist)
                 || (target[T_BIST_CONTROL] && access_wdata[0] && bist_busy);
 
+  // The address fans out no further than the decode. Reads and writes select by the registered entry, and the hash
+  // rows by a one-hot copy, to keep the fanout of the read mux select low.
   always_ff @(posedge clk) begin
     if (access_start) begin
       target_q <= target;
       refused_q <= refused;
+      entry <= low;
+      for (int i = 0; i < 11; i++) begin
+        row_select[i] <= access_address[3:0] == 4'(i);
+      end
+      for (int p = 0; p < 8; p++) begin
+        partition_select[p] <= low == 3'(p);
+      end
+      partition_count <= access_address[4];
     end
   end
 
-  // The overflow counts come from the partitions up the spine, so the selected one is registered at the decode
-  tfe_clock_gate u_read_gate (
-    .clk         (clk),
-    .enable      (access_start),
-    .test_enable (scan_en),
-    .gated_clk   (read_clk)
-  );
-
-  always_ff @(posedge read_clk) begin
-    overflow_read <= overflow_count[low];
+  // Partition words arrive up the spine, so the selected one is registered on its own in the second cycle and
+  // bypasses the read mux. Fail bits and overflow counts share the register, since their addresses differ in bit 4.
+  always_comb begin
+    partition_count_word = '0;
+    partition_fail_word = '0;
+    for (int p = 0; p < 8; p++) begin
+      partition_count_word = partition_count_word | ({32{partition_select[p]}} & overflow_count[p]);
+      partition_fail_word = partition_fail_word | ({tfe_pkg::MACROS{partition_select[p]}} & partition_fail[p]);
+    end
   end
 
-  assign active = state == ACCESS;
+  tfe_clock_gate u_partition_gate (
+    .clk         (clk),
+    .enable      (active),
+    .test_enable (scan_en),
+    .gated_clk   (partition_clk)
+  );
+
+  always_ff @(posedge partition_clk) begin
+    if (partition_count) begin
+      partition_read <= partition_count_word;
+    end else begin
+      partition_read <= 32'(partition_fail_word);
+    end
+  end
+
+  assign partition_target = target_q[T_BIST_FAIL_PART] || target_q[T_OVERFLOW];
+
+  always_ff @(posedge clk) begin
+    partition_fail_any <= |partition_fail;
+  end
+
+  assign active = state == SELECT;
   assign do_write = active && access_write && !refused_q;
 
   // Access sequence
@@ -214,19 +256,22 @@ module tfe_core_registers (
       case (state)
         IDLE: begin
           if (access_start) begin
-            state <= ACCESS;
+            state <= SELECT;
           end
         end
-        ACCESS: begin
+        SELECT: begin
           if (refused_q) begin
-            state <= IDLE;
+            state <= RESPOND;
           end else if (target_q[T_SUB_ACCESS]) begin
             state <= CFG;
           end else if (target_q[T_DIR_WRITE] || target_q[T_DIR_READ] || target_q[T_DIR_CHECK]) begin
             state <= DIR_GRANT;
           end else begin
-            state <= IDLE;
+            state <= RESPOND;
           end
+        end
+        RESPOND: begin
+          state <= IDLE;
         end
         DIR_GRANT: begin
           if (host_grant && access_write) begin
@@ -253,11 +298,14 @@ module tfe_core_registers (
   always_comb begin
     access_done = 1'b0;
     access_error = 1'b0;
-    access_rdata = read_value;
+    access_rdata = read_data;
     case (state)
-      ACCESS: begin
-        access_done = refused_q || !(target_q[T_SUB_ACCESS] || target_q[T_DIR_WRITE] || target_q[T_DIR_READ] || target_q[T_DIR_CHECK]);
+      RESPOND: begin
+        access_done = 1'b1;
         access_error = refused_q;
+        if (partition_target) begin
+          access_rdata = partition_read;
+        end
       end
       DIR_GRANT: begin
         access_done = host_grant && access_write;
@@ -322,8 +370,8 @@ module tfe_core_registers (
     logic [15:0] row0;
     logic [15:0] row1;
 
-    assign load0 = (do_write && target_q[T_HASH0] && (access_address[3:0] == i)) || !rst_n;
-    assign load1 = (do_write && target_q[T_HASH1] && (access_address[3:0] == i)) || !rst_n;
+    assign load0 = (do_write && target_q[T_HASH0] && row_select[i]) || !rst_n;
+    assign load1 = (do_write && target_q[T_HASH1] && row_select[i]) || !rst_n;
 
     tfe_clock_gate u_gate0 (
       .clk         (clk),
@@ -361,11 +409,11 @@ module tfe_core_registers (
 
   // Stash and counters
   assign stash_write = do_write && target_q[T_STASH];
-  assign stash_entry = low;
+  assign stash_entry = entry;
   assign stash_word = access_wdata[27:0];
 
   for (genvar i = 0; i < 5; i++) begin : g_clear
-    assign count_clear[i] = do_write && target_q[T_COUNT] && (low == i);
+    assign count_clear[i] = do_write && target_q[T_COUNT] && (entry == i);
   end
 
   // Overflow clears leave for the partitions from flops
@@ -374,7 +422,7 @@ module tfe_core_registers (
       overflow_clear <= 8'd0;
     end else begin
       for (int p = 0; p < 8; p++) begin
-        overflow_clear[p] <= do_write && target_q[T_OVERFLOW] && (low == 3'(p));
+        overflow_clear[p] <= do_write && target_q[T_OVERFLOW] && (entry == 3'(p));
       end
     end
   end
@@ -396,23 +444,23 @@ module tfe_core_registers (
     end
   end
 
-  // Read data, an OR of the selected fields
-  assign fail_any = (|directory_fail) || (|partition_fail);
+  // Read data, an OR of the selected fields, registered before it goes to the crossing
+  assign fail_any = (|directory_fail) || partition_fail_any;
 
   always_comb begin
     field = '0;
     field[T_CONTROL][0] = control_enable;
     field[T_STATUS][6:0] = {bist_state, fail_any, bist_done, bist_busy, init_done};
     field[T_BIST_FAIL_TOP][1:0] = directory_fail;
-    field[T_BIST_FAIL_PART][tfe_pkg::MACROS-1:0] = partition_fail[low];
-    field[T_COUNT] = count[low];
-    field[T_OVERFLOW] = overflow_read;
+    field[T_COUNT] = count[entry];
     field[T_DIR_SELECT][12] = select_way;
     field[T_DIR_SELECT][10:0] = host_row;
     field[T_DIR_ECC_INVERT][6:0] = host_invert;
     field[T_STASH][27:0] = stash_read_word;
-    field[T_HASH0][15:0] = hash0_rows[access_address[3:0]];
-    field[T_HASH1][15:0] = hash1_rows[access_address[3:0]];
+    for (int i = 0; i < 11; i++) begin
+      field[T_HASH0][15:0] = field[T_HASH0][15:0] | ({16{row_select[i]}} & hash0_rows[i]);
+      field[T_HASH1][15:0] = field[T_HASH1][15:0] | ({16{row_select[i]}} & hash1_rows[i]);
+    end
     field[T_SUB_RESULT][1:0] = {pending_result, subscribed_result};
     field[T_FLUSH_BUSY][7:0] = flush_outstanding;
   end
@@ -424,5 +472,16 @@ module tfe_core_registers (
   end
 
   assign read_value = selected[TARGETS];
+
+  tfe_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (active),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data <= read_value;
+  end
 
 endmodule

@@ -234,6 +234,9 @@ module tfe_engine
 
   // APB slave and crossing
   logic        apb_request;
+  logic [9:0]  apb_request_address;
+  logic [31:0] apb_request_wdata;
+  logic        apb_request_write;
   logic        core_ready;
   logic        core_busy;
   logic        core_ack;
@@ -249,44 +252,48 @@ module tfe_engine
   logic        access_error;
 
   tfe_apb_slave u_apb (
-    .apb_clk     (apb_clk),
-    .apb_rst_n   (apb_core_rst_n),
-    .scan_en     (scan_en),
-    .apb_psel    (apb_psel),
-    .apb_penable (apb_penable),
-    .apb_pwrite  (apb_pwrite),
-    .apb_paddr   (apb_paddr),
-    .apb_prdata  (apb_prdata),
-    .apb_pready  (apb_pready),
-    .apb_pslverr (apb_pslverr),
-    .request     (apb_request),
-    .core_ready  (core_ready),
-    .core_busy   (core_busy),
-    .core_ack    (core_ack),
-    .core_rdata  (core_rdata),
-    .core_error  (core_error),
-    .ready_seen  (apb_ready_seen)
+    .apb_clk         (apb_clk),
+    .apb_rst_n       (apb_core_rst_n),
+    .scan_en         (scan_en),
+    .apb_psel        (apb_psel),
+    .apb_penable     (apb_penable),
+    .apb_pwrite      (apb_pwrite),
+    .apb_paddr       (apb_paddr),
+    .apb_pwdata      (apb_pwdata),
+    .apb_prdata      (apb_prdata),
+    .apb_pready      (apb_pready),
+    .apb_pslverr     (apb_pslverr),
+    .request         (apb_request),
+    .request_address (apb_request_address),
+    .request_wdata   (apb_request_wdata),
+    .request_write   (apb_request_write),
+    .core_ready      (core_ready),
+    .core_busy       (core_busy),
+    .core_ack        (core_ack),
+    .core_rdata      (core_rdata),
+    .core_error      (core_error),
+    .ready_seen      (apb_ready_seen)
   );
 
   tfe_core_crossing u_crossing (
-    .clk            (clk),
-    .rst_n          (core_rst_n),
-    .scan_en        (scan_en),
-    .request        (apb_request),
-    .apb_pwrite     (apb_pwrite),
-    .apb_paddr      (apb_paddr),
-    .apb_pwdata     (apb_pwdata),
-    .access_start   (access_start),
-    .access_address (access_address),
-    .access_wdata   (access_wdata),
-    .access_write   (access_write),
-    .access_done    (access_done),
-    .access_rdata   (access_rdata),
-    .access_error   (access_error),
-    .core_busy      (core_busy),
-    .core_ack       (core_ack),
-    .core_rdata     (core_rdata),
-    .core_error     (core_error)
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
+    .request         (apb_request),
+    .request_address (apb_request_address),
+    .request_wdata   (apb_request_wdata),
+    .request_write   (apb_request_write),
+    .access_start    (access_start),
+    .access_address  (access_address),
+    .access_wdata    (access_wdata),
+    .access_write    (access_write),
+    .access_done     (access_done),
+    .access_rdata    (access_rdata),
+    .access_error    (access_error),
+    .core_busy       (core_busy),
+    .core_ack        (core_ack),
+    .core_rdata      (core_rdata),
+    .core_error      (core_error)
   );
 
   // Core registers
