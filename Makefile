@@ -4,15 +4,18 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 include flow/flow.mk
+include scripts/checks.mk
 
 SIGNOFF ?= signoff
 LEVELS := tfe_partition tfe_engine
 
-.PHONY: help model bench early ci floorplan-check signoff clean
+.PHONY: help model bench early early-partition early-top ci floorplan-check floorplan-check-demo signoff clean
 
 help:
 	@echo "make bench            signoff lock, design and bench at both levels"
-	@echo "make ci               what CI runs (.ci/run)"
+	@echo "make ci               what CI runs (.ci/run); CI_MUTANTS=1 adds the mutants"
+	@echo "make early            signoff --early on the placed partition and the synthesized top"
+	@echo "make floorplan-check  utilization, keep-outs, pin sides, channels, scan chains and routing layers"
 	@echo "make model            Murphi models of the tick and pop ordering"
 	@echo "make partition-place  the partition through placement (flow/flow.mk lists the stages)"
 	@echo "make top-place        the top through placement"
@@ -27,6 +30,63 @@ model:
 bench:
 	$(SIGNOFF) run signoff/tfe_partition.toml --only lock,design,bench
 	$(SIGNOFF) run signoff/tfe_engine.toml --only lock,design,bench
+
+# Constraints before routing
+early_partition = $(SIGNOFF) run signoff/tfe_partition.toml --early $(PART_DIR)/3_1_global_place.odb \
+  -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/tfe_partition.early
+early_top = $(SIGNOFF) run signoff/tfe_engine.toml --early $(TOP_DIR)/1_synth.v \
+  -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/tfe_engine.early
+
+early: early-partition early-top
+
+early-partition: $(PART_DIR)/3_1_global_place.odb
+	$(early_partition)
+
+early-top: $(TOP_DIR)/1_synth.v
+	$(early_top)
+
+# Floorplan and scan targets
+floorplan_check = $(OPENROAD) -python -no_splash -threads $(NUM_THREADS) -exit scripts/check_floorplan.py \
+  --partition $(PART_DIR)/3_1_global_place.odb --top-netlist $(TOP_DIR)/1_synth.v --build-dir $(BUILD_DIR)
+
+floorplan-check: $(PART_DIR)/3_1_global_place.odb $(TOP_DIR)/1_synth.v
+	$(floorplan_check)
+
+# Broken copies of the placed partition, each of which the floorplan check must fail
+floorplan-check-demo: $(PART_DIR)/3_1_global_place.odb $(TOP_DIR)/1_synth.v
+	PART_DB=$< TOP_NETLIST=$(TOP_DIR)/1_synth.v BUILD_DIR=$(BUILD_DIR) tests/floorplan_guards.sh
+
+# Continuous integration
+# Every step runs even after one fails, so that a landing shows all its failures. Each step adds its verdict
+# and time to $(CI_STEPS). CI_MUTANTS=1 adds the mutants to the bench runs.
+CI_MUTANTS ?=
+CI_FLOW_THREADS ?= 8
+CI_STEP_SECONDS ?= 3600
+CI_STEPS := $(BUILD_DIR)/ci_steps.txt
+SIGNOFF_JOBS ?= 4
+SIGNOFF_OUT ?= $(BUILD_DIR)/signoff
+comma := ,
+bench_checks := lock,design,bench$(if $(CI_MUTANTS),$(comma)mutants)
+
+ci_step = start=$$(date +%s); echo "== $(1)"; \
+  if timeout $(CI_STEP_SECONDS) $(2) < /dev/null; then verdict=PASS; else verdict=FAIL; fi; \
+  echo "$$verdict $(1) $$(( $$(date +%s) - start ))" >> $(CI_STEPS); echo "== $(1): $$verdict"
+
+ci:
+	@mkdir -p $(BUILD_DIR) && rm -f $(CI_STEPS)
+	@$(call ci_step,bench-partition,$(SIGNOFF) run signoff/tfe_partition.toml --only $(bench_checks) \
+	  -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/tfe_partition)
+	@$(call ci_step,bench-top,$(SIGNOFF) run signoff/tfe_engine.toml --only $(bench_checks) \
+	  -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/tfe_engine)
+	@$(call ci_step,partition-flow,$(MAKE) --no-print-directory NUM_THREADS=$(CI_FLOW_THREADS) partition-ci)
+	@$(call ci_step,partition-early,$(early_partition))
+	@$(call ci_step,top-synth,$(MAKE) --no-print-directory top-synth)
+	@$(call ci_step,top-early,$(early_top))
+	@$(call ci_step,floorplan-check,$(floorplan_check))
+	@echo "CI steps"
+	@while read -r verdict step seconds; do printf '  %-4s  %-16s %5d s\n' $$verdict $$step $$seconds; done < $(CI_STEPS)
+	@passed=$$(grep -c '^PASS' $(CI_STEPS)); failed=$$(grep -c '^FAIL' $(CI_STEPS)); \
+	  echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 clean:
 	rm -rf build/*

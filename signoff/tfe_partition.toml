@@ -98,6 +98,10 @@ name = "fakeram_256x64"
 name = "fakeregfile_128x64"
 model = ["tb/fakeregfile_128x64.v"]
 
+# The partition is tested where it stands, so the top's directory ways are in its bench.
+[[macro]]
+name = "fakeram7_2048x39"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
