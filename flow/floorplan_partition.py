@@ -130,9 +130,11 @@ def column_width(column):
 
 # Channel widths
 # Pin channels are capped at 10 um. The strips at the spine and outer edges take the rest.
+# Each column is snapped west to the site grid twice, which can widen a channel by two sites, so the nominal
+# width leaves that much room under the cap.
 column_widths = [column_width(column) for column in layout]
 free = core_width - sum(column_widths)
-channel = min(10.0, free / (len(layout) + 1))
+channel = min(10.0 - 2 * site_width, free / (len(layout) + 1))
 strip = (free - channel * (len(layout) - 1)) / 2
 if strip < channel:
     raise SystemExit(f"ERROR: core too narrow for the macro columns ({free:.1f} um free)")
