@@ -64,6 +64,8 @@ module tfe_part_list (
   logic        need_following;
   logic [8:0]  queued_up;
   logic [8:0]  queued_down;
+  logic        full_idle;
+  logic        full_popped;
 
   // Where the next entry comes from
   assign tail_offset = tail_pointer[1:0];
@@ -127,7 +129,20 @@ module tfe_part_list (
     end
   end
 
-  assign full = (queued == 9'd256) || ((queued == 9'd255) && head_valid);
+  // Full flag as a flop, loaded with the next count so that the tick can use it at P3 without a compare
+  assign full_idle = (queued_idle == 9'd256) || ((queued_idle == 9'd255) && (head_valid || source_ready));
+  assign full_popped = (queued_popped == 9'd256) || ((queued_popped == 9'd255) && source_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      full <= 1'b0;
+    end else if (clear) begin
+      full <= 1'b0;
+    end else begin
+      full <= pop ? full_popped : full_idle;
+    end
+  end
+
   assign empty = !head_valid && (queued == 9'd0);
 
   // Tail entries, one clock gate each
@@ -221,5 +236,7 @@ module tfe_part_list (
     !(response_valid && (!word_pending[response_parity] || word_valid[response_parity])));
   assert property (@(posedge clk) disable iff (!rst_n || clear)
     ({1'b0, queued} + {9'd0, head_valid}) <= 10'd256);
+  assert property (@(posedge clk) disable iff (!rst_n || clear)
+    full == ((queued == 9'd256) || ((queued == 9'd255) && head_valid)));
 
 endmodule

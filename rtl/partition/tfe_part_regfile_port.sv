@@ -42,7 +42,8 @@ module tfe_part_regfile_port (
   logic        mismatch;
   logic        access;
 
-  always_ff @(posedge clk) begin
+  // Local mode flop, kept so that synthesis does not merge it with those of the other macros
+  (* keep *) always_ff @(posedge clk) begin
     if (!rst_n) begin
       bist_local <= 1'b0;
     end else begin

@@ -33,8 +33,9 @@ module tfe_part_sram_port #(
   logic             check_value;
   logic             mismatch;
 
-  // Local mode flop, so the mux select is a short timed path
-  always_ff @(posedge clk) begin
+  // Local mode flop, so the mux select is a short timed path. It is kept because synthesis would otherwise merge
+  // the flops of all macros into one, whose select net then spans the partition.
+  (* keep *) always_ff @(posedge clk) begin
     if (!rst_n) begin
       bist_local <= 1'b0;
     end else begin

@@ -21,8 +21,7 @@ module tfe_part_tick
 
   // P1, read at P2
   output logic                 read_valid,
-  output logic [7:0]           read_row,
-  output logic [1:0]           read_bank,
+  output logic [INDEX_W-1:0]   read_index,
 
   // P2, write at P3
   output logic                 write_valid,
@@ -31,7 +30,6 @@ module tfe_part_tick
   input  logic [CLIENTS-1:0]   subscribed,
   input  logic [CLIENTS-1:0]   pending,
   input  logic [CLIENTS-1:0]   full,
-  output logic [CLIENTS-1:0]   newly,
 
   // P3, append at P4
   output logic                 append_valid,
@@ -42,9 +40,9 @@ module tfe_part_tick
   output logic [CLIENT_W:0]    refused_count
 );
 
-  logic [INDEX_W-1:0]   read_index;
   logic                 accept;
   logic                 payload_clk;
+  logic [CLIENTS-1:0]   newly;
   logic [CLIENTS-1:0]   refused;
   logic [CLIENTS-1:0]   refused_q;
   logic [CLIENT_W:0]    refused_sum;
@@ -78,9 +76,6 @@ module tfe_part_tick
   always_ff @(posedge payload_clk) begin
     write_payload <= tick_payload;
   end
-
-  assign read_row = read_index[10:3];
-  assign read_bank = read_index[1:0];
 
   // New pending set
   assign newly = write_valid ? (subscribed & ~pending & ~full) : '0;

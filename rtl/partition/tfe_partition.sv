@@ -152,6 +152,7 @@ module tfe_partition
 
   // Tick pipeline
   logic                 tick_read;
+  logic [INDEX_W-1:0]   tick_read_index;
   logic [7:0]           tick_read_row;
   logic [1:0]           tick_read_bank;
   logic                 tick_write;
@@ -159,7 +160,6 @@ module tfe_partition
   logic [PAYLOAD_W-1:0] tick_write_payload;
   logic [CLIENTS-1:0]   tick_subscribed;
   logic [CLIENTS-1:0]   tick_pending;
-  logic [CLIENTS-1:0]   tick_newly;
   logic                 append_valid;
   logic [INDEX_W-1:0]   append_index;
   logic [CLIENTS-1:0]   append_clients;
@@ -176,20 +176,21 @@ module tfe_partition
     .tick_type      (tick_type_q),
     .tick_payload   (tick_payload_q),
     .read_valid     (tick_read),
-    .read_row       (tick_read_row),
-    .read_bank      (tick_read_bank),
+    .read_index     (tick_read_index),
     .write_valid    (tick_write),
     .write_index    (tick_write_index),
     .write_payload  (tick_write_payload),
     .subscribed     (tick_subscribed),
     .pending        (tick_pending),
     .full           (list_full),
-    .newly          (tick_newly),
     .append_valid   (append_valid),
     .append_index   (append_index),
     .append_clients (append_clients),
     .refused_count  (refused_count)
   );
+
+  assign tick_read_row = tick_read_index[10:3];
+  assign tick_read_bank = tick_read_index[1:0];
 
   // Drain
   logic [CLIENTS-1:0]    head_valid;
@@ -358,11 +359,11 @@ module tfe_partition
     .clk              (clk),
     .rst_n            (reset_n),
     .tick_read        (tick_read),
-    .tick_read_row    (tick_read_row),
-    .tick_read_bank   (tick_read_bank),
+    .tick_read_index  (tick_read_index),
     .tick_write       (tick_write),
-    .tick_write_index (tick_write_index),
-    .tick_newly       (tick_newly),
+    .tick_write_row   (tick_write_index[10:4]),
+    .tick_write_bank  (tick_write_index[1:0]),
+    .tick_full        (list_full),
     .tick_subscribed  (tick_subscribed),
     .tick_pending     (tick_pending),
     .pop_clear        (pick_valid),
