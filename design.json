@@ -76,7 +76,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=bist",
+      "+test=bist_stalled",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=drain_peak",
+      "+test=egress_stall",
+      "+test=ord_burst",
+      "+test=churn",
+      "+test=hot_bank",
+      "+test=directory",
+      "+test=config_races"
     ]
   },
   "spec": "doc/specification.rst",
