@@ -1,0 +1,1169 @@
+// Self-checking top-level testbench of the tick fan-out and conflation engine
+`timescale 1ns/1ps
+
+module tfe_engine_tb;
+  import tfe_pkg::*;
+
+  // Sizes
+  localparam int PARTS = PARTITIONS;
+  localparam int CLIENT_KEYS = PARTS * CLIENTS;
+  localparam int KEYS = CLIENT_KEYS * INSTRUMENTS;
+  localparam int MAX_TICKS = 1 << 18;
+  localparam int LIST_DEPTH = 256;
+  localparam int NONE = 32'h7fff_ffff;
+  localparam int STASH_ENTRIES = 8;
+
+  // Scoreboard timing
+  // A tick's subscription read (P2) comes at most 10 edges after the beat is taken, so the
+  // bench decides who it notifies 11 edges later.
+  localparam int EVAL_DELAY = 11;
+
+  // Updates that may still leave for a client after its first cycle with client_ready low.
+  // The interface leaves this to the drain unit, so the bench holds the pipeline (three
+  // pops) plus the four-entry output buffer and one credit.
+  localparam int STOP_LIMIT = 8;
+
+  // Register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CORE_STATUS = 12'h004;
+  localparam logic [11:0] REG_CONTROL = 12'h010;
+  localparam logic [11:0] REG_STATUS = 12'h014;
+  localparam logic [11:0] REG_BIST_CONTROL = 12'h018;
+  localparam logic [11:0] REG_BIST_FAIL_TOP = 12'h01C;
+  localparam logic [11:0] REG_BIST_FAIL_PART = 12'h020;
+  localparam logic [11:0] REG_FEED_COUNT = 12'h040;
+  localparam logic [11:0] REG_MISS_COUNT = 12'h044;
+  localparam logic [11:0] REG_TYPE_DROP_COUNT = 12'h048;
+  localparam logic [11:0] REG_ECC_DROP_COUNT = 12'h04C;
+  localparam logic [11:0] REG_ECC_CORRECTED_COUNT = 12'h050;
+  localparam logic [11:0] REG_OVERFLOW_COUNT = 12'h060;
+  localparam logic [11:0] REG_DIR_WRITE = 12'h100;
+  localparam logic [11:0] REG_DIR_SELECT = 12'h104;
+  localparam logic [11:0] REG_DIR_READ = 12'h108;
+  localparam logic [11:0] REG_DIR_CHECK = 12'h10C;
+  localparam logic [11:0] REG_DIR_ECC_INVERT = 12'h110;
+  localparam logic [11:0] REG_STASH = 12'h180;
+  localparam logic [11:0] REG_HASH0_ROW = 12'h200;
+  localparam logic [11:0] REG_HASH1_ROW = 12'h240;
+  localparam logic [11:0] REG_SUB_ACCESS = 12'h300;
+  localparam logic [11:0] REG_SUB_RESULT = 12'h304;
+  localparam logic [11:0] REG_FLUSH_BUSY = 12'h308;
+  localparam logic [31:0] ID_VALUE = 32'h5446_4531;
+
+  localparam int OP_SUBSCRIBE = 0;
+  localparam int OP_UNSUBSCRIBE = 1;
+  localparam int OP_QUERY = 2;
+  localparam int OP_FLUSH = 3;
+
+  localparam logic [7:0] TYPE_OTHER = 8'h58;
+
+  // Ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic apb_clk = 1'b0;
+  logic apb_rst_n = 1'b0;
+  logic feed_valid = 1'b0;
+  logic feed_ready;
+  logic [FEED_W-1:0] feed_data = '0;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic [PARTS-1:0] egress_valid;
+  logic [PARTS-1:0] egress_ready = '1;
+  logic [PARTS*UPDATE_W-1:0] egress_data;
+  logic [PARTS*CLIENTS-1:0] client_ready = '1;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [CHAINS-1:0] scan_in = '0;
+  logic [CHAINS-1:0] scan_out;
+
+  tfe_engine dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .apb_clk      (apb_clk),
+    .apb_rst_n    (apb_rst_n),
+    .feed_valid   (feed_valid),
+    .feed_ready   (feed_ready),
+    .feed_data    (feed_data),
+    .apb_psel     (apb_psel),
+    .apb_penable  (apb_penable),
+    .apb_pwrite   (apb_pwrite),
+    .apb_paddr    (apb_paddr),
+    .apb_pwdata   (apb_pwdata),
+    .apb_prdata   (apb_prdata),
+    .apb_pready   (apb_pready),
+    .apb_pslverr  (apb_pslverr),
+    .egress_valid (egress_valid),
+    .egress_ready (egress_ready),
+    .egress_data  (egress_data),
+    .client_ready (client_ready),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // Clocks
+  real period_ns = 0.943;
+  real apb_period_ns = 10.0;
+  longint cycle = 0;
+
+  initial begin : core_clock
+    real high_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.943;
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    forever begin
+      #(period_ns - high_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  // The APB clock starts at an odd offset so that its edges walk across the core clock.
+  initial begin : apb_clock
+    if (!$value$plusargs("apb_ns=%f", apb_period_ns))
+      apb_period_ns = 10.0;
+    #3.217;
+    forever begin
+      #(apb_period_ns / 2.0) apb_clk = 1'b1;
+      #(apb_period_ns / 2.0) apb_clk = 1'b0;
+    end
+  end
+
+  // Errors and the verdict
+  int errors = 0;
+  string first_error = "";
+  string test_name = "workload";
+
+  function automatic void error(string message);
+    errors++;
+    if (errors == 1)
+      first_error = message;
+    if (errors <= 20)
+      $display("ERROR %0t ps cycle %0d: %s", $time, cycle, message);
+    if (errors >= 50) begin
+      $display("BENCH FAIL %s: %0d errors, first: %s", test_name, errors, first_error);
+      $finish;
+    end
+  endfunction
+
+  task automatic finish_run();
+    if (errors != 0)
+      $display("BENCH FAIL %s: %0d errors, first: %s", test_name, errors, first_error);
+    else
+      $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // Watchdog
+  real watchdog_ns = 400000.0;
+
+  initial begin : watchdog
+    void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
+    #1;
+    #(watchdog_ns);
+    $display("BENCH FAIL %s: watchdog after %0.0f ns, %0d errors, first: %s", test_name, watchdog_ns, errors,
+             first_error);
+    $finish;
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // APB master
+  // ---------------------------------------------------------------------------------------------
+  // The pins are driven from an always block only, so that the engine samples them without a
+  // race. Tasks post one request at a time and wait for its end.
+  int apb_timeout = 4000;
+  longint apb_accesses = 0;
+  bit apb_request = 1'b0;
+  bit apb_request_write = 1'b0;
+  logic [11:0] apb_request_address = '0;
+  logic [31:0] apb_request_data = '0;
+  bit apb_done = 1'b0;
+  logic [31:0] apb_done_data = '0;
+  bit apb_done_error = 1'b0;
+  bit apb_done_aborted = 1'b0;
+  int apb_phase = 0;
+  int apb_waited = 0;
+  bit apb_probe = 1'b0;
+  int apb_reset_edges = 0;
+
+  always @(posedge apb_clk) begin : apb_master
+    if (!apb_rst_n)
+      apb_reset_edges++;
+    else
+      apb_reset_edges = 0;
+    // the synchronizer lets two edges pass before the APB side is in reset
+    if (apb_reset_edges > 2 && apb_pready && apb_psel && apb_penable)
+      error("apb_pready high during APB reset");
+    case (apb_phase)
+      1: begin
+        apb_penable <= 1'b1;
+        apb_phase = 2;
+        apb_waited = 0;
+      end
+      2: begin
+        if (!apb_rst_n) begin
+          apb_done_aborted = 1'b1;
+          apb_done_error = 1'b1;
+          apb_done = 1'b1;
+          apb_phase = 0;
+          apb_psel <= 1'b0;
+          apb_penable <= 1'b0;
+        end else if (apb_pready) begin
+          apb_done_data = apb_prdata;
+          apb_done_error = apb_pslverr;
+          apb_done_aborted = 1'b0;
+          apb_done = 1'b1;
+          apb_phase = 0;
+          apb_accesses++;
+          apb_psel <= 1'b0;
+          apb_penable <= 1'b0;
+        end else begin
+          apb_waited++;
+          if (apb_waited > apb_timeout) begin
+            error($sformatf("APB access to 0x%03h never completed", apb_request_address));
+            apb_done_aborted = 1'b1;
+            apb_done_error = 1'b1;
+            apb_done = 1'b1;
+            apb_phase = 0;
+            apb_psel <= 1'b0;
+            apb_penable <= 1'b0;
+          end
+        end
+      end
+      default: begin
+        if (apb_request && !apb_done) begin
+          apb_psel <= 1'b1;
+          apb_penable <= 1'b0;
+          apb_pwrite <= apb_request_write;
+          apb_paddr <= apb_request_address;
+          apb_pwdata <= apb_request_data;
+          apb_phase = 1;
+        end else if (apb_probe) begin
+          // a read of ID offered while the APB side is in reset
+          apb_psel <= 1'b1;
+          apb_penable <= apb_psel;
+          apb_pwrite <= 1'b0;
+          apb_paddr <= REG_ID;
+        end else begin
+          apb_psel <= 1'b0;
+          apb_penable <= 1'b0;
+        end
+      end
+    endcase
+  end
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                            output logic [31:0] read_data, output bit slave_error, output bit aborted);
+    apb_request_write = write;
+    apb_request_address = address;
+    apb_request_data = write_data;
+    apb_done = 1'b0;
+    apb_request = 1'b1;
+    while (!apb_done)
+      @(posedge apb_clk);
+    apb_request = 1'b0;
+    read_data = apb_done_data;
+    slave_error = apb_done_error;
+    aborted = apb_done_aborted;
+    apb_done = 1'b0;
+  endtask
+
+  task automatic apb_write_raw(input logic [11:0] address, input logic [31:0] data, output bit slave_error);
+    logic [31:0] unused;
+    bit aborted;
+    apb_access(1'b1, address, data, unused, slave_error, aborted);
+    if (aborted)
+      slave_error = 1'b1;
+  endtask
+
+  task automatic apb_read_raw(input logic [11:0] address, output logic [31:0] data, output bit slave_error);
+    bit aborted;
+    apb_access(1'b0, address, 32'h0, data, slave_error, aborted);
+    if (aborted)
+      slave_error = 1'b1;
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    bit slave_error;
+    apb_write_raw(address, data, slave_error);
+    if (slave_error)
+      error($sformatf("write 0x%08h to 0x%03h completed with pslverr", data, address));
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    bit slave_error;
+    apb_read_raw(address, data, slave_error);
+    if (slave_error)
+      error($sformatf("read of 0x%03h completed with pslverr", address));
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== expected)
+      error($sformatf("%s: 0x%03h reads 0x%08h, expected 0x%08h", what, address, data, expected));
+  endtask
+
+  task automatic expect_pslverr_write(input logic [11:0] address, input logic [31:0] data, input string what);
+    bit slave_error;
+    apb_write_raw(address, data, slave_error);
+    if (!slave_error)
+      error($sformatf("%s: write to 0x%03h completed without pslverr", what, address));
+  endtask
+
+  task automatic expect_pslverr_read(input logic [11:0] address, input string what);
+    logic [31:0] data;
+    bit slave_error;
+    apb_read_raw(address, data, slave_error);
+    if (!slave_error)
+      error($sformatf("%s: read of 0x%03h completed without pslverr", what, address));
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Directory model
+  // ---------------------------------------------------------------------------------------------
+  logic [15:0] hash_rows [2][11];
+  int dir_code [2][INSTRUMENTS];
+  int dir_index [2][INSTRUMENTS];
+  byte dir_ecc [2][INSTRUMENTS];
+  bit stash_valid [STASH_ENTRIES];
+  int stash_code [STASH_ENTRIES];
+  int stash_index [STASH_ENTRIES];
+  int index_of_code [int];
+  int code_of_index [INSTRUMENTS];
+  bit code_used [65536];
+  bit index_used [INSTRUMENTS];
+
+  function automatic logic [15:0] reset_hash_row(int way, int i);
+    logic [15:0] row;
+    if (way == 0)
+      row = 16'(1 << i) | ((i < 5) ? 16'(1 << (11 + i)) : 16'h0);
+    else
+      row = 16'(1 << (10 - i)) | 16'(1 << (11 + (i % 5)));
+    return row;
+  endfunction
+
+  function automatic logic [10:0] hash_of(int way, logic [15:0] code);
+    logic [10:0] row;
+    for (int i = 0; i < 11; i++)
+      row[i] = ^(code & hash_rows[way][i]);
+    return row;
+  endfunction
+
+  function automatic void dir_model_clear_ways();
+    for (int w = 0; w < 2; w++)
+      for (int r = 0; r < INSTRUMENTS; r++) begin
+        dir_code[w][r] = -1;
+        dir_index[w][r] = 0;
+        dir_ecc[w][r] = 0;
+      end
+    index_of_code.delete();
+    for (int i = 0; i < STASH_ENTRIES; i++)
+      if (stash_valid[i])
+        index_of_code[stash_code[i]] = stash_index[i];
+  endfunction
+
+  function automatic void dir_model_reset();
+    for (int w = 0; w < 2; w++)
+      for (int i = 0; i < 11; i++)
+        hash_rows[w][i] = reset_hash_row(w, i);
+    for (int i = 0; i < STASH_ENTRIES; i++) begin
+      stash_valid[i] = 1'b0;
+      stash_code[i] = 0;
+      stash_index[i] = 0;
+    end
+    dir_model_clear_ways();
+  endfunction
+
+  // Lookup as the interface orders it: type, hit, uncorrectable, miss
+  typedef enum int {OUTCOME_HIT, OUTCOME_TYPE, OUTCOME_ECC, OUTCOME_MISS} outcome_t;
+
+  function automatic outcome_t lookup(logic [15:0] code, logic [7:0] kind, output int index, output int corrected);
+    int rows [2];
+    bit uncorrectable;
+    index = -1;
+    corrected = 0;
+    uncorrectable = 1'b0;
+    rows[0] = hash_of(0, code);
+    rows[1] = hash_of(1, code);
+    for (int w = 0; w < 2; w++) begin
+      if (dir_ecc[w][rows[w]] == 1)
+        corrected++;
+      if (dir_ecc[w][rows[w]] == 2)
+        uncorrectable = 1'b1;
+    end
+    if (kind != TYPE_UPDATE && kind != TYPE_IMAGE)
+      return OUTCOME_TYPE;
+    for (int w = 0; w < 2; w++)
+      if (index < 0 && dir_ecc[w][rows[w]] != 2 && dir_code[w][rows[w]] == int'(code))
+        index = dir_index[w][rows[w]];
+    for (int i = 0; i < STASH_ENTRIES; i++)
+      if (index < 0 && stash_valid[i] && stash_code[i] == int'(code))
+        index = stash_index[i];
+    if (index >= 0)
+      return OUTCOME_HIT;
+    if (uncorrectable)
+      return OUTCOME_ECC;
+    return OUTCOME_MISS;
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // Scoreboard
+  // ---------------------------------------------------------------------------------------------
+  // Every tick payload names its own serial number and instrument, so an update says which tick
+  // it carries. Per client and instrument the bench keeps the subscription state, the ticks that
+  // did or may have notified, and the last tick delivered.
+
+  // Ticks
+  logic [15:0] tick_code [MAX_TICKS];
+  logic [7:0] tick_kind [MAX_TICKS];
+  logic [63:0] tick_payload [MAX_TICKS];
+  int tick_index [MAX_TICKS];
+  int tick_next_same [MAX_TICKS];
+  longint tick_cycle [MAX_TICKS];
+  int next_serial = 0;
+  int latest_on_index [INSTRUMENTS];
+  int eval_queue [$];
+
+  // Per client and instrument
+  byte sub_state [KEYS];
+  int sub_changed_serial [KEYS];
+  longint sub_changed_cycle [KEYS];
+  int last_delivered [KEYS];
+  int possible_first [KEYS];
+  int possible_last [KEYS];
+  int definite_last [KEYS];
+  int pending_since [KEYS];
+  bit pending_exact [KEYS];
+
+  // Per client
+  int list_count [CLIENT_KEYS];
+  int expected_sequence [CLIENT_KEYS];
+  int last_append_delivered [CLIENT_KEYS];
+  int ready_low_cycles [CLIENT_KEYS];
+  int stopped_updates [CLIENT_KEYS];
+  int delivered_count [CLIENT_KEYS];
+  int outstanding = 0;
+
+  // Per partition
+  int partition_updates [PARTS];
+  longint partition_last_update [PARTS];
+  longint update_cycles [PARTS][$];
+  bit record_updates = 1'b0;
+
+  // Expected counters
+  longint expected_feed_count = 0;
+  longint expected_miss_count = 0;
+  longint expected_type_drop_count = 0;
+  longint expected_ecc_drop_count = 0;
+  longint expected_ecc_corrected_count = 0;
+  longint expected_overflow [PARTS];
+
+  // A frozen scoreboard takes no beats or updates (reset edges, BIST entry)
+  bit scoreboard_frozen = 1'b0;
+  longint updates_total = 0;
+  longint updates_frozen = 0;
+
+  function automatic int key_of(int partition, int client, int index);
+    return ((partition * CLIENTS) + client) * INSTRUMENTS + index;
+  endfunction
+
+  function automatic void scoreboard_clear_lists();
+    for (int k = 0; k < KEYS; k++) begin
+      possible_first[k] = NONE;
+      possible_last[k] = -1;
+      definite_last[k] = -1;
+      pending_since[k] = -1;
+      pending_exact[k] = 1'b0;
+    end
+    for (int pc = 0; pc < CLIENT_KEYS; pc++) begin
+      list_count[pc] = 0;
+      expected_sequence[pc] = 0;
+      last_append_delivered[pc] = -1;
+      stopped_updates[pc] = 0;
+    end
+    outstanding = 0;
+    eval_queue.delete();
+  endfunction
+
+  function automatic void scoreboard_clear_subscriptions();
+    for (int k = 0; k < KEYS; k++) begin
+      sub_state[k] = 0;
+      sub_changed_serial[k] = next_serial;
+      sub_changed_cycle[k] = cycle;
+    end
+  endfunction
+
+  function automatic void counters_clear();
+    expected_feed_count = 0;
+    expected_miss_count = 0;
+    expected_type_drop_count = 0;
+    expected_ecc_drop_count = 0;
+    expected_ecc_corrected_count = 0;
+    for (int p = 0; p < PARTS; p++)
+      expected_overflow[p] = 0;
+  endfunction
+
+  function automatic void scoreboard_init();
+    for (int k = 0; k < KEYS; k++)
+      last_delivered[k] = -1;
+    for (int i = 0; i < INSTRUMENTS; i++)
+      latest_on_index[i] = -1;
+    for (int pc = 0; pc < CLIENT_KEYS; pc++) begin
+      ready_low_cycles[pc] = 0;
+      delivered_count[pc] = 0;
+    end
+    scoreboard_clear_subscriptions();
+    scoreboard_clear_lists();
+    counters_clear();
+    dir_model_reset();
+  endfunction
+
+  // Notification of one tick, decided once its subscription reads are done
+  function automatic void evaluate_tick(int serial);
+    int index;
+    longint taken;
+    index = tick_index[serial];
+    taken = tick_cycle[serial];
+    for (int p = 0; p < PARTS; p++)
+      for (int c = 0; c < CLIENTS; c++) begin
+        int k;
+        int pc;
+        bit ambiguous;
+        k = key_of(p, c, index);
+        pc = p * CLIENTS + c;
+        ambiguous = (sub_state[k] == 2) || (sub_changed_cycle[k] >= taken - 1);
+        if (sub_state[k] == 0 && !ambiguous)
+          continue;
+        if (ambiguous) begin
+          if (possible_first[k] == NONE)
+            possible_first[k] = serial;
+          possible_last[k] = serial;
+          if (pending_since[k] < 0) begin
+            pending_since[k] = serial;
+            pending_exact[k] = 1'b0;
+          end
+          continue;
+        end
+        if (definite_last[k] <= last_delivered[k]) begin
+          // a full list refuses the append and leaves the bit clear
+          if (pending_since[k] < 0 && list_count[pc] >= LIST_DEPTH) begin
+            expected_overflow[p]++;
+            continue;
+          end
+          list_count[pc]++;
+          outstanding++;
+        end
+        definite_last[k] = serial;
+        possible_last[k] = serial;
+        if (possible_first[k] == NONE)
+          possible_first[k] = serial;
+        if (pending_since[k] < 0) begin
+          pending_since[k] = serial;
+          pending_exact[k] = 1'b1;
+        end
+      end
+  endfunction
+
+  function automatic void evaluate_due(int delay);
+    while (eval_queue.size() != 0) begin
+      int serial;
+      serial = eval_queue[0];
+      if (tick_cycle[serial] + delay > cycle)
+        break;
+      void'(eval_queue.pop_front());
+      evaluate_tick(serial);
+    end
+  endfunction
+
+  // A beat taken by the engine
+  function automatic void beat_taken(int serial);
+    int index;
+    int corrected;
+    outcome_t outcome;
+    if (scoreboard_frozen)
+      return;
+    expected_feed_count++;
+    outcome = lookup(tick_code[serial], tick_kind[serial], index, corrected);
+    expected_ecc_corrected_count += corrected;
+    tick_cycle[serial] = cycle;
+    tick_index[serial] = -1;
+    case (outcome)
+      OUTCOME_TYPE: expected_type_drop_count++;
+      OUTCOME_ECC: expected_ecc_drop_count++;
+      OUTCOME_MISS: expected_miss_count++;
+      default: begin
+        tick_index[serial] = index;
+        if (latest_on_index[index] >= 0)
+          tick_next_same[latest_on_index[index]] = serial;
+        tick_next_same[serial] = -1;
+        latest_on_index[index] = serial;
+        eval_queue.push_back(serial);
+      end
+    endcase
+  endfunction
+
+  // An update transferred at partition egress
+  function automatic void update_seen(int partition, logic [UPDATE_W-1:0] word);
+    int sequence_number;
+    int client;
+    int index;
+    logic [63:0] payload;
+    int serial;
+    int k;
+    int pc;
+    bit was_outstanding;
+    updates_total++;
+    if (scoreboard_frozen) begin
+      updates_frozen++;
+      return;
+    end
+    sequence_number = int'(word[95:80]);
+    client = int'(word[79:75]);
+    index = int'(word[74:64]);
+    payload = word[63:0];
+    serial = int'(payload[31:0]);
+    partition_updates[partition]++;
+    partition_last_update[partition] = cycle;
+    if (record_updates)
+      update_cycles[partition].push_back(cycle);
+    if (client >= CLIENTS) begin
+      error($sformatf("partition %0d sent an update for client %0d", partition, client));
+      return;
+    end
+    pc = partition * CLIENTS + client;
+    k = key_of(partition, client, index);
+    delivered_count[pc]++;
+    if (sequence_number != expected_sequence[pc])
+      error($sformatf("partition %0d client %0d: sequence %0d, expected %0d", partition, client, sequence_number,
+                      expected_sequence[pc]));
+    expected_sequence[pc] = (sequence_number + 1) & 16'hffff;
+    if (ready_low_cycles[pc] >= 2) begin
+      stopped_updates[pc]++;
+      if (stopped_updates[pc] > STOP_LIMIT)
+        error($sformatf("partition %0d client %0d: %0d updates after client_ready fell", partition, client,
+                        stopped_updates[pc]));
+    end
+    if (serial < 0 || serial >= next_serial || tick_index[serial] != index || tick_payload[serial] != payload) begin
+      error($sformatf("partition %0d client %0d index %0d: payload %016h is no tick of this instrument",
+                      partition, client, index, payload));
+      return;
+    end
+    // the tick carried must be newer than the last one delivered, and notified since
+    evaluate_due(8);
+    if (serial <= last_delivered[k]) begin
+      error($sformatf("partition %0d client %0d index %0d: tick %0d after tick %0d (stale or duplicate)", partition,
+                      client, index, serial, last_delivered[k]));
+      return;
+    end
+    if (possible_first[k] == NONE || possible_first[k] > serial) begin
+      error($sformatf("partition %0d client %0d index %0d: update of tick %0d without a notification", partition,
+                      client, index, serial));
+      return;
+    end
+    // first-pending order within the client's list
+    if (pending_since[k] >= 0) begin
+      if (pending_exact[k] && pending_since[k] <= last_append_delivered[pc])
+        error($sformatf("partition %0d client %0d index %0d: update out of first-pending order", partition, client,
+                        index));
+      if (pending_since[k] > last_append_delivered[pc])
+        last_append_delivered[pc] = pending_since[k];
+    end
+    was_outstanding = definite_last[k] > last_delivered[k];
+    last_delivered[k] = serial;
+    if (possible_last[k] > serial) begin
+      possible_first[k] = serial + 1;
+      pending_since[k] = tick_next_same[serial];
+      pending_exact[k] = (definite_last[k] > serial) && (tick_next_same[serial] >= sub_changed_serial[k]) &&
+                         (tick_cycle[tick_next_same[serial]] > sub_changed_cycle[k] + 1);
+    end else begin
+      possible_first[k] = NONE;
+      pending_since[k] = -1;
+      pending_exact[k] = 1'b0;
+    end
+    if (was_outstanding && definite_last[k] <= serial) begin
+      outstanding--;
+      list_count[pc]--;
+    end
+  endfunction
+
+  // A flush empties the list without output
+  function automatic void scoreboard_flushed(int partition, int client);
+    int pc;
+    pc = partition * CLIENTS + client;
+    for (int i = 0; i < INSTRUMENTS; i++) begin
+      int k;
+      k = key_of(partition, client, i);
+      if (definite_last[k] > last_delivered[k])
+        outstanding--;
+      if (possible_last[k] > last_delivered[k])
+        last_delivered[k] = possible_last[k];
+      if (definite_last[k] > last_delivered[k])
+        last_delivered[k] = definite_last[k];
+      possible_first[k] = NONE;
+      pending_since[k] = -1;
+      pending_exact[k] = 1'b0;
+    end
+    list_count[pc] = 0;
+  endfunction
+
+  function automatic int outstanding_of(int partition, int client);
+    return list_count[partition * CLIENTS + client];
+  endfunction
+
+  function automatic void scoreboard_final(string where);
+    int missing;
+    missing = 0;
+    evaluate_due(0);
+    for (int k = 0; k < KEYS; k++)
+      if (definite_last[k] > last_delivered[k]) begin
+        missing++;
+        if (missing <= 8)
+          error($sformatf("%s: partition %0d client %0d index %0d never received tick %0d (last %0d)", where,
+                          k / (CLIENTS * INSTRUMENTS), (k / INSTRUMENTS) % CLIENTS, k % INSTRUMENTS,
+                          definite_last[k], last_delivered[k]));
+      end
+    if (missing != 0)
+      error($sformatf("%s: %0d instruments never delivered", where, missing));
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // Feed driver, egress monitors and port checks
+  // ---------------------------------------------------------------------------------------------
+  int feed_queue [$];
+  bit feed_presenting = 1'b0;
+  int feed_current = -1;
+  bit feed_taken_last = 1'b0;
+  longint feed_first_taken = -1;
+  longint feed_last_taken = -1;
+  longint feed_taken_total = 0;
+  bit feed_hold = 1'b0;
+
+  bit enable_model = 1'b0;
+  longint enable_off_cycle = 0;
+  bit feed_forbidden = 1'b0;
+  longint rst_low_cycles = 0;
+
+  logic [PARTS*CLIENTS-1:0] client_ready_want = '1;
+  logic [PARTS-1:0] egress_ready_want = '1;
+  int client_ready_drop_percent = 0;
+  int egress_ready_drop_percent = 0;
+  bit [PARTS-1:0] egress_waiting = '0;
+  logic [UPDATE_W-1:0] egress_held [PARTS];
+
+  function automatic logic [FEED_W-1:0] beat_data(int serial);
+    logic [FEED_W-1:0] data;
+    data[7:0] = tick_kind[serial];
+    data[15:8] = 8'($urandom);
+    data[31:16] = tick_code[serial];
+    data[63:32] = $urandom;
+    data[127:64] = tick_payload[serial];
+    for (int i = 0; i < 4; i++)
+      data[128 + 32 * i +: 32] = $urandom;
+    return data;
+  endfunction
+
+  always @(posedge clk) begin : bench_edge
+    cycle++;
+
+    // reset tracking
+    if (!rst_n)
+      rst_low_cycles++;
+    else
+      rst_low_cycles = 0;
+
+    // feed handshake
+    if (feed_valid && feed_ready) begin
+      if (feed_taken_last)
+        error("feed beat taken in the cycle after a taken beat");
+      if (feed_forbidden || (!enable_model && cycle > enable_off_cycle + 3) || rst_low_cycles > 3)
+        error("feed beat taken while the engine may not take one");
+      beat_taken(feed_current);
+      feed_taken_total++;
+      if (feed_first_taken < 0)
+        feed_first_taken = cycle;
+      feed_last_taken = cycle;
+      feed_presenting = 1'b0;
+      feed_taken_last = 1'b1;
+    end else begin
+      if (feed_ready && feed_taken_last)
+        error("feed_ready high in the cycle after a taken beat");
+      if (feed_ready && (feed_forbidden || (!enable_model && cycle > enable_off_cycle + 3) || rst_low_cycles > 3))
+        error("feed_ready high while the engine is disabled, in reset or in BIST");
+      feed_taken_last = 1'b0;
+    end
+
+    // scoreboard notifications
+    evaluate_due(EVAL_DELAY);
+
+    // egress
+    for (int p = 0; p < PARTS; p++) begin
+      logic [UPDATE_W-1:0] word;
+      word = egress_data[p * UPDATE_W +: UPDATE_W];
+      if (rst_low_cycles > 3 && egress_valid[p])
+        error($sformatf("egress_valid[%0d] high during core reset", p));
+      if (egress_waiting[p] && rst_n && rst_low_cycles == 0) begin
+        if (!egress_valid[p])
+          error($sformatf("egress %0d withdrew an offered update", p));
+        else if (word != egress_held[p])
+          error($sformatf("egress %0d changed an offered update", p));
+      end
+      if (egress_valid[p] && egress_ready[p])
+        update_seen(p, word);
+      egress_waiting[p] = egress_valid[p] && !egress_ready[p];
+      egress_held[p] = word;
+    end
+
+    // client_ready history, for the stop limit
+    for (int pc = 0; pc < CLIENT_KEYS; pc++) begin
+      if (client_ready[pc]) begin
+        ready_low_cycles[pc] = 0;
+        stopped_updates[pc] = 0;
+      end else begin
+        ready_low_cycles[pc]++;
+      end
+    end
+
+    // drive the next beat
+    if (!feed_presenting) begin
+      if (feed_queue.size() != 0 && !feed_hold) begin
+        feed_current = feed_queue.pop_front();
+        feed_data <= beat_data(feed_current);
+        feed_valid <= 1'b1;
+        feed_presenting = 1'b1;
+      end else begin
+        feed_valid <= 1'b0;
+      end
+    end
+
+    // drive the ready inputs
+    begin
+      logic [PARTS*CLIENTS-1:0] clients;
+      logic [PARTS-1:0] egress;
+      clients = client_ready_want;
+      if (client_ready_drop_percent != 0)
+        for (int pc = 0; pc < CLIENT_KEYS; pc++)
+          if (($urandom % 100) < client_ready_drop_percent)
+            clients[pc] = 1'b0;
+      egress = egress_ready_want;
+      if (egress_ready_drop_percent != 0)
+        for (int p = 0; p < PARTS; p++)
+          if (($urandom % 100) < egress_ready_drop_percent)
+            egress[p] = 1'b0;
+      client_ready <= clients;
+      egress_ready <= egress;
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Helpers
+  // ---------------------------------------------------------------------------------------------
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic int feed_push(logic [15:0] code, logic [7:0] kind);
+    int serial;
+    int index;
+    serial = next_serial;
+    next_serial++;
+    if (next_serial >= MAX_TICKS)
+      error("tick table full");
+    index = index_of_code.exists(int'(code)) ? index_of_code[int'(code)] : 0;
+    tick_code[serial] = code;
+    tick_kind[serial] = kind;
+    tick_payload[serial] = {16'($urandom), 5'b0, 11'(index), 32'(serial)};
+    tick_index[serial] = -1;
+    tick_next_same[serial] = -1;
+    tick_cycle[serial] = 0;
+    feed_queue.push_back(serial);
+    return serial;
+  endfunction
+
+  function automatic void tick_index_push(int index, logic [7:0] kind);
+    int code;
+    code = code_of_index[index];
+    if (code < 0)
+      error($sformatf("no code for index %0d", index));
+    void'(feed_push(16'(code), kind));
+  endfunction
+
+  task automatic feed_drain(int limit = 200000);
+    int waited;
+    waited = 0;
+    while (feed_queue.size() != 0 || feed_presenting) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        error($sformatf("feed never took %0d queued beats", feed_queue.size()));
+        feed_queue.delete();
+        break;
+      end
+    end
+  endtask
+
+  // Wait until every client whose ready bit is wanted has nothing outstanding, then for quiet
+  task automatic wait_drained(string where, int limit = 100000);
+    int waited;
+    int busy;
+    waited = 0;
+    forever begin
+      @(posedge clk);
+      evaluate_due(EVAL_DELAY);
+      busy = eval_queue.size();
+      for (int pc = 0; pc < CLIENT_KEYS; pc++)
+        if (client_ready_want[pc])
+          busy += list_count[pc];
+      if (busy == 0 && feed_queue.size() == 0 && !feed_presenting)
+        break;
+      waited++;
+      if (waited > limit) begin
+        error($sformatf("%s: drain never finished, %0d entries outstanding", where, busy));
+        break;
+      end
+    end
+    wait_cycles(40);
+  endtask
+
+  function automatic int pick_code();
+    int code;
+    int guard;
+    guard = 0;
+    do begin
+      code = $urandom & 16'hffff;
+      guard++;
+    end while ((code_used[code] || dir_code[0][hash_of(0, 16'(code))] >= 0) && guard < 100000);
+    code_used[code] = 1'b1;
+    return code;
+  endfunction
+
+  function automatic int pick_index(int bank);
+    int index;
+    int guard;
+    guard = 0;
+    do begin
+      index = $urandom % INSTRUMENTS;
+      if (bank >= 0)
+        index = (index & ~3) | bank;
+      guard++;
+    end while (index_used[index] && guard < 100000);
+    index_used[index] = 1'b1;
+    return index;
+  endfunction
+
+  task automatic dir_write(int way, int code, int index, bit valid);
+    reg_write(REG_DIR_WRITE, {3'b0, 1'(way), valid, 16'(code), 11'(index)});
+  endtask
+
+  // Host placement for small sets: way 0, then way 1, then the stash
+  task automatic dir_load(int code, int index);
+    int rows [2];
+    int placed;
+    rows[0] = hash_of(0, 16'(code));
+    rows[1] = hash_of(1, 16'(code));
+    placed = -1;
+    for (int w = 0; w < 2; w++)
+      if (placed < 0 && dir_code[w][rows[w]] < 0)
+        placed = w;
+    if (placed >= 0) begin
+      dir_write(placed, code, index, 1'b1);
+      dir_code[placed][rows[placed]] = code;
+      dir_index[placed][rows[placed]] = index;
+      dir_ecc[placed][rows[placed]] = 0;
+    end else begin
+      for (int i = 0; i < STASH_ENTRIES; i++)
+        if (placed < 0 && !stash_valid[i]) begin
+          placed = 2 + i;
+          reg_write(REG_STASH + 12'(4 * i), {4'b0, 1'b1, 16'(code), 11'(index)});
+          stash_valid[i] = 1'b1;
+          stash_code[i] = code;
+          stash_index[i] = index;
+        end
+      if (placed < 0)
+        error($sformatf("no place for code %04h", code));
+    end
+    index_of_code[code] = index;
+    code_of_index[index] = code;
+  endtask
+
+  // Load count new instruments, optionally in one bank; returns their indexes
+  task automatic load_instruments(int count, int bank, ref int indexes [$]);
+    for (int n = 0; n < count; n++) begin
+      int code;
+      int index;
+      code = pick_code();
+      index = pick_index(bank);
+      dir_load(code, index);
+      indexes.push_back(index);
+    end
+  endtask
+
+  task automatic sub_access(int partition, int client, int index, int op, output bit slave_error);
+    int k;
+    byte previous_state;
+    k = key_of(partition, client < CLIENTS ? client : 0, index);
+    previous_state = sub_state[k];
+    if ((op == OP_SUBSCRIBE || op == OP_UNSUBSCRIBE) && client < CLIENTS) begin
+      sub_state[k] = 2;
+      sub_changed_cycle[k] = cycle;
+      sub_changed_serial[k] = next_serial;
+    end
+    apb_write_raw(REG_SUB_ACCESS, {6'b0, 2'(op), 5'b0, 3'(partition), 5'(client), 11'(index)}, slave_error);
+    if ((op == OP_SUBSCRIBE || op == OP_UNSUBSCRIBE) && client < CLIENTS) begin
+      if (slave_error)
+        sub_state[k] = previous_state;
+      else
+        sub_state[k] = (op == OP_SUBSCRIBE) ? 1 : 0;
+      sub_changed_cycle[k] = cycle;
+      sub_changed_serial[k] = next_serial;
+    end
+  endtask
+
+  task automatic subscribe(int partition, int client, int index);
+    bit slave_error;
+    sub_access(partition, client, index, OP_SUBSCRIBE, slave_error);
+    if (slave_error)
+      error($sformatf("subscribe %0d/%0d/%0d refused", partition, client, index));
+  endtask
+
+  task automatic unsubscribe(int partition, int client, int index);
+    bit slave_error;
+    sub_access(partition, client, index, OP_UNSUBSCRIBE, slave_error);
+    if (slave_error)
+      error($sformatf("unsubscribe %0d/%0d/%0d refused", partition, client, index));
+  endtask
+
+  task automatic query(int partition, int client, int index, output bit subscribed, output bit pending);
+    bit slave_error;
+    logic [31:0] result;
+    sub_access(partition, client, index, OP_QUERY, slave_error);
+    if (slave_error)
+      error($sformatf("query %0d/%0d/%0d refused", partition, client, index));
+    reg_read(REG_SUB_RESULT, result);
+    subscribed = result[0];
+    pending = result[1];
+  endtask
+
+  task automatic query_expect(int partition, int client, int index, bit subscribed, bit pending, string where);
+    bit got_subscribed;
+    bit got_pending;
+    query(partition, client, index, got_subscribed, got_pending);
+    if (got_subscribed !== subscribed || got_pending !== pending)
+      error($sformatf("%s: query %0d/%0d/%0d gives subscribed %0d pending %0d, expected %0d %0d", where, partition,
+                      client, index, got_subscribed, got_pending, subscribed, pending));
+  endtask
+
+  task automatic flush(int partition, int client, string where);
+    bit slave_error;
+    logic [31:0] busy;
+    int polls;
+    sub_access(partition, client, 0, OP_FLUSH, slave_error);
+    if (slave_error)
+      error($sformatf("%s: flush %0d/%0d refused", where, partition, client));
+    polls = 0;
+    do begin
+      reg_read(REG_FLUSH_BUSY, busy);
+      polls++;
+    end while (busy[partition] && polls < 200);
+    if (busy[partition])
+      error($sformatf("%s: flush of %0d/%0d never ended", where, partition, client));
+    scoreboard_flushed(partition, client);
+  endtask
+
+  task automatic set_enable(bit value);
+    if (value)
+      enable_model = 1'b1;
+    reg_write(REG_CONTROL, {31'b0, value});
+    if (!value) begin
+      enable_model = 1'b0;
+      enable_off_cycle = cycle;
+    end
+  endtask
+
+  task automatic set_client_ready(int partition, int client, bit value);
+    client_ready_want[partition * CLIENTS + client] = value;
+  endtask
+
+  task automatic set_partition_ready(int partition, bit value);
+    for (int c = 0; c < CLIENTS; c++)
+      client_ready_want[partition * CLIENTS + c] = value;
+  endtask
+
+  task automatic wait_core_ready(string where, int limit = 2000);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      reg_read(REG_CORE_STATUS, status);
+      polls++;
+    end while (!status[0] && polls < limit);
+    if (!status[0])
+      error($sformatf("%s: core never became ready", where));
+  endtask
+
+  task automatic check_counters(string where);
+    reg_expect(REG_FEED_COUNT, 32'(expected_feed_count), {where, ": FEED_COUNT"});
+    reg_expect(REG_MISS_COUNT, 32'(expected_miss_count), {where, ": MISS_COUNT"});
+    reg_expect(REG_TYPE_DROP_COUNT, 32'(expected_type_drop_count), {where, ": TYPE_DROP_COUNT"});
+    reg_expect(REG_ECC_DROP_COUNT, 32'(expected_ecc_drop_count), {where, ": ECC_DROP_COUNT"});
+    reg_expect(REG_ECC_CORRECTED_COUNT, 32'(expected_ecc_corrected_count), {where, ": ECC_CORRECTED_COUNT"});
+    for (int p = 0; p < PARTS; p++)
+      reg_expect(REG_OVERFLOW_COUNT + 12'(4 * p), 32'(expected_overflow[p]), {where, ": OVERFLOW_COUNT"});
+  endtask
+
+  // Power-up: both resets, then wait for initialization
+  task automatic power_up();
+    scoreboard_init();
+    rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    wait_cycles(20);
+    rst_n = 1'b1;
+    #7.3;
+    apb_rst_n = 1'b1;
+    wait_core_ready("power-up");
+    reg_expect(REG_ID, ID_VALUE, "ID");
+  endtask
+
+  `include "tfe_engine_tests.svh"
+
+  // ---------------------------------------------------------------------------------------------
+  // Run selection
+  // ---------------------------------------------------------------------------------------------
+  initial begin : main
+    int seed;
+    for (int i = 0; i < INSTRUMENTS; i++)
+      code_of_index[i] = -1;
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    $display("tfe_engine_tb: test %s, CLIENTS %0d, core period %0.3f ns, APB period %0.1f ns", test_name, CLIENTS,
+             period_ns, apb_period_ns);
+    case (test_name)
+      "smoke": test_smoke();
+      "workload": test_workload();
+      "bist": test_bist();
+      "bist_stalled": test_bist_stalled();
+      "reset_core": test_reset_core();
+      "reset_apb": test_reset_apb();
+      "drain_peak": test_drain_peak();
+      "egress_stall": test_egress_stall();
+      "ord_burst": test_ord_burst();
+      "churn": test_churn();
+      "hot_bank": test_hot_bank();
+      "directory": test_directory();
+      "config_races": test_config_races();
+      default: error($sformatf("unknown test %s", test_name));
+    endcase
+    $display("tfe_engine_tb: %0d cycles, %0d APB accesses, %0d beats taken, %0d updates", cycle, apb_accesses,
+             feed_taken_total, updates_total);
+    finish_run();
+  end
+
+endmodule
