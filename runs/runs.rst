@@ -1,0 +1,133 @@
+Runs
+====
+
+Every run that decided something, newest last. Timing is at SS (0.63 V, 100 C) with the constraints of
+its commit: 943 ps, 28 ps setup and 8 ps hold uncertainty, 5% OCV and 10% on the typical-only SRAM views.
+Clocks are ideal until a run says otherwise. Areas are standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 10 12 9 9 9 9 8 10
+
+   * - Run
+     - Level and RTL
+     - Stage
+     - Cells (flops)
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - r01
+     - partition, d9aa180
+     - placement
+     - 22,340 (5,047)
+     - -17.9
+     - -1,796
+     - not run
+     - not run
+     - not run
+     - 3,927
+   * - r02
+     - partition, 9745cc1
+     - placement
+     - 23,337 (5,092)
+     - -4.8
+     - -8.1
+     - -8.0
+     - not run
+     - not run
+     - 4,011
+   * - r03
+     - partition, dd15676
+     - placement
+     - 23,775 (5,159)
+     - +13.9
+     - 0
+     - -7.9
+     - not run
+     - not run
+     - 4,015
+   * - r04
+     - engine, 9745cc1
+     - placement
+     - 6,710 (1,444)
+     - -82.3
+     - -908
+     - not run
+     - not run
+     - not run
+     - 993
+
+Hold before the clock tree is only indicative: the tree and hold repair come in the next stage.
+
+r01: partition, first placement
+-------------------------------
+
+The first RTL placed at 53% utilization with a worst path of 16 logic levels from the local
+``bist_enable`` register through the drain's round-robin pick into ``pick_index``::
+
+   Startpoint: bist_enable_q$_SDFF_PN0_
+   Endpoint: pick_index[2]$_DFF_P_
+   904.6   data arrival time
+   886.7   data required time
+   -17.9   slack (VIOLATED)
+
+Synthesis then mapped with ABC's default script. With ``-noabc`` logic mapping and an empty adder map (the
+placement notes for ASAP7 at this size recommend both) the pick path fell to 12 levels.
+
+r02 and r03: SRAM-path margin
+-----------------------------
+
+r02 met the clock within 5 ps but the specification's SRAM-path margin (47 ps of setup slack on every
+functional path into or out of a macro) failed by 61 ps. The worst path ran from the SUB macro's read data
+through 17 gates into the write address of a PEND register file::
+
+   u_flags.g_sub[0]...u_macro/rd_out[64]        239.8 (access with the 10% typical-view derate)
+   u_flags.g_set[0].g_bank[3]...waddr_in[4]     878.6 arrival, 865.0 required, -13.6 slack
+
+The PEND write port was granted on whether the tick set any bit, so the port's address and enable waited
+on the read data. In r03 the tick owns its bank's write port at P3 from a register loaded at P2 (a write
+with an all-zero mask is harmless, and the ordering rule keeps pops and queries off that bank at P2 and
+P3), the mask is one AND of registered one-hot lane selects, and every macro keeps its own BIST select
+register, which synthesis had merged into one net with a five-buffer chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst setup slack (ps)
+     - r02
+     - r03
+   * - into PEND macros
+     - +14.1
+     - +207.9
+   * - out of SUB and PEND macros
+     - +14.1
+     - +207.9
+   * - into SUB, ORD, LVS
+     - +234
+     - +331
+   * - out of ORD, LVS
+     - +188
+     - +224
+   * - partition WNS
+     - -4.8
+     - +13.9
+
+The r02 column was taken with the overflow counters already in the partition, so it differs from the
+-13.6 ps of the earlier database. ``r03_partition_place.png`` is this placement (spine edge east, outer
+edge west, ORD, LVS and SUB/PEND columns from west to east).
+
+r04: engine on the placement-level abstract
+-------------------------------------------
+
+The eight partitions were placed from one abstract, four in R0 and four in MY, with the directory ways at
+the spine's south end (``r04_engine_place.png``). Setup missed by 82 ps on the register block: the copied
+APB address ran through the decode and a 60-way read mux into ``core_rdata`` in one cycle. Commit 78a56db
+splits the access into decode, select and respond steps, and registers the APB fields on the APB side so
+no port reaches the core. Two further faults showed in this run and are fixed in the flow: flat synthesis
+merged the four identical pair stations into one (1,444 flops against 1,696), and the partition views
+carried the clock pin's driving cell into every arc until the views were written without it.
+
+Not checked in these runs: clock tree, routing, DRC, IR drop, and hold at FF.
