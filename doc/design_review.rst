@@ -25,15 +25,15 @@ the fix now in the specification, and the test or run that covers it.
      - A client with 256 pending instruments unsubscribes 128 and subscribes 128 others. The next tick writes entry
        257 over an unpopped entry.
      - serious
-     - Pending entries count against the host's cap until a query shows them clear. A full list refuses the append,
-       leaves the pending bit clear and counts it.
+     - Pending entries count against the host's cap until a query shows them clear. A full list refuses the append
+       at P3, leaves the pending bit clear and counts it.
      - ``tfe_engine_tb +test=churn``
    * - 3
      - ``egress_ready`` arrives 424 ps into the cycle and must be registered. A two-entry output buffer then gives at
        most two updates per three cycles, or drops an update whose pending bit is already clear.
      - serious
-     - Pops are issued against output credits, the buffer has at least four entries, and the bound on updates after
-       ``client_ready`` falls is stated.
+     - Pops are issued against output credits, the buffer has four entries, and at most five updates leave for a
+       client after its ``client_ready`` bit falls.
      - ``tfe_engine_tb +test=drain_peak``, ``tfe_engine_tb +test=egress_stall``
    * - 4
      - At the full feed rate one bank is always held. A pop picked for a held bank stalls the whole drain (about 0.66
@@ -60,7 +60,7 @@ the fix now in the specification, and the test or run that covers it.
        at 128 bits.
      - serious
      - ``CLIENTS`` lives in a package that both levels import, and every dependent width follows it.
-     - ``scripts/check_clients.sh`` at 12, 16 and 20 clients
+     - CLIENTS elaboration script at 12, 16 and 20 clients
    * - 8
      - A BIST start with a client still draining sends March data out as valid updates, and waiting for an idle
        engine never ends while a client holds ``client_ready`` low.
@@ -72,16 +72,16 @@ the fix now in the specification, and the test or run that covers it.
      - Estimated flops give about 275 per partition chain against 333 per top chain, 21% apart, where all 100 chains
        must be within 10%.
      - serious
-     - The top is budgeted at one third of a partition's flops and counted at first synthesis, with the spine
-       stations as the lever.
-     - Scan chain-length check at first stitch
+     - The overflow counters moved into the partitions. Synthesis counts 430 flops per partition chain and 448 per
+       top chain, 4.2% apart.
+     - ``scripts/check_chains.py``
    * - 10
      - With a split of 1% in the partition and 2% at the top, the macros alone give 1.7 W/mm2 over the die, and the
        top still reads about 2% with bumps modelled as pads.
      - serious
      - Split 0.75% in the partition and 2.25% at the top, with the top fed at modelled bump pads on a 50 um pitch or
        coarser.
-     - IR drop at both levels in the first full pass
+     - IR drop at both levels
    * - 11
      - An unsubscribe of a pending instrument was refused until its update left. A client that holds
        ``client_ready`` low then keeps the host from ever unsubscribing it.

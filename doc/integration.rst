@@ -73,11 +73,38 @@ Port budgets
    * - ``test_mode``
      - static
      -
-   * - ``scan_en``, ``scan_in``, ``scan_out``
-     - see note 1
+   * - ``scan_in``, ``scan_out`` in ``shift``
+     - 2.5 ns (50% of 5 ns)
+     - 2,472 ps
+   * - ``scan_en``
+     - static in each mode
      -
 
-The partition's own port budgets hold in all eight placements and come with its abstract (see note 2).
+The shift figures use the 5 ns shift clock, and the ``apb_*`` ports also have 2.5 ns in ``shift``. In ``func`` and
+``bist``, where ``scan_en`` is 0, ``scan_in`` is checked for hold only and ``scan_out`` is not timed.
+
+The partition's own port budgets hold in all eight placements and come with its abstract. They are the external
+delays of its constraints at 943 ps, and every partition pin is registered inside.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Partition pins
+     - External delay
+     - Left inside the partition
+   * - Spine edge inputs (tick, configuration, BIST, ``rst_n``, ``scan_in``)
+     - 424 ps
+     - 491 ps
+   * - Spine edge outputs (configuration results, ``cfg_overflow_count``, BIST, ``scan_out``)
+     - 377 ps
+     - 538 ps
+   * - Outer edge, ``egress_*`` and ``client_ready``, both directions
+     - 472 ps
+     - 443 ps
+   * - Every pin in ``shift``
+     - 2.5 ns (50% of 5 ns)
+     - 2,472 ps
 
 Power
 -----
@@ -104,32 +131,32 @@ Hand-off views
      - Location
    * - GDS
      - ``tfe_engine`` with the partitions merged, and ``tfe_partition``
-     - see note 3
+     - see note 1
    * - LEF
      - Abstracts of ``tfe_engine`` and ``tfe_partition``
-     - see note 3
+     - see note 1
    * - Liberty
      - Timing models of ``tfe_engine`` and ``tfe_partition`` at SS and FF
-     - see note 3
+     - see note 1
    * - Netlist
      - Verilog of both levels after routing, with scan
-     - see note 3
+     - see note 1
    * - SPEF
      - Extracted parasitics of both levels
-     - see note 3
+     - see note 1
    * - SDC
      - Constraints by mode (``func``, ``bist``, ``shift``) for both levels
-     - see note 3
+     - see note 1
    * - Chain and BIST maps
      - Flops of each scan chain in shift order, macro of each fail bit
-     - see note 3
+     - see note 1
 
 BIST and scan access
 --------------------
 
 Memory BIST runs over APB. The host writes 1 to ``BIST_CONTROL.START`` (0x018), polls ``STATUS`` (0x014) until
 ``bist_busy`` is 0 and ``bist_done`` is 1, and reads ``BIST_FAIL_TOP`` (0x01C) and ``BIST_FAIL_PART[0..7]``
-(0x020 to 0x03C). One run tests all 106 macros in about 22,550 cycles on an idle engine. It drops all pending
+(0x020 to 0x03C). One run tests all 106 macros in about 22,600 cycles on an idle engine. It drops all pending
 updates and clears the directory and subscriptions, which the host then reloads. Feed and egress are stopped while it
 runs.
 
@@ -140,12 +167,10 @@ Scan uses 100 chains between ``scan_in[n]`` and ``scan_out[n]``. Chains 12p to 1
 Status of sign-off
 ------------------
 
-Not signed off yet (see note 4).
+Not signed off yet (see note 2).
 
 Notes
 -----
 
-1. Budgets of the scan ports in ``shift``.
-2. Partition port budgets, taken from the partition constraints.
-3. Make targets and output directories of the hand-off views and maps.
-4. Open sign-off items and their best figures.
+1. Make targets and output directories of the hand-off views and maps.
+2. Open sign-off items and their best figures.

@@ -143,7 +143,8 @@ one configuration request outstanding per partition. Every port is registered at
      - in
      - 1
      - spine
-     - Synchronous, synchronized at the top
+     - Synchronous, synchronized at the top and registered once more inside. With ``test_mode`` at 1 the port
+       drives the internal reset directly
    * - ``tick_valid``
      - in
      - 1
@@ -203,7 +204,7 @@ one configuration request outstanding per partition. Every port is registered at
      - out
      - 1
      - spine
-     - With ``cfg_done``, request refused (client at or above CLIENTS, or partition not initialized)
+     - With ``cfg_done``, request refused (client at or above CLIENTS, partition not initialized, or in BIST)
    * - ``cfg_flush_busy``
      - out
      - 1
@@ -218,7 +219,8 @@ one configuration request outstanding per partition. Every port is registered at
      - out
      - 1
      - spine
-     - Level, high once initialization after reset or BIST exit has finished
+     - Level, high once initialization after reset or BIST exit has finished. It stays high during BIST and
+       falls when ``bist_enable`` falls, until the initialization after BIST has finished
    * - ``bist_enable``
      - in
      - 1
@@ -345,7 +347,9 @@ cycle.
 
 Client c of a partition is served only while its ``client_ready`` bit is high. The bit is a level and needs no
 handshake. After the first cycle in which ``client_ready[c]`` is low at the port, at most the number of updates in
-the table below can still leave for client c. These are updates already popped, and they are never dropped.
+the table below can still leave for client c. These are updates already popped, and they are never dropped. The
+bound is one update for each of the four output buffer credits plus one in the output register, because the pick in
+that cycle is the last one that can still see the bit high.
 
 .. list-table::
    :header-rows: 1
@@ -354,9 +358,9 @@ the table below can still leave for client c. These are updates already popped, 
    * - Rule
      - Value
    * - Updates for client c that can still leave after the first cycle with ``client_ready[c]`` low
-     - see note 1
+     - 5
    * - Output buffer entries per partition
-     - at least 4
+     - 4, plus the output register
 
 Directory
 ---------
@@ -573,11 +577,11 @@ nothing:
 
 * the address is not in the table
 * a write to a read-only register
-* a read of a write-only register (see note 2)
+* a read of a write-only register
 * any core register while the core is in reset or in initialization
 * ``DIR_*``, ``STASH``, ``HASH0_ROW``, ``HASH1_ROW`` and ``SUB_*`` while ``STATUS.bist_busy`` is 1
 * ``SUB_ACCESS`` refused by the partition (``cfg_error``)
-* ``BIST_CONTROL.START`` while ``STATUS.bist_busy`` is 1 (see note 3).
+* a write of 1 to ``BIST_CONTROL.START`` while ``STATUS.bist_busy`` is 1.
 
 .. list-table::
    :header-rows: 1
@@ -599,7 +603,8 @@ nothing:
      - CORE_STATUS
      - APB
      - RO
-     - [0] core_ready, the synchronized copy of the core's ready flag (out of reset and initialized, see note 6)
+     - [0] core_ready, the synchronized copy of the core's ready flag (out of reset and initialized). It stays 1
+       through BIST and the initialization after it, which ``STATUS.bist_busy`` covers
      - 0
    * - 0x010
      - CONTROL
@@ -788,22 +793,22 @@ the PEND macros (banks 0 to 3, then banks 0 to 3 of the second set), then the OR
      - Code
      - Meaning
    * - IDLE
-     - see note 4
+     - 0
      - In service, or never started
    * - DRAIN
-     - see note 4
+     - 1
      - Feed and new pops stopped, waiting for the pipelines and output buffers to empty
    * - SETTLE
-     - see note 4
+     - 2
      - ``bist_enable`` raised, waiting 8 cycles before the start
    * - RUN
-     - see note 4
+     - 3
      - March runs on all macros
    * - EXIT
-     - see note 4
-     - Waiting 8 cycles after the last done before lowering ``bist_enable``
+     - 4
+     - ``bist_enable`` falls 8 cycles after the last done, and 8 more cycles pass before INIT
    * - INIT
-     - see note 4
+     - 5
      - Directory sweep and partition initialization after BIST
 
 Subscriptions
@@ -819,8 +824,12 @@ the partition reports ``cfg_done``, with ``apb_pslverr`` if the partition sets `
   edge.
 * Flush empties the client's list without output. Its entries are popped as if the client were ready, pending bits
   are cleared, nothing is sent and no sequence number is used. The flush ends when the list is first empty.
-  ``FLUSH_BUSY[p]`` is 1 from the completion of the flush write until the flush ends. The flush write completes once
-  the flush has started (see note 5).
+  ``FLUSH_BUSY[p]`` is 1 from the completion of the flush write until the flush ends. The flush write completes
+  without error as soon as the partition reports the flush running, or when it ends if the list was already empty.
+
+A ``SUB_ACCESS`` to a partition whose flush is still running waits with ``apb_pready`` low until the flush has
+ended. Every core-side access uses the one crossing, so the accesses that follow it wait as well. Subscription
+requests to the other partitions are not held up by the flush itself.
 
 The host must keep every client at or below 256 subscriptions, and it counts an unsubscribed instrument against that
 cap until a query shows its pending bit clear. A client's pending bit for an instrument is set exactly while the
@@ -852,7 +861,8 @@ then write it, and no pop, query or host write may use the bank at those edges.
        new bit. Unsubscribe never removes a pending entry.
    * - Tick and query
      - The query reads both bits at one edge that no tick on the bank holds, so it sees the bank either wholly before
-       or wholly after a tick.
+       or wholly after a tick. Such an edge has no tick P2 read and no P3 write on the instrument's bank, so a query
+       waits while its bank takes ticks at the full rate (every edge is then one of the two).
    * - Pop and query, same bit, same edge
      - The query returns the bit as it was before the edge (still pending).
    * - Appends and pops, one ORD macro
@@ -879,8 +889,29 @@ All core registers are reached through one four-phase request and acknowledge cr
 address, write data and direction stable and raises the request. The core synchronizes the request, copies those
 fields into core registers, performs the access, and raises the acknowledge with the read data and error held. The APB
 side synchronizes the acknowledge, completes the transfer, and drops the request, after which the core drops the
-acknowledge. Core accesses therefore take several APB cycles with ``apb_pready`` low. APB registers complete without
-waiting for the core.
+acknowledge. APB registers complete without waiting for the core.
+
+``apb_pready`` is registered, so every access has at least one wait state. With ``apb_clk`` at 10 ns and ``clk`` at
+943 ps the access phase has these wait states:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Access
+     - Wait states
+   * - ``ID``, ``CORE_STATUS``, and any core-side access while ``core_ready`` is 0
+     - 1
+   * - Core registers, including ``DIR_*`` and refused accesses
+     - 4
+   * - ``SUB_ACCESS`` subscribe, unsubscribe or query, with no tick traffic
+     - 5
+   * - ``SUB_ACCESS`` flush
+     - 4 or more, until the flush has started
+
+The figures hold with no feed traffic. Under traffic a directory access may wait for a cycle without a lookup and a
+subscription access for a free edge in its partition, so either can take a wait state more, and a query waits while
+its bank takes ticks at the full rate.
 
 The core's ready flag is 0 from the start of a core reset until initialization has finished, and the APB side sees
 its synchronized copy (``CORE_STATUS.core_ready``). While that copy is 0, a core-side access completes at once with
@@ -917,9 +948,16 @@ Each reset acts on its own domain only, and no port accepts a transfer while the
      - After an APB reset, an access in the first APB cycle is served (waiting as above). After a core reset, a
        core-side access gets ``apb_pslverr`` until ``core_ready`` is 1, and is then served normally.
 
+Both resets pass through two-flop synchronizers, so the ports follow a reset with a lag. ``feed_ready`` and
+``apb_pready`` are low from the third rising edge of their own clock after the reset is asserted, and
+``egress_valid`` from the fourth, because the partition registers its reset once more. Until then a transfer can
+still complete. With ``test_mode`` at 1 the raw port resets bypass the synchronizers and the partition's reset
+register.
+
 After a core reset the top clears both directory ways in a sweep of 2,048 cycles that writes valid 0 with its check
-bits to every row, and each partition clears SUB and PEND, empties its lists and zeroes its sequence numbers. The
-core's ready flag and ``STATUS.init_done`` rise when all of this has finished.
+bits to every row, and each partition clears SUB and PEND, empties its lists and zeroes its sequence numbers.
+``STATUS.init_done`` rises when all of this has finished. The core's ready flag rises with it, but not before the
+core has seen the APB side's copy of the flag at 0, so the APB side sees even a short core reset.
 
 BIST
 ----
@@ -928,11 +966,13 @@ A write of 1 to ``BIST_CONTROL.START`` runs BIST on all 106 macros at the functi
 these steps:
 
 1. DRAIN. Feed beats stop being taken and the drain scheduler picks no new pops. The engine waits until the tick and
-   pop pipelines and every output buffer are empty. Buffered updates still leave under ``egress_ready``.
+   pop pipelines and every output buffer are empty. Buffered updates still leave under ``egress_ready``. A
+   subscription request or flush still outstanding is finished first.
 2. SETTLE. ``bist_enable`` rises to every partition and the directory, and 8 cycles pass.
 3. RUN. ``bist_start`` pulses to the partitions and the directory March starts. March C- (10N) runs on every macro.
    The PEND macros get one more element that checks the bit mask. A fail bit is set for each macro that mis-compares.
-4. EXIT. When every ``bist_done`` has risen the fail bits are recorded, and ``bist_enable`` falls 8 cycles later.
+4. EXIT. When every ``bist_done`` has risen the fail bits are recorded, ``bist_enable`` falls 8 cycles later, and
+   INIT starts after 8 more.
 5. INIT. The directory sweep and the partitions' initialization run, then the engine returns to service and takes
    beats again if ``CONTROL.ENABLE`` is 1.
 
@@ -940,16 +980,3 @@ Pending updates are dropped, because BIST overwrites every macro. After BIST the
 empty and must be reloaded, while the hash rows, the stash, counters and ``CONTROL`` keep their values.
 ``STATUS.bist_done`` and the fail registers then hold the result until the next START. No update leaves after the
 engine has entered SETTLE.
-
-Notes
------
-
-1. Updates that can still leave for a client after the first cycle in which its ``client_ready`` bit is low at the
-   port: value to be set from the drain unit.
-2. Read of a write-only register (``BIST_CONTROL``, ``DIR_WRITE``, ``SUB_ACCESS``): ``apb_pslverr`` or read 0, to be
-   set from the APB slave.
-3. ``BIST_CONTROL.START`` while BIST runs: ``apb_pslverr`` or ignored, to be set from the core registers.
-4. Codes of ``STATUS.bist_state``: to be set from the BIST sequencer.
-5. Point at which a flush write completes, and the behaviour of another ``SUB_ACCESS`` to the same partition while
-   its flush runs: to be set from the top.
-6. Whether ``CORE_STATUS.core_ready`` also falls during the initialization after BIST: to be set from the crossing.

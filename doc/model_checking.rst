@@ -197,8 +197,8 @@ The pipeline model was cut down to finish within five minutes:
   through the PEND bit of every notified client (see the table above). Because ticks are two edges apart, the read at
   P2 of one tick always follows the write at P3 of the one before.
 * Flush, the output buffer and its credits are left out. Q2 always delivers.
-* Only one bank and two clients of ORD macro 0 are modelled. Four clients on one macro (finding 1 of the design review) are covered
-  by the testbench run for that finding.
+* Only one bank and two clients of ORD macro 0 are modelled. Four clients on one macro (finding 1 of the design
+  review) are covered by the testbench run for that finding.
 * The liveness proof was too slow at this size (about 1,300 of 3.5 million constraints per second), so progress is
   checked as a bound on the head wait. A bank that takes ticks at the full rate can still hold its pops back for as
   long as the burst lasts, which the specification accepts.
@@ -232,11 +232,12 @@ Findings
    the same tick the wait is four edges (two writes, then two prefetch reads and the head buffer load). With four
    clients on one macro it grows to about eight edges. The protocol stays correct, but the drain loses those edges.
    Loading the written word into the head buffer when it holds the head would remove the wait.
-2. Refusal of a full list must be decided at P3. The specification lets P4 refuse the append, but the pending bit is
-   set at P3, so a refusal at P4 leaves the bit set with no entry, and the client never gets that instrument again.
-   The P3 stage must compare the list's count, plus its entry at P4, with 256 and leave the PEND bit clear. The
-   models do not reach a full list, since the host keeps the cap.
-3. Excluding P3 edges for the query is not needed (see Decisions), and it lets a query starve behind a hot bank.
+2. Refusal of a full list must be decided at P3. The pending bit is set at P3, so a refusal at P4 would leave the
+   bit set with no entry, and the client would never get that instrument again. The P3 stage must compare the list's
+   count, plus its entry at P4, with 256 and leave the PEND bit clear, which the RTL does. The models do not reach a
+   full list, since the host keeps the cap.
+3. Excluding P3 edges for the query is not needed (see Decisions), and it lets a query starve behind a hot bank. The
+   RTL still excludes the P3 edges of the query's bank, and the specification lists the wait as a known limitation.
 
 Directed tests
 --------------

@@ -151,11 +151,12 @@ The tick pipeline is fixed in length and never stalls.
    * - P2
      - The SUB word, the PEND word of the tick's bank and the LVS word of its bank are read.
    * - P3
-     - The tick computes newly = subscribed AND NOT pending for its client lane, merges the payload into its half of
-       the LVS word, and writes the LVS word and the newly bits of PEND (masked). Newly is registered.
+     - The tick computes newly = subscribed AND NOT pending AND NOT full for its client lanes, merges the payload
+       into its half of the LVS word, and writes the LVS word and the newly bits of PEND (masked). Newly is
+       registered. A client whose list is full is refused here, so its pending bit is never set.
    * - P4
-     - Each client in newly appends the index to its list. A full list refuses the append, and the refusals of
-       the tick are added to the partition's overflow counter one edge later.
+     - Each client in newly appends the index to its list. The refusals of the tick are added to the partition's
+       overflow counter one edge later.
 
 The LVS read data feeds the write data of the same macro, whose pins lie on one edge, so the read-modify-write stays
 local. Because ticks come at least two cycles apart, the next tick's read at P2 always follows the previous tick's
@@ -192,8 +193,9 @@ The drain pipeline issues at most one pop per cycle.
 ``egress_ready`` and ``client_ready`` arrive 424 ps into the cycle and are registered before they steer the pick, so
 pops are issued against credits for free output buffer entries. A credit is taken at Q0 and comes back after its
 update is transferred and the registered ``egress_ready`` has been seen. To sustain one update per cycle the buffer
-needs one entry per cycle of that loop from pick to output and back, which is at least four. The number of updates
-that can still leave for a client after its ``client_ready`` bit falls is given in the interface description.
+needs one entry per cycle of that loop from pick to output and back, which is at least four, and it has four. The
+number of updates that can still leave for a client after its ``client_ready`` bit falls is given in the interface
+description.
 
 The update word is {sequence[15:0], client[4:0], index[10:0], payload[63:0]}. The sequence counts the client's updates
 and restarts at 0 after reset and BIST.
@@ -213,11 +215,14 @@ This keeps one invariant: a client's pending bit for an instrument is set exactl
 client's list. No list then holds an instrument twice, and no list holds more entries than the client has
 subscriptions plus recently unsubscribed instruments still pending. The host keeps that sum at or below 256, so a
 list never wraps onto unpopped entries. A full list refuses an append and leaves the pending bit clear, which keeps
-the invariant even if the host breaks the cap.
+the invariant even if the host breaks the cap. The refusal must be decided at P3, where the pending bit is written.
+A refusal at P4 would come after the bit is set and leave it set with no list entry, so the client would never get
+that instrument again.
 
 The protocol of ticks, pops and subscription changes is model-checked in Murphi (``make model``) at two instruments
 that share an LVS word and two clients. One model covers the messages and one the tick and drain pipelines cycle by
-cycle. Their results and what they leave out are recorded here once they have run (see note 1).
+cycle. Their results, what they leave out and the decisions they forced are given in ``doc/model_checking.rst``
+(Model checking of the tick and pop protocol).
 
 Conflation and its limits
 -------------------------
@@ -254,6 +259,12 @@ SUB word on edges that no tick uses for its P2 read. Unsubscribe only clears the
 and the host counts it against the client's cap until a query shows the pending bit clear. A query reads the
 subscribed and pending bits at one edge that no tick on the bank holds. A flush empties a client's list without
 output, popping as if the client were ready, which frees a list held by a client that is not ready.
+
+The query's edge has neither a tick's P2 read nor a P3 write on the query's bank. A bank that takes ticks at the full
+rate leaves no such edge, so a query on one of its instruments waits until the burst ends. This is a known
+limitation. Subscribe and unsubscribe avoid only the P2 edges and are not held up. The pipeline model shows that
+avoiding the P2 edges alone would also be safe for the query, because a query at a tick's P3 edge returns the bit
+before that tick, and that change would remove the wait.
 
 Initialization, BIST and modes
 ------------------------------
@@ -307,7 +318,8 @@ Test
 
 The design has full scan with synchronous resets only, because ASAP7 scan flops have no asynchronous reset. The raw
 resets pass through two-flop synchronizers, and ``test_mode`` selects the raw port reset instead, so the reset is
-controlled from the pin during scan. Scan flops are swapped in and stitched by our own OpenDB script, because
+controlled from the pin during scan. Each partition registers its reset once more, and ``test_mode`` bypasses that
+register as well. Scan flops are swapped in and stitched by our own OpenDB script, because
 ``scan_replace`` fails on ASAP7.
 
 There are 12 chains in each partition and 4 at the top, 100 in all, each between its own ``scan_in`` and
@@ -316,10 +328,12 @@ the top. All 100 shift together, so the longest chain may be at most 10% longer 
 
 With F\ :sub:`p` flops in a partition and F\ :sub:`t` at the top, the partition chains are F\ :sub:`p`/12 long and the
 top chains F\ :sub:`t`/4. Keeping them within 10% of each other needs 0.30 F\ :sub:`p` <= F\ :sub:`t` <= 0.37
-F\ :sub:`p`, or about one third of a partition's flops at the top. Our first estimate of about 3,300 flops per
-partition (275 per chain) allows 1,000 to 1,210 at the top, against an estimate of 1,333. We count the flops at first
-synthesis. The pair tap stations (about 84 flops each for the tick alone) are the lever if the top runs long, because
-the broadcast register can reach the farthest pair in one cycle.
+F\ :sub:`p`, or about one third of a partition's flops at the top. Synthesis of the RTL at commit dd15676 with
+yosys counts 5,159 flops in a partition (12 chains of 430) and 1,793 at the top (4 chains of 448), with the four
+pair tap stations kept apart. The top is 0.35 of a partition, and its chains are 4.2% longer than the partition's.
+The overflow counters moved from the top into the partitions for this balance, and because the architecture places
+them there. The pair tap stations (84 flops each) remain the lever if the top grows, because the broadcast register
+can reach the farthest pair in one cycle.
 
 The top's four chains also carry the APB-domain flops. In ``shift`` both clocks run at 5 ns in phase, and a lockup
 latch (DLLx1) sits wherever a chain passes from one clock to the other. Clock gates are ICGx1 cells behind the
@@ -506,26 +520,27 @@ calls for one.
      - Cycles
      - Note
    * - DRAIN
-     - 0 and up
-     - Depends on ``egress_ready``, 0 when idle
+     - 32 and up
+     - 32 cycles without a beat in the top's pipeline or a subscription request outstanding
    * - SETTLE
      - 8
      -
    * - RUN, directory March C- over 2,048 rows
-     - 20,480
-     - Sets the run. Partitions need 10 x 256 plus the PEND element
+     - 20,484
+     - Sets the run. A partition's March takes 3,079
    * - EXIT
-     - 8
-     -
+     - 16
+     - ``bist_enable`` falls after 8
    * - INIT, directory sweep
-     - 2,048
+     - 2,050
      - Partitions initialize in parallel in 256
    * - Total on an idle engine
-     - about 22,550
+     - about 22,600
      - Limit 24,000
 
 The March run itself takes about 20,500 cycles, and the whole request from START to service on an idle engine about
-22,550, both within the limit of 24,000 cycles.
+22,600, both within the limit of 24,000 cycles. The 8 cycles at the end of EXIT let every partition's macro muxes
+return to the functional side before the initialization starts.
 
 Resets
 ------
@@ -537,9 +552,3 @@ the feed and the egress streams running. No port accepts a transfer while the lo
 an APB reset. The crossing treats core reset and initialization as one state that the APB side must see before any
 core-side access is served again. The interface description gives the outcome of an access that meets a reset of
 either side.
-
-Notes
------
-
-1. Results of the Murphi models, what they leave out, and the decisions they forced: to be added when the models
-   have run.
