@@ -578,7 +578,7 @@ nothing:
 * the address is not in the table
 * a write to a read-only register
 * a read of a write-only register
-* any core register while the core is in reset or in initialization
+* any core register while the core is in reset or in the initialization that follows it
 * ``DIR_*``, ``STASH``, ``HASH0_ROW``, ``HASH1_ROW`` and ``SUB_*`` while ``STATUS.bist_busy`` is 1
 * ``SUB_ACCESS`` refused by the partition (``cfg_error``)
 * a write of 1 to ``BIST_CONTROL.START`` while ``STATUS.bist_busy`` is 1.
@@ -877,7 +877,9 @@ then write it, and no pop, query or host write may use the bank at those edges.
        started sees the old word. For beats in between the order is free. The same holds for ``STASH`` and the hash
        rows, and the host should clear ``CONTROL.ENABLE`` while it reseeds and reloads a way.
    * - Host access during initialization
-     - Completes at once with ``apb_pslverr`` and changes nothing. This holds after a core reset and after BIST.
+     - After a core reset, every core-side access completes at once with ``apb_pslverr`` and changes nothing
+       until ``core_ready`` is 1. In the initialization after BIST ``core_ready`` stays 1, and only ``DIR_*``,
+       ``STASH``, ``HASH*`` and ``SUB_*`` are refused, since ``STATUS.bist_busy`` is still 1.
    * - Host access during BIST
      - ``DIR_*``, ``STASH``, ``HASH*`` and ``SUB_*`` complete with ``apb_pslverr``. Counters, ``CONTROL`` and
        ``STATUS`` are served. A write to ``CONTROL.ENABLE`` takes effect when service resumes.
@@ -931,14 +933,16 @@ Each reset acts on its own domain only, and no port accepts a transfer while the
    * - Core reset alone
      - Everything in the core domain resets. The directory and subscriptions are cleared, the lists emptied, the
        hash rows and stash return to their reset values, counters go to 0 and ``CONTROL.ENABLE`` to 0.
-       ``feed_ready`` and every ``egress_valid`` are low from the reset until initialization ends, and an update being
+       ``feed_ready`` and every ``egress_valid`` are low from the reset (after the lag below) until initialization
+       ends, and an update being
        offered at egress is withdrawn. The APB side keeps its state, and ``ID`` and ``CORE_STATUS`` still answer.
    * - Core reset during an APB access
      - If the core's ready flag falls while the APB side waits for the acknowledge, the access completes with
        ``apb_pslverr`` and the request is dropped. The core ignores any request raised before its reset ended until
        it has seen the request low. A write in progress is undone by the reset.
    * - APB reset alone
-     - ``apb_pready`` is low and no transfer completes while ``apb_rst_n`` is asserted. The core domain is untouched,
+     - ``apb_pready`` is low and no transfer completes while the synchronized APB reset is active, which begins on
+       the third ``apb_clk`` edge after ``apb_rst_n`` falls (below). The core domain is untouched,
        and feed, egress, the directory and subscriptions keep running.
    * - APB reset during a core-side access
      - The core finishes the access on the fields it copied, so a write takes effect. After the reset the APB side
@@ -965,18 +969,21 @@ BIST
 A write of 1 to ``BIST_CONTROL.START`` runs BIST on all 106 macros at the functional clock. The engine goes through
 these steps:
 
-1. DRAIN. Feed beats stop being taken and the drain scheduler picks no new pops. The engine waits until the tick and
-   pop pipelines and every output buffer are empty. Buffered updates still leave under ``egress_ready``. A
-   subscription request or flush still outstanding is finished first.
-2. SETTLE. ``bist_enable`` rises to every partition and the directory, and 8 cycles pass.
+1. DRAIN. Feed beats stop being taken. The engine waits until its own lookup pipeline and the pair stations are
+   empty and any subscription request or flush still outstanding has finished, then 32 more cycles, so the last
+   tick has passed P3 in every partition.
+2. SETTLE. ``bist_enable`` rises to every partition and the directory, and 8 cycles pass. A partition picks no new
+   pop once it sees ``bist_enable``, lets the pops already picked finish, and then switches its macros to the March
+   engine. Updates already in its output buffer (at most five) still leave under ``egress_ready``, during BIST too.
 3. RUN. ``bist_start`` pulses to the partitions and the directory March starts. March C- (10N) runs on every macro.
    The PEND macros get one more element that checks the bit mask. A fail bit is set for each macro that mis-compares.
-4. EXIT. When every ``bist_done`` has risen the fail bits are recorded, ``bist_enable`` falls 8 cycles later, and
-   INIT starts after 8 more.
+4. EXIT. When the directory and every partition report done, ``STATUS.bist_done`` rises and the fail registers hold
+   the result. ``bist_enable`` falls 8 cycles later, and INIT starts after 8 more.
 5. INIT. The directory sweep and the partitions' initialization run, then the engine returns to service and takes
    beats again if ``CONTROL.ENABLE`` is 1.
 
 Pending updates are dropped, because BIST overwrites every macro. After BIST the directory and subscriptions are
 empty and must be reloaded, while the hash rows, the stash, counters and ``CONTROL`` keep their values.
-``STATUS.bist_done`` and the fail registers then hold the result until the next START. No update leaves after the
-engine has entered SETTLE.
+``STATUS.bist_done`` and the fail registers hold the result until the next START, and ``STATUS.bist_busy`` stays 1
+until INIT ends. No update is picked after a partition has seen ``bist_enable``, so a client that keeps ``client_ready``
+low from before the START write receives nothing until the engine is back in service.

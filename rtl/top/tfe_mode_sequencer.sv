@@ -119,6 +119,7 @@ module tfe_mode_sequencer (
           if (directory_done && partitions_done && !bist_start) begin
             state <= EXIT;
             count <= 6'd0;
+            bist_done <= 1'b1;
           end
         end
         EXIT: begin
@@ -136,7 +137,6 @@ module tfe_mode_sequencer (
             state <= IDLE;
             core_ready <= 1'b1;
             bist_busy <= 1'b0;
-            bist_done <= bist_busy;
           end
         end
       endcase
