@@ -1,5 +1,5 @@
 // Lookup pipeline from the feed register to the broadcast register.
-// A beat of a known type reads both ways at edge 1; at edge 3 the corrected
+// Every beat reads both ways at edge 1; at edge 3 the corrected
 // words and the stash result are compared with its locate code, and the first
 // hit in the order way 0, way 1, stash becomes the broadcast tick. Type,
 // payload and locate are taken from the feed register at edge 2, which holds
@@ -36,6 +36,8 @@ module tfe_lookup_select (
   logic        type_known;
   logic        lookup1;
   logic        lookup2;
+  logic        known1;
+  logic        known2;
   logic [15:0] locate2;
   logic        field_clk;
   logic [1:0]  way_hit;
@@ -44,16 +46,21 @@ module tfe_lookup_select (
   logic [10:0] hit_index;
 
   assign type_known = (beat_type == tfe_pkg::TYPE_UPDATE) || (beat_type == tfe_pkg::TYPE_IMAGE);
-  assign lookup_valid = beat_valid && type_known;
+  // Every beat reads both ways, so a corrected word is counted whatever the beat's type.
+  assign lookup_valid = beat_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lookup1 <= 1'b0;
       lookup2 <= 1'b0;
+      known1 <= 1'b0;
+      known2 <= 1'b0;
       type_drop <= 1'b0;
     end else begin
       lookup1 <= lookup_valid;
       lookup2 <= lookup1;
+      known1 <= beat_valid && type_known;
+      known2 <= known1;
       type_drop <= beat_valid && !type_known;
     end
   end
@@ -114,9 +121,9 @@ module tfe_lookup_select (
       ecc_drop <= 1'b0;
       corrected <= 2'd0;
     end else begin
-      tick_valid <= lookup2 && any_hit;
-      miss <= lookup2 && !any_hit && !any_double;
-      ecc_drop <= lookup2 && !any_hit && any_double;
+      tick_valid <= known2 && any_hit;
+      miss <= known2 && !any_hit && !any_double;
+      ecc_drop <= known2 && !any_hit && any_double;
       corrected <= lookup2 ? {way_single[0] && way_single[1], way_single[0] ^ way_single[1]} : 2'd0;
     end
   end
