@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/clients.mk
 
 SIGNOFF ?= signoff
 LEVELS := tfe_partition tfe_engine
