@@ -5,9 +5,8 @@ cd "$(dirname "$0")/.."
 
 work=${WORK:-build/clients}
 sizes=${CLIENT_SIZES:-12 20}
-jobs=${CHECK_JOBS:-4}
+jobs=${CHECK_JOBS:-3}
 run_seconds=${RUN_SECONDS:-600}
-opt_fast=${OPT_FAST_LEVEL:--O0}
 mkdir -p "$work"
 
 fail() {
@@ -88,12 +87,10 @@ for clients in $sizes; do
   echo "PASS  lint at $clients clients"
 
   # Bench build
-  # The bench's test process becomes one coroutine of about a million lines that no split can cut, and gcc needs
-  # well over 20 minutes for it at -O1 against 3 at -O0. So the fast code is built at -O0 and the rest at -O1.
   rm -rf "$dir/obj"
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module "$bench_top" -Itb \
-    --Mdir "$dir/obj" -j "$jobs" --output-split-cfuncs 1000 --output-groups 4 \
-    -MAKEFLAGS "OPT_FAST=$opt_fast OPT_SLOW=-O1 OPT_GLOBAL=-O1" \
+    --Mdir "$dir/obj" -j "$jobs" --output-split-cfuncs 2000 --output-groups 6 \
+    -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" \
     $model_files $files $bench_files > "$dir/build.log" 2>&1 \
     || { tail -20 "$dir/build.log"; fail "bench build at $clients clients, see $dir/build.log"; }
   [ -x "$dir/obj/V$bench_top" ] || fail "no bench executable at $clients clients"

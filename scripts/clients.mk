@@ -1,7 +1,7 @@
 # Lint and bench smoke run at the edges of the accepted client range
 
 CLIENT_SIZES ?= 12 20
-CHECK_JOBS ?= 4
+CHECK_JOBS ?= 3
 
 .PHONY: check-clients
 

@@ -18,10 +18,13 @@ module tfe_engine_tb;
   // bench decides who it notifies 11 edges later.
   localparam int EVAL_DELAY = 11;
 
-  // Updates that may still leave for a client after its first cycle with client_ready low.
-  // The interface leaves this to the drain unit, so the bench holds the pipeline (three
-  // pops) plus the four-entry output buffer and one credit.
-  localparam int STOP_LIMIT = 8;
+  // Updates that may still leave for a client after its first cycle with client_ready low
+  localparam int STOP_LIMIT = 5;
+
+  // Edges after a reset pin falls before the ports follow it: feed_ready and apb_pready from
+  // the third, egress_valid from the fourth
+  localparam int FEED_RESET_LAG = 3;
+  localparam int EGRESS_RESET_LAG = 4;
 
   // Register map
   localparam logic [11:0] REG_ID = 12'h000;
@@ -126,8 +129,6 @@ module tfe_engine_tb;
 
   // The APB clock starts at an odd offset so that its edges walk across the core clock.
   initial begin : apb_clock
-    if (!$value$plusargs("apb_ns=%f", apb_period_ns))
-      apb_period_ns = 10.0;
     #3.217;
     forever begin
       #(apb_period_ns / 2.0) apb_clk = 1'b1;
@@ -197,8 +198,7 @@ module tfe_engine_tb;
       apb_reset_edges++;
     else
       apb_reset_edges = 0;
-    // the synchronizer lets two edges pass before the APB side is in reset
-    if (apb_reset_edges > 2 && apb_pready && apb_psel && apb_penable)
+    if (apb_reset_edges > FEED_RESET_LAG && apb_pready && apb_psel && apb_penable)
       error("apb_pready high during APB reset");
     case (apb_phase)
       1: begin
@@ -265,8 +265,7 @@ module tfe_engine_tb;
     apb_request_data = write_data;
     apb_done = 1'b0;
     apb_request = 1'b1;
-    while (!apb_done)
-      @(posedge apb_clk);
+    wait (apb_done);
     apb_request = 1'b0;
     read_data = apb_done_data;
     slave_error = apb_done_error;
@@ -274,55 +273,61 @@ module tfe_engine_tb;
     apb_done = 1'b0;
   endtask
 
+  // Host operations run in one server process, so that every APB sequence exists once in the
+  // compiled bench; the tasks that tests call only post a request and wait.
+  typedef enum int {HOST_WRITE_RAW, HOST_READ_RAW, HOST_WRITE, HOST_READ, HOST_EXPECT, HOST_WRITE_REFUSED,
+                    HOST_READ_REFUSED, HOST_SUB, HOST_QUERY, HOST_FLUSH} host_op_t;
+  bit host_request = 1'b0;
+  host_op_t host_op = HOST_READ;
+  logic [11:0] host_address = '0;
+  logic [31:0] host_data = '0;
+  string host_what = "";
+  int host_partition = 0;
+  int host_client = 0;
+  int host_index = 0;
+  int host_sub_op = 0;
+  logic [31:0] host_result = '0;
+  bit host_error = 1'b0;
+
+  task automatic host_call(host_op_t op, logic [11:0] address, logic [31:0] data, string what);
+    host_op = op;
+    host_address = address;
+    host_data = data;
+    host_what = what;
+    host_request = 1'b1;
+    wait (!host_request);
+  endtask
+
   task automatic apb_write_raw(input logic [11:0] address, input logic [31:0] data, output bit slave_error);
-    logic [31:0] unused;
-    bit aborted;
-    apb_access(1'b1, address, data, unused, slave_error, aborted);
-    if (aborted)
-      slave_error = 1'b1;
+    host_call(HOST_WRITE_RAW, address, data, "");
+    slave_error = host_error;
   endtask
 
   task automatic apb_read_raw(input logic [11:0] address, output logic [31:0] data, output bit slave_error);
-    bit aborted;
-    apb_access(1'b0, address, 32'h0, data, slave_error, aborted);
-    if (aborted)
-      slave_error = 1'b1;
+    host_call(HOST_READ_RAW, address, 32'h0, "");
+    data = host_result;
+    slave_error = host_error;
   endtask
 
   task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
-    bit slave_error;
-    apb_write_raw(address, data, slave_error);
-    if (slave_error)
-      error($sformatf("write 0x%08h to 0x%03h completed with pslverr", data, address));
+    host_call(HOST_WRITE, address, data, "");
   endtask
 
   task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
-    bit slave_error;
-    apb_read_raw(address, data, slave_error);
-    if (slave_error)
-      error($sformatf("read of 0x%03h completed with pslverr", address));
+    host_call(HOST_READ, address, 32'h0, "");
+    data = host_result;
   endtask
 
   task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected, input string what);
-    logic [31:0] data;
-    reg_read(address, data);
-    if (data !== expected)
-      error($sformatf("%s: 0x%03h reads 0x%08h, expected 0x%08h", what, address, data, expected));
+    host_call(HOST_EXPECT, address, expected, what);
   endtask
 
   task automatic expect_pslverr_write(input logic [11:0] address, input logic [31:0] data, input string what);
-    bit slave_error;
-    apb_write_raw(address, data, slave_error);
-    if (!slave_error)
-      error($sformatf("%s: write to 0x%03h completed without pslverr", what, address));
+    host_call(HOST_WRITE_REFUSED, address, data, what);
   endtask
 
   task automatic expect_pslverr_read(input logic [11:0] address, input string what);
-    logic [31:0] data;
-    bit slave_error;
-    apb_read_raw(address, data, slave_error);
-    if (!slave_error)
-      error($sformatf("%s: read of 0x%03h completed without pslverr", what, address));
+    host_call(HOST_READ_REFUSED, address, 32'h0, what);
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -431,6 +436,11 @@ module tfe_engine_tb;
   int latest_on_index [INSTRUMENTS];
   int eval_queue [$];
 
+  // Loop bounds set at run time, which keeps the compiler from unrolling the scoreboard loops
+  int parts_run = 0;
+  int clients_run = 0;
+  bit evaluate_now = 1'b0;
+
   // Per client and instrument
   byte sub_state [KEYS];
   int sub_changed_serial [KEYS];
@@ -531,8 +541,8 @@ module tfe_engine_tb;
     longint taken;
     index = tick_index[serial];
     taken = tick_cycle[serial];
-    for (int p = 0; p < PARTS; p++)
-      for (int c = 0; c < CLIENTS; c++) begin
+    for (int p = 0; p < parts_run; p++)
+      for (int c = 0; c < clients_run; c++) begin
         int k;
         int pc;
         bit ambiguous;
@@ -656,7 +666,6 @@ module tfe_engine_tb;
       return;
     end
     // the tick carried must be newer than the last one delivered, and notified since
-    evaluate_due(8);
     if (serial <= last_delivered[k]) begin
       error($sformatf("partition %0d client %0d index %0d: tick %0d after tick %0d (stale or duplicate)", partition,
                       client, index, serial, last_delivered[k]));
@@ -717,10 +726,16 @@ module tfe_engine_tb;
     return list_count[partition * CLIENTS + client];
   endfunction
 
-  function automatic void scoreboard_final(string where);
+  task automatic scoreboard_final(string where);
+    evaluate_now = 1'b1;
+    repeat (2) @(posedge clk);
+    evaluate_now = 1'b0;
+    scoreboard_check(where);
+  endtask
+
+  function automatic void scoreboard_check(string where);
     int missing;
     missing = 0;
-    evaluate_due(0);
     for (int k = 0; k < KEYS; k++)
       if (definite_last[k] > last_delivered[k]) begin
         missing++;
@@ -782,7 +797,8 @@ module tfe_engine_tb;
     if (feed_valid && feed_ready) begin
       if (feed_taken_last)
         error("feed beat taken in the cycle after a taken beat");
-      if (feed_forbidden || (!enable_model && cycle > enable_off_cycle + 3) || rst_low_cycles > 3)
+      if (feed_forbidden || (!enable_model && cycle > enable_off_cycle + FEED_RESET_LAG) ||
+          rst_low_cycles > FEED_RESET_LAG)
         error("feed beat taken while the engine may not take one");
       beat_taken(feed_current);
       feed_taken_total++;
@@ -794,19 +810,22 @@ module tfe_engine_tb;
     end else begin
       if (feed_ready && feed_taken_last)
         error("feed_ready high in the cycle after a taken beat");
-      if (feed_ready && (feed_forbidden || (!enable_model && cycle > enable_off_cycle + 3) || rst_low_cycles > 3))
+      if (feed_ready && (feed_forbidden || (!enable_model && cycle > enable_off_cycle + FEED_RESET_LAG) ||
+          rst_low_cycles > FEED_RESET_LAG))
         error("feed_ready high while the engine is disabled, in reset or in BIST");
       feed_taken_last = 1'b0;
     end
 
-    // scoreboard notifications
-    evaluate_due(EVAL_DELAY);
+    // scoreboard notifications; an update no sooner than 8 edges after its beat settles its own
+    evaluate_due((evaluate_now || egress_valid != 0) ? 8 : EVAL_DELAY);
+    if (evaluate_now)
+      evaluate_due(0);
 
     // egress
-    for (int p = 0; p < PARTS; p++) begin
+    for (int p = 0; p < parts_run; p++) begin
       logic [UPDATE_W-1:0] word;
       word = egress_data[p * UPDATE_W +: UPDATE_W];
-      if (rst_low_cycles > 3 && egress_valid[p])
+      if (rst_low_cycles > EGRESS_RESET_LAG && egress_valid[p])
         error($sformatf("egress_valid[%0d] high during core reset", p));
       if (egress_waiting[p] && rst_n && rst_low_cycles == 0) begin
         if (!egress_valid[p])
@@ -915,7 +934,6 @@ module tfe_engine_tb;
     waited = 0;
     forever begin
       @(posedge clk);
-      evaluate_due(EVAL_DELAY);
       busy = eval_queue.size();
       for (int pc = 0; pc < CLIENT_KEYS; pc++)
         if (client_ready_want[pc])
@@ -1005,24 +1023,12 @@ module tfe_engine_tb;
   endtask
 
   task automatic sub_access(int partition, int client, int index, int op, output bit slave_error);
-    int k;
-    byte previous_state;
-    k = key_of(partition, client < CLIENTS ? client : 0, index);
-    previous_state = sub_state[k];
-    if ((op == OP_SUBSCRIBE || op == OP_UNSUBSCRIBE) && client < CLIENTS) begin
-      sub_state[k] = 2;
-      sub_changed_cycle[k] = cycle;
-      sub_changed_serial[k] = next_serial;
-    end
-    apb_write_raw(REG_SUB_ACCESS, {6'b0, 2'(op), 5'b0, 3'(partition), 5'(client), 11'(index)}, slave_error);
-    if ((op == OP_SUBSCRIBE || op == OP_UNSUBSCRIBE) && client < CLIENTS) begin
-      if (slave_error)
-        sub_state[k] = previous_state;
-      else
-        sub_state[k] = (op == OP_SUBSCRIBE) ? 1 : 0;
-      sub_changed_cycle[k] = cycle;
-      sub_changed_serial[k] = next_serial;
-    end
+    host_partition = partition;
+    host_client = client;
+    host_index = index;
+    host_sub_op = op;
+    host_call(HOST_SUB, REG_SUB_ACCESS, 32'h0, "");
+    slave_error = host_error;
   endtask
 
   task automatic subscribe(int partition, int client, int index);
@@ -1039,42 +1045,104 @@ module tfe_engine_tb;
       error($sformatf("unsubscribe %0d/%0d/%0d refused", partition, client, index));
   endtask
 
-  task automatic query(int partition, int client, int index, output bit subscribed, output bit pending);
-    bit slave_error;
-    logic [31:0] result;
-    sub_access(partition, client, index, OP_QUERY, slave_error);
-    if (slave_error)
-      error($sformatf("query %0d/%0d/%0d refused", partition, client, index));
-    reg_read(REG_SUB_RESULT, result);
-    subscribed = result[0];
-    pending = result[1];
-  endtask
-
   task automatic query_expect(int partition, int client, int index, bit subscribed, bit pending, string where);
-    bit got_subscribed;
-    bit got_pending;
-    query(partition, client, index, got_subscribed, got_pending);
-    if (got_subscribed !== subscribed || got_pending !== pending)
-      error($sformatf("%s: query %0d/%0d/%0d gives subscribed %0d pending %0d, expected %0d %0d", where, partition,
-                      client, index, got_subscribed, got_pending, subscribed, pending));
+    host_partition = partition;
+    host_client = client;
+    host_index = index;
+    host_call(HOST_QUERY, REG_SUB_ACCESS, {30'b0, pending, subscribed}, where);
   endtask
 
   task automatic flush(int partition, int client, string where);
-    bit slave_error;
-    logic [31:0] busy;
-    int polls;
-    sub_access(partition, client, 0, OP_FLUSH, slave_error);
-    if (slave_error)
-      error($sformatf("%s: flush %0d/%0d refused", where, partition, client));
-    polls = 0;
-    do begin
-      reg_read(REG_FLUSH_BUSY, busy);
-      polls++;
-    end while (busy[partition] && polls < 200);
-    if (busy[partition])
-      error($sformatf("%s: flush of %0d/%0d never ended", where, partition, client));
-    scoreboard_flushed(partition, client);
+    host_partition = partition;
+    host_client = client;
+    host_call(HOST_FLUSH, REG_SUB_ACCESS, 32'h0, where);
   endtask
+
+  task automatic host_execute();
+    logic [31:0] data;
+    bit slave_error;
+    bit aborted;
+    bit is_write;
+    logic [11:0] address;
+    logic [31:0] write_data;
+    int k;
+    byte previous_state;
+    bit changes;
+    address = host_address;
+    write_data = host_data;
+    is_write = host_op inside {HOST_WRITE_RAW, HOST_WRITE, HOST_WRITE_REFUSED, HOST_SUB, HOST_QUERY, HOST_FLUSH};
+    changes = 1'b0;
+    k = 0;
+    if (host_op == HOST_QUERY || host_op == HOST_FLUSH)
+      host_sub_op = (host_op == HOST_QUERY) ? OP_QUERY : OP_FLUSH;
+    if (host_op inside {HOST_SUB, HOST_QUERY, HOST_FLUSH}) begin
+      write_data = {6'b0, 2'(host_sub_op), 5'b0, 3'(host_partition), 5'(host_client), 11'(host_index)};
+      changes = (host_sub_op == OP_SUBSCRIBE || host_sub_op == OP_UNSUBSCRIBE) && host_client < CLIENTS;
+    end
+    if (changes) begin
+      k = key_of(host_partition, host_client, host_index);
+      previous_state = sub_state[k];
+      sub_state[k] = 2;
+      sub_changed_cycle[k] = cycle;
+      sub_changed_serial[k] = next_serial;
+    end
+    apb_access(is_write, address, write_data, data, slave_error, aborted);
+    host_result = data;
+    host_error = slave_error || aborted;
+    if (changes) begin
+      if (host_error)
+        sub_state[k] = previous_state;
+      else
+        sub_state[k] = (host_sub_op == OP_SUBSCRIBE) ? 1 : 0;
+      sub_changed_cycle[k] = cycle;
+      sub_changed_serial[k] = next_serial;
+    end
+    case (host_op)
+      HOST_WRITE, HOST_READ:
+        if (host_error)
+          error($sformatf("%s of 0x%03h completed with pslverr", is_write ? "write" : "read", address));
+      HOST_EXPECT:
+        if (host_error)
+          error($sformatf("%s: read of 0x%03h completed with pslverr", host_what, address));
+        else if (data !== host_data)
+          error($sformatf("%s: 0x%03h reads 0x%08h, expected 0x%08h", host_what, address, data, host_data));
+      HOST_WRITE_REFUSED, HOST_READ_REFUSED:
+        if (!host_error)
+          error($sformatf("%s: access to 0x%03h completed without pslverr", host_what, address));
+      HOST_QUERY: begin
+        if (host_error)
+          error($sformatf("%s: query %0d/%0d/%0d refused", host_what, host_partition, host_client, host_index));
+        apb_access(1'b0, REG_SUB_RESULT, 32'h0, data, slave_error, aborted);
+        if (slave_error || aborted)
+          error("read of SUB_RESULT refused");
+        else if (data[1:0] !== host_data[1:0])
+          error($sformatf("%s: query %0d/%0d/%0d gives subscribed %0d pending %0d, expected %0d %0d", host_what,
+                          host_partition, host_client, host_index, data[0], data[1], host_data[0], host_data[1]));
+      end
+      HOST_FLUSH: begin
+        int polls;
+        if (host_error)
+          error($sformatf("%s: flush %0d/%0d refused", host_what, host_partition, host_client));
+        polls = 0;
+        do begin
+          apb_access(1'b0, REG_FLUSH_BUSY, 32'h0, data, slave_error, aborted);
+          polls++;
+        end while (data[host_partition] && polls < 200);
+        if (data[host_partition])
+          error($sformatf("%s: flush of %0d/%0d never ended", host_what, host_partition, host_client));
+        scoreboard_flushed(host_partition, host_client);
+      end
+      default: ;
+    endcase
+  endtask
+
+  initial begin : host_server
+    forever begin
+      wait (host_request);
+      host_execute();
+      host_request = 1'b0;
+    end
+  end
 
   task automatic set_enable(bit value);
     if (value)
@@ -1108,13 +1176,24 @@ module tfe_engine_tb;
   endtask
 
   task automatic check_counters(string where);
-    reg_expect(REG_FEED_COUNT, 32'(expected_feed_count), {where, ": FEED_COUNT"});
-    reg_expect(REG_MISS_COUNT, 32'(expected_miss_count), {where, ": MISS_COUNT"});
-    reg_expect(REG_TYPE_DROP_COUNT, 32'(expected_type_drop_count), {where, ": TYPE_DROP_COUNT"});
-    reg_expect(REG_ECC_DROP_COUNT, 32'(expected_ecc_drop_count), {where, ": ECC_DROP_COUNT"});
-    reg_expect(REG_ECC_CORRECTED_COUNT, 32'(expected_ecc_corrected_count), {where, ": ECC_CORRECTED_COUNT"});
-    for (int p = 0; p < PARTS; p++)
-      reg_expect(REG_OVERFLOW_COUNT + 12'(4 * p), 32'(expected_overflow[p]), {where, ": OVERFLOW_COUNT"});
+    logic [11:0] addresses [13];
+    longint values [13];
+    addresses[0] = REG_FEED_COUNT;
+    values[0] = expected_feed_count;
+    addresses[1] = REG_MISS_COUNT;
+    values[1] = expected_miss_count;
+    addresses[2] = REG_TYPE_DROP_COUNT;
+    values[2] = expected_type_drop_count;
+    addresses[3] = REG_ECC_DROP_COUNT;
+    values[3] = expected_ecc_drop_count;
+    addresses[4] = REG_ECC_CORRECTED_COUNT;
+    values[4] = expected_ecc_corrected_count;
+    for (int p = 0; p < PARTS; p++) begin
+      addresses[5 + p] = REG_OVERFLOW_COUNT + 12'(4 * p);
+      values[5 + p] = expected_overflow[p];
+    end
+    for (int n = 0; n < 13; n++)
+      reg_expect(addresses[n], 32'(values[n]), {where, ": counter"});
   endtask
 
   // Power-up: both resets, then wait for initialization
@@ -1137,14 +1216,15 @@ module tfe_engine_tb;
   // ---------------------------------------------------------------------------------------------
   initial begin : main
     int seed;
+    parts_run = PARTS;
+    clients_run = CLIENTS;
     for (int i = 0; i < INSTRUMENTS; i++)
       code_of_index[i] = -1;
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    $display("tfe_engine_tb: test %s, CLIENTS %0d, core period %0.3f ns, APB period %0.1f ns", test_name, CLIENTS,
-             period_ns, apb_period_ns);
+    $display("tfe_engine_tb: test %s, CLIENTS %0d, core period %0.3f ns", test_name, CLIENTS, period_ns);
     case (test_name)
       "smoke": test_smoke();
       "workload": test_workload();
@@ -1161,8 +1241,8 @@ module tfe_engine_tb;
       "config_races": test_config_races();
       default: error($sformatf("unknown test %s", test_name));
     endcase
-    $display("tfe_engine_tb: %0d cycles, %0d APB accesses, %0d beats taken, %0d updates", cycle, apb_accesses,
-             feed_taken_total, updates_total);
+    $display("tfe_engine_tb: %0d cycles, %0d APB accesses at %0.1f ns, %0d beats taken, %0d updates", cycle,
+             apb_accesses, apb_period_ns, feed_taken_total, updates_total);
     finish_run();
   end
 

@@ -51,10 +51,7 @@
 
   // Register basics, a few subscriptions, every drop reason, images and conflation
   task automatic basic_phase();
-    int extra;
     int miss_code;
-    bit slave_error;
-    logic [31:0] data;
     check_bench_model();
     reg_expect(REG_ID, ID_VALUE, "ID");
     reg_expect(REG_CORE_STATUS, 32'h1, "CORE_STATUS");
@@ -64,9 +61,9 @@
     expect_pslverr_write(REG_ID, 32'h0, "write to ID");
     expect_pslverr_write(REG_STATUS, 32'h0, "write to STATUS");
     expect_pslverr_write(REG_DIR_READ, 32'h0, "write to DIR_READ");
-    apb_read_raw(REG_DIR_WRITE, data, slave_error);
-    if (!slave_error && data != 0)
-      error("read of DIR_WRITE neither refused nor 0");
+    expect_pslverr_read(REG_DIR_WRITE, "read of DIR_WRITE");
+    expect_pslverr_read(REG_SUB_ACCESS, "read of SUB_ACCESS");
+    expect_pslverr_read(REG_BIST_CONTROL, "read of BIST_CONTROL");
     for (int i = 0; i < 11; i++) begin
       reg_expect(REG_HASH0_ROW + 12'(4 * i), 32'(reset_hash_row(0, i)), "HASH0_ROW reset value");
       reg_expect(REG_HASH1_ROW + 12'(4 * i), 32'(reset_hash_row(1, i)), "HASH1_ROW reset value");
@@ -195,10 +192,10 @@
     taken_before = int'(feed_taken_total);
     feed_first_taken = -1;
     start_cycle = cycle;
-    start_ns = $realtime / 1000.0;
+    start_ns = $realtime;
     feed_hold = 1'b0;
     feed_drain();
-    end_ns = $realtime / 1000.0;
+    end_ns = $realtime;
     cycles_per_message = real'(feed_last_taken - feed_first_taken) / real'(int'(feed_taken_total) - taken_before - 1);
     $display("FIGURE feed_cycles_per_msg %0.3f", cycles_per_message);
     $display("FIGURE cycles %0d", cycle - start_cycle);
@@ -235,7 +232,6 @@
     while (done_cycle < 0 && polls < 5000) begin
       apb_read_raw(REG_STATUS, status, slave_error);
       polls++;
-      // the core's ready flag may fall during the initialization after BIST
       if (!slave_error && status[2]) begin
         done_cycle = cycle;
         break;
@@ -254,8 +250,7 @@
         reg_read(REG_CONTROL, data);
         if (data[0] != enable_model)
           error($sformatf("%s: CONTROL reads %0h during BIST", where, data));
-        // a second START while BIST runs is refused or ignored
-        apb_write_raw(REG_BIST_CONTROL, 32'h1, refused);
+        expect_pslverr_write(REG_BIST_CONTROL, 32'h1, {where, ": START during BIST"});
       end
     end
     feed_forbidden = 1'b0;
@@ -297,7 +292,7 @@
     logic [31:0] status;
     reg_read(REG_STATUS, status);
     bist_idle_state = int'(status[6:4]);
-    if (status[2:0] != 3'b001)
+    if (status[2:0] != 3'b001 || status[6:4] != 3'd0)
       error($sformatf("STATUS 0x%08h before BIST", status));
   endtask
 
@@ -589,7 +584,6 @@
     int hot [$];
     logic [31:0] data;
     bit slave_error;
-    bit aborted;
     longint feed_before;
     watchdog_ns = 200000.0;
     power_up();
@@ -648,8 +642,12 @@
         apb_reset_pulse(4);
       end
     join
-    // the next access waits until the core is idle and returns its own data
+    // the next access waits until the core is idle and returns its own data; the query cannot
+    // finish while its bank takes ticks at the full rate
     reg_expect(REG_STASH + 12'(4 * 7), {4'b0, 1'b0, 16'hBEEF, 11'h2AB}, "access after the held one");
+    if (feed_queue.size() != 0)
+      error($sformatf("reset_apb: the access after the held query completed with %0d hot beats still to come",
+                      feed_queue.size()));
     reg_expect(REG_SUB_RESULT, 32'h3, "result of the query held across the APB reset");
     feed_drain();
     set_client_ready(2, 3, 1'b1);
@@ -795,6 +793,7 @@
     longint release_cycle;
     longint drained_cycle;
     int waited;
+    int hot_before [2];
     watchdog_ns = 200000.0;
     power_up();
     load_instruments(4, 0, hot);
@@ -824,6 +823,8 @@
     set_partition_ready(2, 1'b1);
     set_partition_ready(5, 1'b1);
     release_cycle = cycle;
+    hot_before[0] = delivered_count[2 * CLIENTS + 2];
+    hot_before[1] = delivered_count[5 * CLIENTS + 8];
     waited = 0;
     while ((outstanding_of(2, 1) + outstanding_of(2, 5) + outstanding_of(5, 7)) != 0 && waited < 2000) begin
       @(posedge clk);
@@ -837,6 +838,11 @@
     if (drained_cycle - release_cycle > 200)
       error($sformatf("hot_bank: 60 cold entries took %0d cycles to drain beside a hot bank",
                       drained_cycle - release_cycle));
+    // clients whose head lies in the hot bank get nothing until the stream ends
+    while (feed_queue.size() > 8)
+      @(posedge clk);
+    if (delivered_count[2 * CLIENTS + 2] != hot_before[0] || delivered_count[5 * CLIENTS + 8] != hot_before[1])
+      error("hot_bank: a client with its head in the hot bank was served while the bank took every edge");
     feed_drain();
     wait_drained("hot_bank");
     scoreboard_final("hot_bank");
@@ -853,7 +859,9 @@
     int partition;
     int client;
     int pc;
-    watchdog_ns = 300000.0;
+    // over 500 host accesses, so the APB side runs at 2.5 ns as in the directory run
+    apb_period_ns = 2.5;
+    watchdog_ns = 200000.0;
     power_up();
     partition = 4;
     client = 3;
@@ -1006,8 +1014,13 @@
     int shadow_code;
     int single_row;
     int double_row;
+    int priority_code;
+    int priority_index [3];
     logic [31:0] data;
-    watchdog_ns = 600000.0;
+    // 2,048 directory writes at 10 ns would take most of the bench's time, so this run clocks
+    // the APB side at 2.5 ns; every other run keeps 10 ns.
+    apb_period_ns = 2.5;
+    watchdog_ns = 200000.0;
     power_up();
 
     // structured set with the reset hash rows: it needs the stash
@@ -1032,6 +1045,43 @@
       if (delivered_count[(i % PARTS) * CLIENTS + i % CLIENTS] == 0)
         error($sformatf("structured set: code %04h never delivered", codes[i]));
     check_counters("structured set");
+
+    // one code in several places hits way 0 first, then way 1, then the stash
+    do
+      priority_code = pick_code();
+    while (dir_code[1][hash_of(1, 16'(priority_code))] >= 0);
+    for (int i = 0; i < 3; i++)
+      priority_index[i] = pick_index(-1);
+    reg_write(REG_STASH + 12'(4 * 7), {4'b0, 1'b1, 16'(priority_code), 11'(priority_index[2])});
+    stash_valid[7] = 1'b1;
+    stash_code[7] = priority_code;
+    stash_index[7] = priority_index[2];
+    for (int i = 0; i < 3; i++)
+      subscribe(0, 1, priority_index[i]);
+    void'(feed_push(16'(priority_code), TYPE_UPDATE));
+    dir_write(1, priority_code, priority_index[1], 1'b1);
+    dir_code[1][hash_of(1, 16'(priority_code))] = priority_code;
+    dir_index[1][hash_of(1, 16'(priority_code))] = priority_index[1];
+    void'(feed_push(16'(priority_code), TYPE_UPDATE));
+    dir_write(0, priority_code, priority_index[0], 1'b1);
+    dir_code[0][hash_of(0, 16'(priority_code))] = priority_code;
+    dir_index[0][hash_of(0, 16'(priority_code))] = priority_index[0];
+    void'(feed_push(16'(priority_code), TYPE_IMAGE));
+    feed_drain();
+    wait_drained("hit priority");
+    if (delivered_count[1] != 3)
+      error($sformatf("hit priority: client received %0d updates, expected 3", delivered_count[1]));
+    for (int w = 0; w < 2; w++) begin
+      dir_write(w, priority_code, 0, 1'b0);
+      dir_code[w][hash_of(w, 16'(priority_code))] = -1;
+    end
+    reg_write(REG_STASH + 12'(4 * 7), 32'h0);
+    stash_valid[7] = 1'b0;
+    stash_code[7] = 0;
+    stash_index[7] = 0;
+    code_used[priority_code] = 1'b0;
+    for (int i = 0; i < 3; i++)
+      index_used[priority_index[i]] = 1'b0;
     scoreboard_final("structured set");
 
     // clear it again before reseeding
@@ -1043,6 +1093,8 @@
       end else begin
         reg_write(REG_STASH + 12'(4 * (places[i] - 8)), 32'h0);
         stash_valid[places[i] - 8] = 1'b0;
+        stash_code[places[i] - 8] = 0;
+        stash_index[places[i] - 8] = 0;
       end
       code_used[codes[i]] = 1'b0;
       index_used[index_of_code[codes[i]]] = 1'b0;
