@@ -73,7 +73,8 @@
   "macros": [
     "fakeram_256x128",
     "fakeram_256x64",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "fakeram7_2048x39"
   ],
   "platform": "asap7",
   "flow": {
