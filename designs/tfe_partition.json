@@ -61,7 +61,9 @@
       "tb/tfe_engine_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "instance": "dut.u_part0",
     "plusargs": [

@@ -6,6 +6,7 @@ outcomes and orders, not cycles.
 """
 
 import argparse
+import os
 import random
 import sys
 from collections import deque
@@ -437,6 +438,7 @@ def write_vectors(path, title, rows, codes, indexes, placement):
 
 
 def generate(directory):
+    os.makedirs(directory, exist_ok=True)
     rng = random.Random(2026)
     rows = [reset_hash_rows(0), reset_hash_rows(1)]
     codes = structured_set()
@@ -452,7 +454,7 @@ def generate(directory):
     check_placement(codes, rows, placement)
     engine = Engine()
     engine.directory.rows = rows
-    for slot, (code, index) in enumerate(zip(codes, indexes)):
+    for code, index in zip(codes, indexes):
         if placement[code] < 2:
             engine.directory.write(placement[code], code, index)
         else:

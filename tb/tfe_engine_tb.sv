@@ -475,8 +475,9 @@ module tfe_engine_tb;
   longint expected_ecc_corrected_count = 0;
   longint expected_overflow [PARTS];
 
-  // A frozen scoreboard takes no beats or updates (reset edges, BIST entry)
-  bit scoreboard_frozen = 1'b0;
+  // A frozen scoreboard takes no beats or updates: before the first reset has acted, and
+  // between the edges of a core reset
+  bit scoreboard_frozen = 1'b1;
   longint updates_total = 0;
   longint updates_frozen = 0;
 
@@ -1203,6 +1204,7 @@ module tfe_engine_tb;
     apb_rst_n = 1'b0;
     wait_cycles(20);
     rst_n = 1'b1;
+    scoreboard_frozen = 1'b0;
     #7.3;
     apb_rst_n = 1'b1;
     wait_core_ready("power-up");

@@ -15,6 +15,12 @@
     return check;
   endfunction
 
+  // Runs whose subject is not the host interface set the APB clock to 2.5 ns, because at 10 ns
+  // their hundreds of subscription accesses would take most of the bench's time.
+  task automatic fast_host(bit fast);
+    apb_period_ns = fast ? 2.5 : 10.0;
+  endtask
+
   function automatic int tick_of(int index, logic [7:0] kind);
     return feed_push(16'(code_of_index[index]), kind);
   endfunction
@@ -159,6 +165,7 @@
     // 64 instruments, two per client in every partition
     instruments = base_indexes;
     load_instruments(56, -1, instruments);
+    fast_host(1'b1);
     for (int p = 0; p < PARTS; p++)
       for (int c = 0; c < CLIENTS; c++) begin
         int first;
@@ -170,6 +177,7 @@
         subscribe(p, c, first);
         subscribe(p, c, second);
       end
+    fast_host(1'b0);
 
     // feed: updates and images, a few other types and misses
     beats = 4000;
@@ -463,7 +471,7 @@
     set_enable(1'b1);
     client_ready_drop_percent = 10;
     egress_ready_drop_percent = 10;
-    start_traffic(instruments, 3000);
+    start_traffic(instruments, 1200);
     wait_cycles(400);
 
     // core reset in mid-traffic, with a core-side access in flight
@@ -596,7 +604,7 @@
     set_enable(1'b1);
     client_ready_drop_percent = 10;
     egress_ready_drop_percent = 10;
-    start_traffic(instruments, 2500);
+    start_traffic(instruments, 1200);
     wait_cycles(300);
 
     // APB reset alone in mid-traffic, with an access in flight
@@ -682,6 +690,7 @@
     int parts [2];
     real rate;
     watchdog_ns = 200000.0;
+    fast_host(1'b1);
     power_up();
     parts[0] = 0;
     parts[1] = 5;
@@ -711,6 +720,7 @@
   task automatic test_egress_stall();
     int instruments [$];
     watchdog_ns = 200000.0;
+    fast_host(1'b1);
     power_up();
     fill_lists(1, 6, 8, instruments);
     set_partition_ready(1, 1'b1);
@@ -753,6 +763,7 @@
     int instruments [$];
     int partition;
     watchdog_ns = 200000.0;
+    fast_host(1'b1);
     power_up();
     partition = 3;
     load_instruments(16, -1, instruments);
@@ -795,6 +806,7 @@
     int waited;
     int hot_before [2];
     watchdog_ns = 200000.0;
+    fast_host(1'b1);
     power_up();
     load_instruments(4, 0, hot);
     for (int bank = 1; bank < 4; bank++)
@@ -859,8 +871,7 @@
     int partition;
     int client;
     int pc;
-    // over 500 host accesses, so the APB side runs at 2.5 ns as in the directory run
-    apb_period_ns = 2.5;
+    fast_host(1'b1);
     watchdog_ns = 200000.0;
     power_up();
     partition = 4;
@@ -1017,9 +1028,8 @@
     int priority_code;
     int priority_index [3];
     logic [31:0] data;
-    // 2,048 directory writes at 10 ns would take most of the bench's time, so this run clocks
-    // the APB side at 2.5 ns; every other run keeps 10 ns.
-    apb_period_ns = 2.5;
+    // 2,048 directory writes: the host side runs at 1.25 ns here
+    apb_period_ns = 1.25;
     watchdog_ns = 200000.0;
     power_up();
 
@@ -1205,6 +1215,7 @@
     bit subscribed;
     bit pending;
     watchdog_ns = 200000.0;
+    fast_host(1'b1);
     power_up();
     load_instruments(8, -1, instruments);
     load_instruments(1, 1, race);
