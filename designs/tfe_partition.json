@@ -67,7 +67,18 @@
     "seconds": 40,
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=bist",
+      "+test=bist_stalled",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=drain_peak",
+      "+test=egress_stall",
+      "+test=ord_burst",
+      "+test=churn",
+      "+test=hot_bank",
+      "+test=directory",
+      "+test=config_races"
     ]
   },
   "spec": "doc/specification.rst",
