@@ -14,7 +14,7 @@ LEVELS := tfe_partition tfe_engine
 
 help:
 	@echo "make bench            signoff lock, design and bench at both levels"
-	@echo "make ci               what CI runs (.ci/run); CI_MUTANTS=1 adds the mutants"
+	@echo "make ci               what CI runs (.ci/run); CI_MUTANTS= leaves the mutants out"
 	@echo "make early            signoff --early on the placed partition and the synthesized top"
 	@echo "make floorplan-check  utilization, keep-outs, pin sides, channels, scan chains and routing layers"
 	@echo "make model            Murphi models of the tick and pop ordering"
@@ -59,15 +59,15 @@ floorplan-check-demo: $(PART_DIR)/3_1_global_place.odb $(TOP_DIR)/1_synth.v
 
 # Continuous integration
 # Every step runs even after one fails, so that a landing shows all its failures. Each step adds its verdict
-# and time to $(CI_STEPS). CI_MUTANTS=1 adds the mutants to the bench runs.
-CI_MUTANTS ?=
+# and time to $(CI_STEPS). The bench steps include coverage and, unless CI_MUTANTS is empty, the mutants.
+CI_MUTANTS ?= 1
 CI_FLOW_THREADS ?= 8
 CI_STEP_SECONDS ?= 3600
 CI_STEPS := $(BUILD_DIR)/ci_steps.txt
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 12
 SIGNOFF_OUT ?= $(BUILD_DIR)/signoff
 comma := ,
-bench_checks := lock,design,bench$(if $(CI_MUTANTS),$(comma)mutants)
+bench_checks := lock,design,bench,coverage$(if $(CI_MUTANTS),$(comma)mutants)
 
 ci_step = start=$$(date +%s); echo "== $(1)"; \
   if timeout $(CI_STEP_SECONDS) $(2) < /dev/null; then verdict=PASS; else verdict=FAIL; fi; \
