@@ -1,12 +1,26 @@
-# Placement-level abstract of the partition: LEF and a timing view for one corner
+# Abstract of the partition: LEF and a timing view for one corner
+# From the routed database the view carries the tree's insertion delay and the extracted wires. A placed
+# database gives an ideal clock and estimated wires, which serve the top until the partition is routed.
+if { $::env(CLOCK_TREE_BUILT) } {
+  set ::clock_tree_built 1
+}
 source $::env(FLOW_DIR)/views.tcl
-load_stage $::env(INPUT_DB)
-estimate_parasitics -placement
+read_db $::env(INPUT_DB)
+set_flow_parasitics
+if { $::env(SPEF) ne "" } {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
+read_constraints $::env(SDC)
+write_timing_model -library_name tfe_partition $::env(LIB)
 
-# The clock is still ideal here, so the view carries no insertion delay. It serves the top until the
-# partition's tree is built.
-set_clock_latency -source 0 [all_clocks]
-write_timing_model $::env(LIB)
+# Insertion delay of the partition's registers at this corner, which the top's spine trees are balanced to
+if { [info exists ::env(INSERTION)] && $::env(INSERTION) ne "" } {
+  set file [open $::env(INSERTION) w]
+  puts $file [format %.1f [mean_clock_arrival clk]]
+  close $file
+}
 
 if { $::env(LEF) eq "" } {
   exit

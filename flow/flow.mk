@@ -21,11 +21,14 @@ cell_libs = $(foreach vt,$(VTS),\
   $(NLDM_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 SLOW_LIBS := $(call cell_libs,SS)
 FAST_LIBS := $(call cell_libs,FF)
+TYPICAL_LIBS := $(call cell_libs,TT)
 MACROS := fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeram7_2048x39
 MACRO_LIBS := $(foreach m,$(MACROS),$(NLDM_DIR)/$(m).lib)
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACRO_LEFS := $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
 $(LIB_DIR)/%.lib: $(NLDM_DIR)/%.lib.gz
 	@mkdir -p $(@D)
@@ -39,7 +42,30 @@ SYNTH_FLOP_LIB := $(NLDM_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 
 export FLOW_HOME PLATFORM_DIR NUM_THREADS TECH_LEF CLOCK_PERIOD_PS DONT_USE_CELLS
-export CELL_LEFS MACRO_LEFS MACRO_LIBS SLOW_LIBS FAST_LIBS
+export CELL_LEFS MACRO_LEFS MACRO_LIBS SLOW_LIBS FAST_LIBS TYPICAL_LIBS RCX_RULES
+
+# Clock tree and repair settings
+# Repair stages hold SS and FF together, so setup and hold are fixed at once at their own corners.
+REPAIR_CORNERS := slow fast
+CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
+CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+CTS_GATE_CLUSTER_SIZE := 10
+CTS_GATE_CLUSTER_DIAMETER := 40
+CLOCK_DELAY_BUFFER := BUFx4_ASAP7_75t_L
+CLOCK_DELAY_BUFFER_PS := 25
+SETUP_MARGIN := 10
+HOLD_MARGIN := 15
+export CTS_ROOT_BUFFER CTS_BUFFERS CTS_GATE_CLUSTER_SIZE CTS_GATE_CLUSTER_DIAMETER SETUP_MARGIN HOLD_MARGIN
+export CLOCK_DELAY_BUFFER CLOCK_DELAY_BUFFER_PS
+
+# Routing and finishing settings
+# M8 and M9 carry power only, so the partition routes up to M6 and the top up to M7.
+PART_TOP_LAYER := M6
+TOP_TOP_LAYER := M7
+ROUTING_ADJUSTMENT := 0.3
+FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+KLAYOUT ?= klayout
+export ROUTING_ADJUSTMENT FILL_CELLS
 
 # Sources and constraints
 PARTITION_RTL ?= rtl/tfe_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/partition/*.sv))
@@ -56,18 +82,21 @@ TOP_DIR := $(BUILD_DIR)/tfe_engine
 openroad_tcl = $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit
 openroad_python = $(OPENROAD) -python -no_splash -threads $(NUM_THREADS) -exit
 logged = $(1) > $(2) 2>&1 || { tail -n 40 $(2); exit 1; }
-synth_env = DESIGN=$(1) OUT_DIR=$(2) RTL_FILES="$(3)" SYNTH_BLACKBOXES="$(4)" BLACKBOX_RTL="$(PARTITION_RTL)" \
+synth_env = DESIGN=$(1) OUT_DIR=$(2) RTL_FILES="$(3)" SYNTH_BLACKBOXES="$(4)" SYNTH_KEEP_MODULES="$(5)" \
+  BLACKBOX_RTL="$(PARTITION_RTL)" \
   CELL_LIBS="$(SLOW_LIBS)" SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_FLOP_LIB="$(SYNTH_FLOP_LIB)" \
   TIEHI_CELL_AND_PORT="TIEHIx1_ASAP7_75t_L H" TIELO_CELL_AND_PORT="TIELOx1_ASAP7_75t_L L" \
   MIN_BUF_CELL_AND_PORTS="BUFx2_ASAP7_75t_L A Y"
-part_env = FLOW_DIR=$(FLOW_DIR) DESIGN=tfe_partition SDC=$(PARTITION_SDC) BLOCK_LIBS= BLOCK_LEFS= \
-  REPORT_DIR=$(PART_DIR)/reports QT_QPA_PLATFORM=offscreen
-top_env = FLOW_DIR=$(FLOW_DIR) DESIGN=tfe_engine SDC=$(ENGINE_SDC) BLOCK_LIBS=$(PART_DIR)/tfe_partition_slow.lib \
+part_env = FLOW_DIR=$(FLOW_DIR) DESIGN=tfe_partition SDC=$(PARTITION_SDC) BLOCK_LEFS= \
+  REPORT_DIR=$(PART_DIR)/reports ROUTING_TOP_LAYER=$(PART_TOP_LAYER) QT_QPA_PLATFORM=offscreen
+top_env = FLOW_DIR=$(FLOW_DIR) DESIGN=tfe_engine SDC=$(ENGINE_SDC) BLOCK_SLOW_LIBS=$(PART_DIR)/tfe_partition_slow.lib \
+  BLOCK_FAST_LIBS=$(PART_DIR)/tfe_partition_fast.lib BLOCK_TYPICAL_LIBS=$(PART_DIR)/tfe_partition_typical.lib \
   BLOCK_LEFS=$(PART_DIR)/tfe_partition.lef BLOCK_CONSTANTS=$(PART_DIR)/tfe_partition_constants.txt \
-  REPORT_DIR=$(TOP_DIR)/reports QT_QPA_PLATFORM=offscreen
+  REPORT_DIR=$(TOP_DIR)/reports ROUTING_TOP_LAYER=$(TOP_TOP_LAYER) QT_QPA_PLATFORM=offscreen
 
 .PHONY: partition-synth partition-floorplan partition-place partition-abstract partition-ci
-.PHONY: top-synth top-floorplan top-place flow-check-demo
+.PHONY: partition-cts partition-grt partition-route partition-final partition-reports
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-reports views flow-check-demo
 
 # Partition
 partition-synth: $(PART_DIR)/1_synth.v
@@ -117,17 +146,76 @@ $(PART_DIR)/3_place.odb: $(PART_DIR)/3_2_scan.odb $(FLOW_DIR)/place.tcl
 	  $(openroad_tcl) $(FLOW_DIR)/place.tcl,$(@D)/logs/3_3_place.log)
 	cat $(@D)/reports/3_place_summary.rpt
 
+# Clock tree and routing
+# Each repair stage holds both corners. The clock tree stage reads the SDC again once the tree is built, so port
+# budgets count from the registers' mean clock arrival from there on.
+partition-cts: $(PART_DIR)/4_cts.odb
+partition-grt: $(PART_DIR)/5_1_grt.odb
+partition-route: $(PART_DIR)/5_2_route.odb
+partition-final: $(PART_DIR)/6_final.odb $(PART_DIR)/6_final.gds
+partition-reports: $(foreach s,3_place 6_final,$(foreach c,slow fast,$(PART_DIR)/reports/$(s)_$(c)_summary.rpt))
+
+$(PART_DIR)/4_cts.odb: $(PART_DIR)/3_place.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_tree.tcl $(FAST_LIBS)
+	$(call logged,$(part_env) CORNERS="$(REPAIR_CORNERS)" INPUT_DB=$< OUTPUT_DB=$@ \
+	  $(openroad_tcl) $(FLOW_DIR)/cts.tcl,$(@D)/logs/4_cts.log)
+
+$(PART_DIR)/5_1_grt.odb: $(PART_DIR)/4_cts.odb $(FLOW_DIR)/global_route.tcl
+	$(call logged,$(part_env) CORNERS="$(REPAIR_CORNERS)" INPUT_DB=$< OUTPUT_DB=$@ \
+	  $(openroad_tcl) $(FLOW_DIR)/global_route.tcl,$(@D)/logs/5_1_grt.log)
+
+$(PART_DIR)/5_2_route.odb: $(PART_DIR)/5_1_grt.odb $(FLOW_DIR)/detail_route.tcl
+	$(call logged,$(part_env) INPUT_DB=$< OUTPUT_DB=$@ \
+	  $(openroad_tcl) $(FLOW_DIR)/detail_route.tcl,$(@D)/logs/5_2_route.log)
+
+$(PART_DIR)/6_final.odb: $(PART_DIR)/5_2_route.odb $(FLOW_DIR)/final.tcl
+	$(call logged,$(part_env) INPUT_DB=$< OUTPUT_DB=$@ \
+	  $(openroad_tcl) $(FLOW_DIR)/final.tcl,$(@D)/logs/6_final.log)
+
+# GDS
+# The cells stay instances of the kit's own layouts. The SRAMs have no layout and stay empty.
+$(PART_DIR)/6_final.gds: $(PART_DIR)/6_final.odb $(FLOW_DIR)/stream.py
+	$(call logged,PLATFORM_DIR=$(PLATFORM_DIR) GDS_ALLOW_EMPTY='^fake(ram|regfile)' \
+	  $(KLAYOUT) -zz -r $(FLOW_DIR)/stream.py -rd design_def=$(PART_DIR)/6_final.def -rd top=tfe_partition \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd gds="$(CELL_GDS)" -rd out=$@,$(@D)/logs/6_gds.log)
+
+# Timing summaries at SS and FF, one corner a session: placed on estimated wires, routed on extracted ones
+report_corner_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS))
+
+$(PART_DIR)/reports/3_place_%_summary.rpt: $(PART_DIR)/3_place.odb $(FLOW_DIR)/report.tcl
+	$(call logged,$(part_env) INPUT_DB=$< STAGE=3_place_$* CLOCK_TREE_BUILT=0 SPEF= \
+	  CORNER_LIBS="$(call report_corner_libs,$*)" $(openroad_tcl) $(FLOW_DIR)/report.tcl,$(@D)/../logs/report_3_place_$*.log)
+
+$(PART_DIR)/reports/6_final_%_summary.rpt: $(PART_DIR)/6_final.odb $(FLOW_DIR)/report.tcl
+	$(call logged,$(part_env) INPUT_DB=$< STAGE=6_final_$* CLOCK_TREE_BUILT=1 SPEF=$(PART_DIR)/6_final.spef \
+	  CORNER_LIBS="$(call report_corner_libs,$*)" $(openroad_tcl) $(FLOW_DIR)/report.tcl,$(@D)/../logs/report_6_final_$*.log)
+
 # Abstract for the top
 # One session a corner, so the fast view never carries the slow clock-to-output. TFE_TIMING_VIEWS makes the
-# SDC leave the clock pin undriven, since a driver there would enter every arc of the view.
-$(PART_DIR)/tfe_partition.lef $(PART_DIR)/tfe_partition_slow.lib: $(PART_DIR)/3_place.odb $(FLOW_DIR)/abstract.tcl
-	$(call logged,$(part_env) TFE_TIMING_VIEWS=1 INPUT_DB=$< LEF=$(PART_DIR)/tfe_partition.lef LIB=$(PART_DIR)/tfe_partition_slow.lib \
-	  CONSTANTS=$(PART_DIR)/tfe_partition_constants.txt CORNER_LIBS="$(SLOW_LIBS)" \
-	  $(openroad_tcl) $(FLOW_DIR)/abstract.tcl,$(@D)/logs/4_abstract_slow.log)
+# SDC leave the clock pin undriven, since a driver there would enter every arc of the view. The views come from
+# the routed database with its extracted parasitics; PART_ABSTRACT_STAGE=3_place gives placement-level views
+# for an early top.
+PART_ABSTRACT_STAGE ?= 6_final
+abstract_source = $(PART_DIR)/$(PART_ABSTRACT_STAGE).odb
+abstract_env = $(part_env) TFE_TIMING_VIEWS=1 INPUT_DB=$(abstract_source) \
+  SPEF=$(if $(filter 6_final,$(PART_ABSTRACT_STAGE)),$(PART_DIR)/6_final.spef,) \
+  CLOCK_TREE_BUILT=$(if $(filter 3_place,$(PART_ABSTRACT_STAGE)),0,1)
 
-$(PART_DIR)/tfe_partition_fast.lib: $(PART_DIR)/3_place.odb $(FLOW_DIR)/abstract.tcl $(FAST_LIBS)
-	$(call logged,$(part_env) TFE_TIMING_VIEWS=1 INPUT_DB=$< LEF= CONSTANTS= LIB=$@ \
-	  CORNER_LIBS="$(FAST_LIBS)" $(openroad_tcl) $(FLOW_DIR)/abstract.tcl,$(@D)/logs/4_abstract_fast.log)
+partition-abstract: $(PART_DIR)/tfe_partition.lef $(foreach c,slow fast typical,$(PART_DIR)/tfe_partition_$(c).lib)
+
+$(PART_DIR)/tfe_partition.lef $(PART_DIR)/tfe_partition_slow.lib $(PART_DIR)/tfe_partition_insertion.txt &: \
+    $(abstract_source) $(FLOW_DIR)/abstract.tcl
+	$(call logged,$(abstract_env) LEF=$(PART_DIR)/tfe_partition.lef LIB=$(PART_DIR)/tfe_partition_slow.lib \
+	  CONSTANTS=$(PART_DIR)/tfe_partition_constants.txt INSERTION=$(PART_DIR)/tfe_partition_insertion.txt \
+	  CORNER_LIBS="$(SLOW_LIBS)" \
+	  $(openroad_tcl) $(FLOW_DIR)/abstract.tcl,$(PART_DIR)/logs/7_abstract_slow.log)
+
+$(PART_DIR)/tfe_partition_fast.lib: $(abstract_source) $(FLOW_DIR)/abstract.tcl $(FAST_LIBS)
+	$(call logged,$(abstract_env) LEF= CONSTANTS= LIB=$@ CORNER_LIBS="$(FAST_LIBS)" \
+	  $(openroad_tcl) $(FLOW_DIR)/abstract.tcl,$(PART_DIR)/logs/7_abstract_fast.log)
+
+$(PART_DIR)/tfe_partition_typical.lib: $(abstract_source) $(FLOW_DIR)/abstract.tcl $(TYPICAL_LIBS)
+	$(call logged,$(abstract_env) LEF= CONSTANTS= LIB=$@ CORNER_LIBS="$(TYPICAL_LIBS)" \
+	  $(openroad_tcl) $(FLOW_DIR)/abstract.tcl,$(PART_DIR)/logs/7_abstract_typical.log)
 
 # Top
 # The partition stays a black box in synthesis and enters the floorplan as its abstract.
@@ -138,7 +226,7 @@ TOP_PLACE_DENSITY ?= 0.60
 
 $(TOP_DIR)/1_synth.v: $(ENGINE_RTL) $(PARTITION_RTL) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/synth_counts.py $(SLOW_LIBS)
 	@mkdir -p $(@D)/reports $(@D)/logs
-	$(call logged,$(call synth_env,tfe_engine,$(@D),$(ENGINE_RTL),tfe_partition) \
+	$(call logged,$(call synth_env,tfe_engine,$(@D),$(ENGINE_RTL),tfe_partition,tfe_pair_station) \
 	  $(YOSYS) -c $(FLOW_DIR)/synth.tcl,$(@D)/logs/1_synth.log)
 	cp $@ $(@D)/synth.v
 	$(PYTHON) $(FLOW_DIR)/synth_counts.py $@ tfe_engine | tee $(@D)/reports/synth_counts.txt
@@ -170,6 +258,74 @@ $(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_2_scan.odb $(FLOW_DIR)/place.tcl
 	$(call logged,$(top_env) INPUT_DB=$< OUTPUT_DB=$@ STAGE=3_place \
 	  $(openroad_tcl) $(FLOW_DIR)/place.tcl,$(@D)/logs/3_3_place.log)
 	cat $(@D)/reports/3_place_summary.rpt
+
+# Engine clock tree
+# A designed trunk runs from the south-end port up the spine's centre line to the four pair taps. The spine's
+# own registers hang below their pair's tap behind a delay line that matches the partitions' insertion delay.
+top-cts: $(TOP_DIR)/4_cts.odb
+top-grt: $(TOP_DIR)/5_1_grt.odb
+top-route: $(TOP_DIR)/5_2_route.odb
+top-final: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds
+top-reports: $(foreach s,3_place 6_final,$(foreach c,slow fast,$(TOP_DIR)/reports/$(s)_$(c)_summary.rpt))
+CLOCK_TRUNK_BUFFER := BUFx16f_ASAP7_75t_L
+top_repair_env = $(top_env) CORNERS="$(REPAIR_CORNERS)"
+
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb $(FLOW_DIR)/cts_top.tcl $(FLOW_DIR)/clock_tree.tcl \
+    $(PART_DIR)/tfe_partition_insertion.txt $(PART_DIR)/tfe_partition_fast.lib
+	$(call logged,$(top_repair_env) INPUT_DB=$< OUTPUT_DB=$@ BLOCK_INSERTION=$(PART_DIR)/tfe_partition_insertion.txt \
+	  CLOCK_TRUNK_BUFFER=$(CLOCK_TRUNK_BUFFER) $(openroad_tcl) $(FLOW_DIR)/cts_top.tcl,$(@D)/logs/4_cts.log)
+	cat $(@D)/reports/4_cts_trunk.rpt
+
+$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_cts.odb $(FLOW_DIR)/global_route.tcl
+	$(call logged,$(top_repair_env) INPUT_DB=$< OUTPUT_DB=$@ \
+	  $(openroad_tcl) $(FLOW_DIR)/global_route.tcl,$(@D)/logs/5_1_grt.log)
+
+$(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb $(FLOW_DIR)/detail_route.tcl
+	$(call logged,$(top_env) INPUT_DB=$< OUTPUT_DB=$@ \
+	  $(openroad_tcl) $(FLOW_DIR)/detail_route.tcl,$(@D)/logs/5_2_route.log)
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_2_route.odb $(FLOW_DIR)/final.tcl
+	$(call logged,$(top_env) INPUT_DB=$< OUTPUT_DB=$@ \
+	  $(openroad_tcl) $(FLOW_DIR)/final.tcl,$(@D)/logs/6_final.log)
+
+# The partitions' instances take the routed partition's own GDS.
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(FLOW_DIR)/stream.py $(PART_DIR)/6_final.gds
+	$(call logged,PLATFORM_DIR=$(PLATFORM_DIR) GDS_ALLOW_EMPTY='^fake(ram|regfile)' \
+	  $(KLAYOUT) -zz -r $(FLOW_DIR)/stream.py -rd design_def=$(TOP_DIR)/6_final.def -rd top=tfe_engine \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(PART_DIR)/tfe_partition.lef" \
+	  -rd gds="$(CELL_GDS) $(PART_DIR)/6_final.gds" -rd out=$@,$(@D)/logs/6_gds.log)
+
+$(TOP_DIR)/reports/3_place_%_summary.rpt: $(TOP_DIR)/3_place.odb $(FLOW_DIR)/report.tcl
+	$(call logged,$(top_env) INPUT_DB=$< STAGE=3_place_$* CLOCK_TREE_BUILT=0 SPEF= \
+	  CORNER_LIBS="$(call report_corner_libs,$*)" CORNER_BLOCK_LIBS=$(PART_DIR)/tfe_partition_$*.lib \
+	  $(openroad_tcl) $(FLOW_DIR)/report.tcl,$(@D)/../logs/report_3_place_$*.log)
+
+$(TOP_DIR)/reports/6_final_%_summary.rpt: $(TOP_DIR)/6_final.odb $(FLOW_DIR)/report.tcl
+	$(call logged,$(top_env) INPUT_DB=$< STAGE=6_final_$* CLOCK_TREE_BUILT=1 SPEF=$(TOP_DIR)/6_final.spef \
+	  CORNER_LIBS="$(call report_corner_libs,$*)" CORNER_BLOCK_LIBS=$(PART_DIR)/tfe_partition_$*.lib \
+	  $(openroad_tcl) $(FLOW_DIR)/report.tcl,$(@D)/../logs/report_6_final_$*.log)
+
+# Hand-off views
+# GDS, LEF, Liberty, netlist, parasitics and constraints of both levels, gathered in one folder.
+VIEWS_DIR := $(BUILD_DIR)/views
+SDC_MODES := func bist shift
+views: $(PART_DIR)/6_final.gds $(TOP_DIR)/6_final.gds partition-abstract $(BUILD_DIR)/scan_chains.rpt
+	@mkdir -p $(VIEWS_DIR)
+	cp $(PART_DIR)/6_final.gds $(VIEWS_DIR)/tfe_partition.gds
+	cp $(PART_DIR)/tfe_partition.lef $(VIEWS_DIR)/
+	cp $(foreach c,slow fast typical,$(PART_DIR)/tfe_partition_$(c).lib) $(VIEWS_DIR)/
+	cp $(PART_DIR)/6_final.v $(VIEWS_DIR)/tfe_partition.v
+	cp $(PART_DIR)/6_final.spef $(VIEWS_DIR)/tfe_partition.spef
+	cp $(TOP_DIR)/6_final.gds $(VIEWS_DIR)/tfe_engine.gds
+	cp $(TOP_DIR)/6_final.v $(VIEWS_DIR)/tfe_engine.v
+	cp $(TOP_DIR)/6_final.spef $(VIEWS_DIR)/tfe_engine.spef
+	cp $(foreach m,$(SDC_MODES),constraints/tfe_partition_$(m).sdc constraints/tfe_engine_$(m).sdc) $(VIEWS_DIR)/
+	cp $(BUILD_DIR)/scan_chains.rpt $(VIEWS_DIR)/
+	ls -l $(VIEWS_DIR)
+
+# All 100 chains, held to 10% of each other
+$(BUILD_DIR)/scan_chains.rpt: $(PART_DIR)/3_2_scan.odb $(TOP_DIR)/3_2_scan.odb $(FLOW_DIR)/scan_report.py
+	$(PYTHON) $(FLOW_DIR)/scan_report.py $(PART_DIR)/reports/scan_chains.rpt $(TOP_DIR)/reports/scan_chains.rpt $@
 
 # CI guards
 # flow-check-demo breaks copies of the partition's SDC and floorplan in four ways (a constraint that matches

@@ -43,12 +43,20 @@ define_pdn_grid -name partition -voltage_domains CORE -macro -cells tfe_partitio
 add_pdn_connect -grid partition -layers {M7 M8} -cut_pitch {0.08 0.08}
 
 # Directory SRAMs
+# Straps count from the halo's edge. At an offset of 0.6 um the last pair over the 20.33 um wide macro ended past
+# its M4 rails, and pdngen dropped 434 vias there (PDN-0195). At 0.3 um every pair lies over the rails.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram7_2048x39 -halo {2.16 0.54 2.16 0.54}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
+# A via that pdngen drops leaves a macro rail unfed, so any such warning stops the stage.
+utl::teeStringBegin
 pdngen
+set log [utl::teeStringEnd]
+if { [regexp {PDN-0195} $log] } {
+  utl::error FLW 9 "pdngen removed vias: [regexp -all {PDN-0195} $log] warnings"
+}
 check_power_grid -net VDD
 check_power_grid -net VSS
 

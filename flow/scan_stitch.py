@@ -127,7 +127,12 @@ for k, chain in enumerate(segments):
             lockups += 1
         flop.findITerm("SI").connect(source)
 
+    # The port leaves its constant. If the old net keeps other loads it is renamed, because a net that still
+    # carries the port's name would meet the chain's net under that name in the written netlist.
+    constant = scan_out.getNet()
     scan_out.disconnect()
+    if constant is not None and plain(constant.getName()) == plain(scan_out.getName()):
+        constant.rename(f"scan_constant_{first_port + k}")
     scan_out.connect(output_net(chain[-1]))
 
 # Cells left driving nothing once the scan outputs moved: the tie cell and its port buffers
@@ -146,6 +151,22 @@ while removed:
             for net in nets:
                 odb.dbNet_destroy(net)
             removed = True
+
+# Every scan output is driven by its chain alone: one driver, the last flop, and no net left under its name
+drivers_of = {}
+for net in block.getNets():
+    drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+    drivers_of[plain(net.getName())] = (net, drivers)
+for k, chain in enumerate(segments):
+    name = f"scan_out[{first_port + k}]"
+    net = ports[name].getNet()
+    drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+    if len(drivers) != 1 or drivers[0].getInst() != chain[-1]:
+        raise SystemExit(f"ERROR: {name} is driven by " + ", ".join(
+            f"{d.getInst().getName()}/{d.getMTerm().getName()}" for d in drivers))
+    other = drivers_of.get(name)
+    if other is not None and other[0] != net:
+        raise SystemExit(f"ERROR: a net named {name} remains beside the port's own net")
 
 report = open(env["CHAIN_REPORT"], "w")
 report.write("chain  scan_in  scan_out  length  first  last\n")

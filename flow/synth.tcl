@@ -22,8 +22,20 @@ foreach module $::env(SYNTH_BLACKBOXES) {
 }
 
 # Design sources
-read_slang -D SYNTHESIS --ignore-assertions --top $top {*}$::env(RTL_FILES)
+# The frontend flattens as it elaborates unless some module must stay whole.
+set keep_modules [expr { [info exists ::env(SYNTH_KEEP_MODULES)] ? $::env(SYNTH_KEEP_MODULES) : {} }]
+set hierarchy_args [expr { [llength $keep_modules] ? {--keep-hierarchy} : {} }]
+read_slang -D SYNTHESIS --ignore-assertions {*}$hierarchy_args --top $top {*}$::env(RTL_FILES)
 hierarchy -check -top $top
+
+# Modules kept whole through optimization
+# The four pair stations take identical inputs, so a flat netlist would merge their registers into one station.
+# They stay modules until mapping is done and are flattened at the end.
+# The frontend names each instance's module after its path (tfe_pair_station$tfe_engine.g_station[0].u_station).
+foreach module $keep_modules {
+  select -assert-min 1 $module $module\$*
+  setattr -mod -set keep_hierarchy 1 $module $module\$*
+}
 
 # Generic synthesis
 # The hard partition stays a black box at the top, everything else is flattened.
@@ -56,7 +68,14 @@ foreach lib $map_libs {
 abc -D $period {*}$abc_lib_args {*}$dont_use_args
 setundef -zero
 
+# Kept modules join the flat netlist, after the last pass that merges cells.
+foreach module $keep_modules {
+  setattr -mod -unset keep_hierarchy $module $module\$*
+}
+flatten
+
 # Netlist clean-up
+# Only internal nets are split, so ports stay buses and the netlist, LEF and timing views name bits alike.
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)

@@ -2,10 +2,28 @@
 set_thread_count $::env(NUM_THREADS)
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 
-# One corner a session: SS unless the stage names another.
-set corner_libs [expr { [info exists ::env(CORNER_LIBS)] ? $::env(CORNER_LIBS) : $::env(SLOW_LIBS) }]
-foreach lib [concat $corner_libs $::env(MACRO_LIBS) $::env(BLOCK_LIBS)] {
-  read_liberty $lib
+# One corner a session, SS unless the stage names another. Repair stages load SS and FF together (CORNERS set),
+# each with the SRAMs' typical views and the partition's own view of that corner.
+proc env_list { name } {
+  return [expr { [info exists ::env($name)] ? $::env($name) : {} }]
+}
+
+if { [env_list CORNERS] ne "" } {
+  define_corners {*}$::env(CORNERS)
+  foreach corner $::env(CORNERS) {
+    set kind [string toupper $corner]
+    foreach lib [concat [env_list ${kind}_LIBS] $::env(MACRO_LIBS) [env_list BLOCK_${kind}_LIBS]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+} elseif { [env_list CORNER_LIBS] ne "" } {
+  foreach lib [concat $::env(CORNER_LIBS) $::env(MACRO_LIBS) [env_list CORNER_BLOCK_LIBS]] {
+    read_liberty $lib
+  }
+} else {
+  foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS) [env_list BLOCK_SLOW_LIBS]] {
+    read_liberty $lib
+  }
 }
 
 # Constraints
@@ -58,13 +76,19 @@ proc set_block_constants { } {
 # Test controls for optimization
 # The flow frees scan_en and test_mode, so the scan enable's fanout is buffered and shift paths get repaired.
 # Sign-off's modes hold them by case analysis. Freed, they are timed as spine inputs at 45% of the core period.
+# Once the tree is built they count from the registers' mean clock arrival, like every other port.
 proc free_test_controls { } {
   set period [get_property [get_clocks clk] period]
+  set outside [at_mean_arrival clk]
   foreach port [get_ports -quiet {scan_en test_mode}] {
     unset_case_analysis $port
-    set_input_delay -clock clk -max [expr { 0.45 * $period }] $port
-    set_input_delay -clock clk -min 0 $port
+    set_input_delay {*}$outside -max [expr { 0.45 * $period }] $port
+    set_input_delay {*}$outside -min 0 $port
   }
+
+  # The enable settles long before shift starts and shift runs at 5 ns, so only hold is repaired on its fanout.
+  # Setup at the functional period would only size up its buffer tree toward every clock gate.
+  set_false_path -setup -from [get_ports -quiet {scan_en test_mode}]
 }
 
 # Functional mode again for reports: scan and test mode off, as the SDC holds them
@@ -72,4 +96,45 @@ proc restore_test_controls { } {
   foreach port [get_ports -quiet {scan_en test_mode}] {
     set_case_analysis 0 $port
   }
+}
+
+# Stage summary
+# Slack at every corner the session holds, area, the threshold mix of logic cells (held to the 32% SLVT limit
+# later, fill and taps left out) and the electrical checks, with the worst paths beside it.
+proc report_stage_summary { stage } {
+  set reports $::env(REPORT_DIR)
+  set summary $reports/${stage}_summary.rpt
+  set file [open $summary w]
+  foreach name [sta::scenes] {
+    set scene [sta::find_scene $name]
+    set values {}
+    foreach side {max min} {
+      lappend values [expr { 1e12 * [sta::worst_slack_scene $scene $side] }]
+      lappend values [expr { 1e12 * [sta::total_negative_slack_scene_cmd $scene $side] }]
+    }
+    puts $file [format "%-8s setup WNS %7.1f ps  TNS %9.1f ps  hold WNS %7.1f ps  TNS %9.1f ps" $name {*}$values]
+  }
+  set counts [dict create L 0 R 0 SL 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if { [regexp {^(FILLER|TAPCELL|DECAP)} $master] } {
+      continue
+    }
+    if { [regexp {_ASAP7_75t_(L|R|SL)$} $master -> vt] } {
+      dict incr counts $vt
+    }
+  }
+  set total [expr { [dict get $counts L] + [dict get $counts R] + [dict get $counts SL] }]
+  dict for {vt count} $counts {
+    puts $file [format "cells %-3s %6d  %5.1f%%" $vt $count [expr { 100.0 * $count / $total }]]
+  }
+  close $file
+  tee -file $summary -append -quiet {report_design_area}
+  tee -file $summary -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout}
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 1 > $reports/${stage}_setup.rpt
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 1 > $reports/${stage}_hold.rpt
+  puts [exec cat $summary]
 }

@@ -1,0 +1,49 @@
+# Global route, repair on its parasitics and the antenna check
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/views.tcl
+load_stage $::env(INPUT_DB)
+free_test_controls
+set reports $::env(REPORT_DIR)
+set top_layer $::env(ROUTING_TOP_LAYER)
+
+# Layers
+# Signals take M2 up to the level's top layer, since M1 holds the cells' pins. The tree stays on M4 and above,
+# matching the wire estimate it was built with.
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer $::env(ROUTING_ADJUSTMENT)
+
+# A route with overflow stops the stage here.
+global_route \
+  -congestion_iterations 50 \
+  -congestion_report_file $reports/5_1_congestion.rpt \
+  -verbose
+estimate_parasitics -global_routing
+
+# Repair on global-route parasitics
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+estimate_parasitics -global_routing
+
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 30
+
+# Timing repair can leave a weak driver on a long routed net, so slew and load are checked once more.
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+
+# Antennas
+# The kit's technology LEF states no antenna rules, so the check is expected to pass without diodes.
+check_antennas -report_file $reports/5_1_antennas.rpt
+
+# Reports
+restore_test_controls
+report_stage_summary 5_1_grt
+report_clock_latency -clocks clk > $reports/5_1_grt_clock.rpt
+
+write_db $::env(OUTPUT_DB)
