@@ -59,6 +59,16 @@ Clocks are ideal until a run says otherwise. Areas are standard-cell area withou
      - not run
      - not run
      - 993
+   * - r05
+     - partition, 5991edc
+     - GDS, signoff
+     - 34,798 placed (5,159)
+     - +9.6
+     - 0
+     - -6.7 (FF)
+     - 0
+     - 0
+     - 4,752
 
 Hold before the clock tree is only indicative: the tree and hold repair come in the next stage.
 
@@ -130,4 +140,50 @@ no port reaches the core. Two further faults showed in this run and are fixed in
 merged the four identical pair stations into one (1,444 flops against 1,696), and the partition views
 carried the clock pin's driving cell into every arc until the views were written without it.
 
-Not checked in these runs: clock tree, routing, DRC, IR drop, and hold at FF.
+Not checked in r01 to r04: clock tree, routing, DRC, IR drop, and hold at FF.
+
+r05: partition routed, first sign-off run
+-----------------------------------------
+
+The partition went through the clock tree, global and detailed routing and GDS with the RTL of 5991edc, then through
+``signoff run signoff/tfe_partition.toml`` in every mode (16.5 minutes on 6 jobs). Routing finished with no
+marker, and the sign-off's DRC, LVS, routing, grid, placement, clocks, SDC, constraint and exception checks pass
+(``r05_partition_route.png``). These lines of the run decide the next work::
+
+   FAIL  slack        51 of 54 items passed
+           fail hold/func/FF: -0.006711 ns, u_config.word[99]$_DFF_P_/QN to u_flags.g_sub[0]...u_macro/wd_in[99]
+   FAIL  electrical   9 of 19 items passed
+           fail slew/func/SS: 11 pins over; worst _26452_/B 0.3668 ns (at most 0.32)
+           fail port_buffers: 7 ports meet logic with no buffer or pad between: rst_n, scan_out[0], ...
+   FAIL  parasitics   146 of 35664 loaded nets have no or partial parasitics: clkbuf_macro_u_store_g_bank_3__...
+   ERROR rtl          final.v:108984: ERROR: Cannot add cell `\clkbuf_macro_u_flags_g_set_0__g_bank_0__...'
+                      because a signal with the same name was already created
+
+The last one blocks equivalence, structure, crossings, power, IR and gate-level simulation of the final netlist:
+the buffers that hang the SRAM clock pins on the register tree are named like their own output nets, which a
+Verilog reader refuses. The flow must give them distinct names. Gate-level simulation of the synthesized netlist
+also fails in its first two cycles, where the top's RTL assertions see a random state before the synchronized
+reset reaches them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (signoff, r05)
+     - Value
+   * - setup slack, SS / TT / FF
+     - +9.6 / +139.6 / +195.9 ps
+   * - hold slack, SS / TT / FF
+     - +24.1 / +15.6 / -6.7 ps
+   * - clock latency (mean), skew at port registers
+     - 362 ps, 51 ps
+   * - flop clock insertion, SRAM clock pins (flow report, SS)
+     - 318 to 343 ps, 437 to 479 ps
+   * - utilization, cell area
+     - 56.1%, 4,752 um2
+   * - coverage, lines and branches
+     - 97.7%, 97.7%
+   * - mutants, all and control
+     - 83.3%, 95.0%
+
+The partition's insertion is well over the plan's 250 ps, and the SRAM clock pins arrive about 120 ps after the
+flops, so the engine's 600 ps limit cannot hold once the spine trunk is added. Not run here: the top level.
