@@ -427,23 +427,46 @@ if args.top_db and os.path.isfile(args.top_db):
            f"limit M{TOP_SIGNAL_LAYERS}")
 
 # The flow's routing settings: set_routing_layers, as the router and parasitic estimates read it.
+# A script that takes its top layer from ROUTING_TOP_LAYER is held to the value flow.mk passes for each level.
+make_text = open(os.path.join(args.flow_dir, "flow.mk")).read()
+level_layers = {}
+for level, variable in (("partition", "PART_TOP_LAYER"), ("top", "TOP_TOP_LAYER")):
+    match = re.search(rf"^{variable}\s*[:?]?=\s*(M\d+)\s*$", make_text, re.M)
+    level_layers[level] = match.group(1) if match else None
+result(level_layers["partition"] is not None and int(level_layers["partition"][1:]) <= PARTITION_SIGNAL_LAYERS,
+       "routing layers, partition setting",
+       f"PART_TOP_LAYER {level_layers['partition']} in flow.mk (limit M{PARTITION_SIGNAL_LAYERS})")
+result(level_layers["top"] is not None and int(level_layers["top"][1:]) <= TOP_SIGNAL_LAYERS,
+       "routing layers, top setting",
+       f"TOP_TOP_LAYER {level_layers['top']} in flow.mk (limit M{TOP_SIGNAL_LAYERS})")
+
 settings = []
 for path in sorted(glob.glob(os.path.join(args.flow_dir, "*.tcl"))):
-    for line in open(path):
+    text = open(path).read()
+    from_env = re.search(r"^\s*set\s+top_layer\s+\$::env\(ROUTING_TOP_LAYER\)", text, re.M) is not None
+    for line in text.splitlines():
         if re.match(r"^\s*set_routing_layers\b", line):
-            settings.append((os.path.basename(path), line.strip()))
+            settings.append((os.path.basename(path), line.strip(), from_env))
 if not settings:
     result(False, "routing layers, flow settings",
            f"no set_routing_layers in {args.flow_dir}/*.tcl, so nothing holds routing to "
            f"M{PARTITION_SIGNAL_LAYERS} in the partition and M{TOP_SIGNAL_LAYERS} at the top")
 else:
-    for path, line in settings:
+    for path, line, from_env in settings:
         ranges = re.findall(r"-(signal|clock)\s+(\S+)-(\S+)", line)
+        highs = [high_layer for _, _, high_layer in ranges]
+        if from_env and all(high in ("$top_layer", "${top_layer}") for high in highs):
+            levels = ("partition", "top")
+            tops = {level: level_layers[level] for level in levels}
+            good = all(tops[level] is not None for level in levels)
+            result(bool(ranges) and good, f"routing layers, {path}",
+                   f"{line} with top_layer from ROUTING_TOP_LAYER: partition {tops['partition']}, top {tops['top']}")
+            continue
         unresolved = [value for _, low_layer, high_layer in ranges for value in (low_layer, high_layer)
                       if not re.match(r"^M\d+$", value)]
-        tops = [int(high_layer[1:]) for _, _, high_layer in ranges if re.match(r"^M\d+$", high_layer)]
+        numbers = [int(high[1:]) for high in highs if re.match(r"^M\d+$", high)]
         limit = TOP_SIGNAL_LAYERS if "top" in path else PARTITION_SIGNAL_LAYERS
-        result(bool(ranges) and not unresolved and max(tops) <= limit, f"routing layers, {path}",
+        result(bool(ranges) and not unresolved and max(numbers, default=99) <= limit, f"routing layers, {path}",
                f"{line} (limit M{limit})")
 
 print(f"FLOORPLAN CHECK {'FAIL' if failures else 'PASS'} ({len(failures)} failed)")

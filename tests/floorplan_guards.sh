@@ -83,6 +83,22 @@ flipped.setLocation(x, y)
 flipped.setPlacementStatus("FIRM")'
 expect flipped_macro "macro orientation" "$work/flipped_macro.odb"
 
+# The partition's routing allowed up to M7 in the flow settings
+rm -rf "$work/flow_bad"
+cp -r flow "$work/flow_bad"
+sed -i 's/^PART_TOP_LAYER := M6/PART_TOP_LAYER := M7/' "$work/flow_bad/flow.mk"
+rule="routing layers, partition setting"
+if $check --partition "$part_db" --top-netlist "$top_netlist" --build-dir "$build_dir" \
+    --flow-dir "$work/flow_bad" > "$work/layers.log" 2>&1; then
+  echo "FAIL  layers: the check passed"
+  failures=$((failures + 1))
+elif grep -q "^FAIL  $rule:" "$work/layers.log"; then
+  echo "ok    layers: $(grep -m1 "^FAIL  $rule:" "$work/layers.log")"
+else
+  echo "FAIL  layers: the check failed without '$rule' failing (see $work/layers.log)"
+  failures=$((failures + 1))
+fi
+
 if [ $failures -ne 0 ]; then
   echo "$failures broken copies got past the floorplan check"
   exit 1
