@@ -69,6 +69,16 @@ Clocks are ideal until a run says otherwise. Areas are standard-cell area withou
      - 0
      - 0
      - 4,752
+   * - r06
+     - engine, 5991edc
+     - global route
+     - 7,258 synth (1,795)
+     - -3.2
+     - -5.9
+     - +3.3 (FF, tree)
+     - 0
+     - not run
+     - 1,101 synth
 
 Hold before the clock tree is only indicative: the tree and hold repair come in the next stage.
 
@@ -187,3 +197,21 @@ reset reaches them.
 
 The partition's insertion is well over the plan's 250 ps, and the SRAM clock pins arrive about 120 ps after the
 flops, so the engine's 600 ps limit cannot hold once the spine trunk is added. Not run here: the top level.
+
+r06: engine through the clock tree and global route
+---------------------------------------------------
+
+With the register block pipelined (78a56db) and the four pair stations kept apart in synthesis, the engine placed at
++58.8 ps on the placement-level partition abstract, and reached +8.0 ps after the clock tree (FF hold +3.3 ps) and
+-3.2 ps (TNS -5.9 ps) at global route (``r06_engine_place.png``). The top now holds 1,795 flops, four chains of 449
+against the partition's 430 (4.4% apart). The spine's clock tree is the open problem::
+
+   Clock clk
+    375.36         network latency hash0_rows[130]$_SDFF_PN0_/CLK
+            799.36 network latency beat_locate[13]$_DFF_P_/CLK
+            423.99 skew
+
+The tree builder balanced the spine registers against the partition abstract's clock pins, whose Liberty arcs carry
+the partition's own insertion, so the spine's registers land from 375 to 799 ps. With the partition's internal 318
+to 479 ps (r05) the engine cannot meet 600 ps of insertion and 100 ps of skew with this tree: it needs the designed
+trunk of the plan, with the partition's insertion brought down toward 250 ps first.
