@@ -7,31 +7,35 @@ each of 2,048 instruments and a first-pending list per client, and drains up to 
 egress port, so a slow client sees fewer updates but never a stale one. The engine carries memory BIST on all 106
 SRAMs and full scan in 100 chains.
 
-![Placed partition, spine edge east](runs/r03_partition_place.png)
+![Routed partition, spine edge east, outer edge west](runs/r05_partition_route.png)
 
-**Status: not signed off.** The full RTL, the testbench and both levels through placement exist; clock tree, routing,
-GDS and the full sign-off run are in progress. What is open is listed under Status below and, item by item, in
-`signoff/pending` and `tb/pending`.
+**Status: not signed off.** The full RTL, its testbench and both levels exist at full size. The partition is routed
+to GDS and has had its first full sign-off run; the engine is routed globally and its detailed routing is in
+progress. What is open is listed item by item in `signoff/pending` and `tb/pending`, and summarised under Status.
 
 ## Targets
 
-Figures name the run (see `runs/runs.rst`) and the commit they come from.
+Figures name the run (see `runs/runs.rst`) or the check and the commit they come from. Figures from routed or
+placed databases rest on typical-only SRAM views with a 10% derate, so they are estimates.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, partition placed | 943 ps | WNS +13.9 ps (ideal clocks) | r03, dd15676 |
-| Core clock at SS, engine placed | 943 ps | WNS -82.3 ps, register read path since pipelined | r04, 9745cc1 |
-| Feed throughput | 2.0 cycles per message | 2.0 | bench workload, 11401b6 |
-| Drain peak | 1 update per cycle per partition | 1.0 | bench drain_peak, 11401b6 |
-| BIST run, all 106 macros | 24,000 cycles | 20,636 (START to done) | bench bist, 11401b6 |
+| Core clock, partition routed, SS | 943 ps | setup +9.6 ps | signoff r05, 5991edc |
+| Hold, partition routed, FF | 0 ps | -6.7 ps at one SRAM pin | signoff r05, 5991edc |
+| Core clock, engine at global route, SS | 943 ps | -3.2 ps | r06, 5991edc |
+| Feed throughput | 2.0 cycles per message | 2.0 | bench workload, 074b515 |
+| Drain peak | 1 update per cycle per partition | 1.0 | bench drain_peak, 074b515 |
+| BIST run, all 106 macros | 24,000 cycles | 20,636 (START to done) | bench bist, 074b515 |
 | Latency, feed beat to slot write in u_part7 | 11 cycles | 8 | scripts/check_latency.sh, c309a06 |
-| Functional SRAM-path setup slack at SS | 47 ps | +207.9 ps (placed, ideal clocks) | r03, dd15676 |
-| Utilization per partition | 52% | 53% placed | r03, dd15676 |
-| Scan chains within 10% | 12 per partition, 4 at the top | 430 and 448 flops (4.2%) | yosys counts, dd15676 |
-| SLVT share | 32% | 2.2% placed | scripts/check_timing.py, c309a06 |
-| Clock insertion and skew | 600 ps, 100 ps | not measured yet (no tree) | |
-| IR drop | 0.75% partition, 2.25% top | not measured yet | |
-| Hold at FF | 0 ps | not measured yet | |
+| Functional SRAM-path setup slack, SS | 47 ps | +207.9 ps placed, ideal clocks | r03, dd15676 |
+| Utilization per partition | 52% at RTL freeze | 53.0% placed, 56.1% routed | r03, r05 |
+| Scan chains within 10% | 12 per partition, 4 at the top | 430 and 449 flops (4.4%) | flow scan reports, r05 and r06 |
+| SLVT share | 32% | 0.6% partition, 0.4% top | r05, r06 |
+| Clock insertion and skew | 600 ps, 100 ps | partition 318 to 479 ps alone; spine 375 to 799 ps | r05, r06 (missed) |
+| Coverage | 90% lines and branches | 98.8% and 98.3% top, 97.7% and 97.7% partition | signoff coverage, 074b515 |
+| Mutants | 85% all, 70% control | 80% top, 83.3% partition; control 95% | signoff mutants (missed) |
+| IR drop | 0.75% partition, 2.25% top | not measured: the final netlist does not read yet | r05 |
+| Partition DRC and LVS | clean | clean | signoff r05 |
 
 ## Building and testing
 
@@ -71,7 +75,21 @@ run --early` at both levels, and `scripts/check_floorplan.py`. Other targets:
 
 ## Status
 
-Closed: specification and interface description, Murphi models, full RTL at 16 clients (12 to 20 elaborate),
-the testbench with twelve runs, constraints for every mode, placement of both levels, own checks and CI.
+Closed: the specification and interface description, the Murphi models of the tick and pop ordering, the full
+RTL at 16 clients (12 to 20 elaborate and pass the bench's smoke run), the testbench with twelve runs that all
+pass, constraints for every mode at both levels, placement of both levels within the period, the routed
+partition with clean DRC and LVS, the own checks and CI.
 
-Open: see `signoff/pending` and `tb/pending`.
+Open, with their figures in `signoff/pending` and `tb/pending`:
+
+- the final partition netlist names its SRAM clock buffers like their nets, which blocks equivalence, structure,
+  crossings, power, IR drop and gate-level simulation; an ECO stage renames them
+- gate-level simulation from a random start trips the RTL assertions in the two cycles before the synchronized
+  reset arrives
+- hold at FF (one SRAM pin, -6.7 ps), slew at 11 to 27 pins, port buffers on 7 partition ports
+- clock insertion: the partition's tree alone takes 318 to 479 ps against a 250 ps budget
+- the mutation bars at both levels (80% and 83.3% against 85%)
+- the engine's detailed routing, GDS and sign-off run, the flat timing and IR drop at both levels.
+
+CLIENTS stays 16: the partition synthesizes to 23,775 cells at 16 clients (the estimate is 24,000), against about
+19,700 at 12 and 31,000 at 20. The top holds 7,258 cells against an estimate of 15,000; it is not padded.
