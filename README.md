@@ -91,5 +91,5 @@ Open, with their figures in `signoff/pending` and `tb/pending`:
 - the mutation bars at both levels (80% and 83.3% against 85%)
 - the engine's detailed routing, GDS and sign-off run, the flat timing and IR drop at both levels.
 
-CLIENTS stays 16: the partition synthesizes to 23,775 cells at 16 clients (the estimate is 24,000), against about
-19,700 at 12 and 31,000 at 20. The top holds 7,258 cells against an estimate of 15,000; it is not padded.
+CLIENTS stays 16: the partition maps to 23,775 cells at 16 clients (the estimate is 24,000). Generic synthesis
+gives 21,965 cells at 12 clients, 26,556 at 16 and 33,842 at 20, so 16 is the nearest setting. The top holds 7,258 cells against an estimate of 15,000; it is not padded.
