@@ -8,7 +8,8 @@ module tfe_engine_tb;
   localparam int PARTS = PARTITIONS;
   localparam int CLIENT_KEYS = PARTS * CLIENTS;
   localparam int KEYS = CLIENT_KEYS * INSTRUMENTS;
-  localparam int MAX_TICKS = 1 << 18;
+  localparam int SERIAL_W = 18;
+  localparam int MAX_TICKS = 1 << SERIAL_W;
   localparam int LIST_DEPTH = 256;
   localparam int NONE = 32'h7fff_ffff;
   localparam int STASH_ENTRIES = 8;
@@ -22,9 +23,10 @@ module tfe_engine_tb;
   localparam int STOP_LIMIT = 5;
 
   // Edges after a reset pin falls before the ports follow it: feed_ready and apb_pready from
-  // the third, egress_valid from the fourth
+  // the third, egress_valid from the fourth, and both core ports from the first in test mode
   localparam int FEED_RESET_LAG = 3;
   localparam int EGRESS_RESET_LAG = 4;
+  localparam int TEST_MODE_RESET_LAG = 1;
 
   // Register map
   localparam logic [11:0] REG_ID = 12'h000;
@@ -421,9 +423,10 @@ module tfe_engine_tb;
   // ---------------------------------------------------------------------------------------------
   // Scoreboard
   // ---------------------------------------------------------------------------------------------
-  // Every tick payload names its own serial number and instrument, so an update says which tick
-  // it carries. Per client and instrument the bench keeps the subscription state, the ticks that
-  // did or may have notified, and the last tick delivered.
+  // Every tick payload is random and names its own serial number in bits [17:0], masked by bits
+  // [35:18], so an update says which tick it carries while every payload bit toggles. Per client
+  // and instrument the bench keeps the subscription state, the ticks that did or may have
+  // notified, and the last tick delivered.
 
   // Ticks
   logic [15:0] tick_code [MAX_TICKS];
@@ -639,7 +642,7 @@ module tfe_engine_tb;
     client = int'(word[79:75]);
     index = int'(word[74:64]);
     payload = word[63:0];
-    serial = int'(payload[31:0]);
+    serial = int'(payload[SERIAL_W-1:0] ^ payload[2*SERIAL_W-1:SERIAL_W]);
     partition_updates[partition]++;
     partition_last_update[partition] = cycle;
     if (record_updates)
@@ -765,6 +768,8 @@ module tfe_engine_tb;
   longint enable_off_cycle = 0;
   bit feed_forbidden = 1'b0;
   longint rst_low_cycles = 0;
+  int feed_lag = FEED_RESET_LAG;
+  int egress_lag = EGRESS_RESET_LAG;
 
   logic [PARTS*CLIENTS-1:0] client_ready_want = '1;
   logic [PARTS-1:0] egress_ready_want = '1;
@@ -793,13 +798,15 @@ module tfe_engine_tb;
       rst_low_cycles++;
     else
       rst_low_cycles = 0;
+    feed_lag = test_mode ? TEST_MODE_RESET_LAG : FEED_RESET_LAG;
+    egress_lag = test_mode ? TEST_MODE_RESET_LAG : EGRESS_RESET_LAG;
 
     // feed handshake
     if (feed_valid && feed_ready) begin
       if (feed_taken_last)
         error("feed beat taken in the cycle after a taken beat");
       if (feed_forbidden || (!enable_model && cycle > enable_off_cycle + FEED_RESET_LAG) ||
-          rst_low_cycles > FEED_RESET_LAG)
+          rst_low_cycles > feed_lag)
         error("feed beat taken while the engine may not take one");
       beat_taken(feed_current);
       feed_taken_total++;
@@ -812,7 +819,7 @@ module tfe_engine_tb;
       if (feed_ready && feed_taken_last)
         error("feed_ready high in the cycle after a taken beat");
       if (feed_ready && (feed_forbidden || (!enable_model && cycle > enable_off_cycle + FEED_RESET_LAG) ||
-          rst_low_cycles > FEED_RESET_LAG))
+          rst_low_cycles > feed_lag))
         error("feed_ready high while the engine is disabled, in reset or in BIST");
       feed_taken_last = 1'b0;
     end
@@ -826,7 +833,7 @@ module tfe_engine_tb;
     for (int p = 0; p < parts_run; p++) begin
       logic [UPDATE_W-1:0] word;
       word = egress_data[p * UPDATE_W +: UPDATE_W];
-      if (rst_low_cycles > EGRESS_RESET_LAG && egress_valid[p])
+      if (rst_low_cycles > egress_lag && egress_valid[p])
         error($sformatf("egress_valid[%0d] high during core reset", p));
       if (egress_waiting[p] && rst_n && rst_low_cycles == 0) begin
         if (!egress_valid[p])
@@ -890,15 +897,16 @@ module tfe_engine_tb;
 
   function automatic int feed_push(logic [15:0] code, logic [7:0] kind);
     int serial;
-    int index;
+    logic [63:0] payload;
     serial = next_serial;
     next_serial++;
     if (next_serial >= MAX_TICKS)
       error("tick table full");
-    index = index_of_code.exists(int'(code)) ? index_of_code[int'(code)] : 0;
+    payload = {$urandom, $urandom};
+    payload[SERIAL_W-1:0] = payload[2*SERIAL_W-1:SERIAL_W] ^ SERIAL_W'(serial);
     tick_code[serial] = code;
     tick_kind[serial] = kind;
-    tick_payload[serial] = {16'($urandom), 5'b0, 11'(index), 32'(serial)};
+    tick_payload[serial] = payload;
     tick_index[serial] = -1;
     tick_next_same[serial] = -1;
     tick_cycle[serial] = 0;
@@ -962,7 +970,8 @@ module tfe_engine_tb;
     return code;
   endfunction
 
-  function automatic int pick_index(int bank);
+  // Bank index[1:0] and LVS half index[2] may be fixed
+  function automatic int pick_index(int bank, int half = -1);
     int index;
     int guard;
     guard = 0;
@@ -970,6 +979,8 @@ module tfe_engine_tb;
       index = $urandom % INSTRUMENTS;
       if (bank >= 0)
         index = (index & ~3) | bank;
+      if (half >= 0)
+        index = (index & ~4) | (4 * half);
       guard++;
     end while (index_used[index] && guard < 100000);
     index_used[index] = 1'b1;
@@ -1011,13 +1022,13 @@ module tfe_engine_tb;
     code_of_index[index] = code;
   endtask
 
-  // Load count new instruments, optionally in one bank; returns their indexes
-  task automatic load_instruments(int count, int bank, ref int indexes [$]);
+  // Load count new instruments, optionally in one bank and half; returns their indexes
+  task automatic load_instruments(int count, int bank, ref int indexes [$], input int half = -1);
     for (int n = 0; n < count; n++) begin
       int code;
       int index;
       code = pick_code();
-      index = pick_index(bank);
+      index = pick_index(bank, half);
       dir_load(code, index);
       indexes.push_back(index);
     end

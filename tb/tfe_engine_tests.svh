@@ -15,10 +15,10 @@
     return check;
   endfunction
 
-  // Runs whose subject is not the host interface set the APB clock to 2.5 ns, because at 10 ns
+  // Runs whose subject is not the host interface set the APB clock to 1.25 ns, because at 10 ns
   // their hundreds of subscription accesses would take most of the bench's time.
   task automatic fast_host(bit fast);
-    apb_period_ns = fast ? 2.5 : 10.0;
+    apb_period_ns = fast ? 1.25 : 10.0;
   endtask
 
   function automatic int tick_of(int index, logic [7:0] kind);
@@ -159,13 +159,13 @@
     real start_ns;
     real end_ns;
     watchdog_ns = 600000.0;
+    fast_host(1'b1);
     power_up();
     basic_phase();
 
     // 64 instruments, two per client in every partition
     instruments = base_indexes;
     load_instruments(56, -1, instruments);
-    fast_host(1'b1);
     for (int p = 0; p < PARTS; p++)
       for (int c = 0; c < CLIENTS; c++) begin
         int first;
@@ -177,7 +177,6 @@
         subscribe(p, c, first);
         subscribe(p, c, second);
       end
-    fast_host(1'b0);
 
     // feed: updates and images, a few other types and misses
     beats = 4000;
@@ -362,6 +361,7 @@
     longint updates_before;
     int miss_code;
     watchdog_ns = 200000.0;
+    fast_host(1'b1);
     power_up();
     load_instruments(24, -1, instruments);
     for (int i = 0; i < 8; i++) begin
@@ -381,6 +381,7 @@
     wait_cycles(40);
     query_expect(0, 0, instruments[0], 1'b1, 1'b1, "bist_stalled");
     read_idle_state();
+    fast_host(1'b0);
 
     // keep beats offered through BIST; none of them can hit
     miss_code = pick_code();
@@ -543,13 +544,43 @@
     wait_core_ready("after short core reset");
     reg_expect(REG_CONTROL, 32'h0, "CONTROL written in the first cycle after a short core reset");
 
-    // back in service
+    // back in service in test mode, where the raw reset pin drives every reset and stays high
+    fast_host(1'b1);
+    test_mode = 1'b1;
     reload_directory(instruments);
     subscribe_spread(instruments);
     set_enable(1'b1);
     start_traffic(instruments, 400);
     feed_drain();
-    wait_drained("after core resets");
+    wait_drained("test mode");
+    scoreboard_final("test mode");
+
+    // a core reset in test mode acts at the first edge, with updates held at egress
+    egress_ready_drop_percent = 30;
+    start_traffic(instruments, 200);
+    wait_cycles(120);
+    @(posedge clk);
+    #0.2;
+    core_reset_begin();
+    @(posedge clk);
+    #0.1;
+    if (feed_ready || egress_valid != 0)
+      error($sformatf("test mode: feed_ready %0d egress_valid %02h after the first edge of a core reset", feed_ready,
+                      egress_valid));
+    wait_cycles(6);
+    #0.3;
+    core_reset_end();
+    egress_ready_drop_percent = 0;
+    wait_core_ready("after a core reset in test mode");
+    test_mode = 1'b0;
+
+    // functional mode again; the beats still queued go out once the feed is enabled
+    reload_directory(instruments);
+    subscribe_spread(instruments);
+    set_enable(1'b1);
+    start_traffic(instruments, 100);
+    feed_drain();
+    wait_drained("after test mode");
     scoreboard_final("reset_core");
     check_counters("reset_core");
   endtask
@@ -760,18 +791,29 @@
 
   // Every client on the same instruments, none ready, full-rate ticks, then a full drain
   task automatic test_ord_burst();
+    int fan_out [$];
     int instruments [$];
     int partition;
     watchdog_ns = 200000.0;
     fast_host(1'b1);
     power_up();
+
+    // Eight instruments per partition, one in each bank and LVS half (index modulo 8), with every
+    // client of the partition on all eight; partition 3's clients take eight more
+    for (int r = 0; r < 8; r++)
+      load_instruments(PARTS, r % 4, fan_out, r / 4);
     partition = 3;
-    load_instruments(16, -1, instruments);
-    for (int c = 0; c < CLIENTS; c++)
-      foreach (instruments[i])
-        subscribe(partition, c, instruments[i]);
-    set_partition_ready(partition, 1'b0);
+    for (int r = 0; r < 8; r++)
+      instruments.push_back(fan_out[r * PARTS + partition]);
+    load_instruments(8, -1, instruments);
+    for (int p = 0; p < PARTS; p++)
+      for (int c = 0; c < CLIENTS; c++)
+        for (int r = 0; r < ((p == partition) ? 16 : 8); r++)
+          subscribe(p, c, (r < 8) ? fan_out[r * PARTS + p] : instruments[r]);
     set_enable(1'b1);
+
+    // sixteen entries for every client of one partition
+    set_partition_ready(partition, 1'b0);
     tick_all(instruments, TYPE_UPDATE);
     feed_drain();
     wait_cycles(40);
@@ -787,9 +829,41 @@
         error($sformatf("ord_burst: client %0d received %0d updates, expected 16", c,
                         delivered_count[partition * CLIENTS + c]));
 
-    // the same burst while the clients drain
-    tick_all(instruments, TYPE_UPDATE);
-    tick_all(instruments, TYPE_IMAGE);
+    // Every partition stopped, then each partition's eight ticks back to back: the four clients
+    // of an ORD macro fill their words together and queue for its port while the next appends
+    // arrive. Every list starts at a word boundary, so the head is prefetched from ORD for three
+    // of the eight entries, and the second pass reads the next word of the same parity. The
+    // second pass also takes its beats on the other phase of the cycle count.
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int p = 0; p < PARTS; p++)
+        set_partition_ready(p, 1'b0);
+      wait_cycles(4);
+      if (cycle % 2 != pass)
+        wait_cycles(1);
+      for (int p = 0; p < PARTS; p++)
+        for (int r = 0; r < 8; r++)
+          void'(tick_of(fan_out[((r + 3 * pass) % 8) * PARTS + p], (r == 5) ? TYPE_IMAGE : TYPE_UPDATE));
+      feed_drain();
+      wait_cycles(20);
+      for (int p = 0; p < PARTS; p++)
+        for (int c = 0; c < CLIENTS; c++)
+          if (outstanding_of(p, c) != 8)
+            error($sformatf("ord_burst: bench counts %0d pending for %0d/%0d", outstanding_of(p, c), p, c));
+      for (int p = 0; p < PARTS; p++)
+        set_partition_ready(p, 1'b1);
+      wait_drained("ord_burst");
+      for (int p = 0; p < PARTS; p++)
+        for (int c = 0; c < CLIENTS; c++)
+          if (delivered_count[p * CLIENTS + c] != 8 * (pass + 1) + ((p == partition) ? 16 : 0))
+            error($sformatf("ord_burst: client %0d/%0d received %0d updates in all", p, c,
+                            delivered_count[p * CLIENTS + c]));
+    end
+
+    // the same bursts while the clients drain
+    for (int i = 8; i < 16; i++)
+      fan_out.push_back(instruments[i]);
+    tick_all(fan_out, TYPE_UPDATE);
+    tick_all(fan_out, TYPE_IMAGE);
     feed_drain();
     wait_drained("ord_burst while draining");
     scoreboard_final("ord_burst");
@@ -798,11 +872,18 @@
   // ---------------------------------------------------------------------------------------------
   // hot_bank: full-rate ticks on one bank while clients with heads elsewhere drain
   // ---------------------------------------------------------------------------------------------
+  // Cycles from the release of the cold clients to the update of their last entry at egress,
+  // beyond one per entry
+  localparam int COLD_DRAIN_LATENCY = 10;
+
   task automatic test_hot_bank();
     int hot [$];
     int cold [$];
     longint release_cycle;
     longint drained_cycle;
+    longint part_drained [3];
+    int cold_parts [3] = '{2, 3, 5};
+    int cold_entries [3] = '{24, 12, 12};
     int waited;
     int hot_before [2];
     watchdog_ns = 200000.0;
@@ -815,12 +896,14 @@
       subscribe(2, 1, cold[i]);
       subscribe(2, 5, cold[23 - i]);
       subscribe(5, 7, cold[2 * i]);
+      subscribe(3, 4, cold[(5 * i) % 24]);
     end
     foreach (hot[i])
       subscribe(2, 2, hot[i]);
     subscribe(5, 8, hot[0]);
     subscribe(5, 8, hot[3]);
     set_partition_ready(2, 1'b0);
+    set_partition_ready(3, 1'b0);
     set_partition_ready(5, 1'b0);
     set_enable(1'b1);
     tick_all(hot, TYPE_UPDATE);
@@ -833,22 +916,38 @@
       void'(tick_of(hot[n % 4], (n % 5 == 0) ? TYPE_IMAGE : TYPE_UPDATE));
     wait_cycles(60);
     set_partition_ready(2, 1'b1);
+    set_partition_ready(3, 1'b1);
     set_partition_ready(5, 1'b1);
     release_cycle = cycle;
     hot_before[0] = delivered_count[2 * CLIENTS + 2];
     hot_before[1] = delivered_count[5 * CLIENTS + 8];
+    for (int i = 0; i < 3; i++)
+      part_drained[i] = -1;
     waited = 0;
-    while ((outstanding_of(2, 1) + outstanding_of(2, 5) + outstanding_of(5, 7)) != 0 && waited < 2000) begin
+    while (part_drained[0] < 0 || part_drained[1] < 0 || part_drained[2] < 0) begin
       @(posedge clk);
       waited++;
+      if (part_drained[0] < 0 && outstanding_of(2, 1) + outstanding_of(2, 5) == 0)
+        part_drained[0] = cycle - release_cycle;
+      if (part_drained[1] < 0 && outstanding_of(3, 4) == 0)
+        part_drained[1] = cycle - release_cycle;
+      if (part_drained[2] < 0 && outstanding_of(5, 7) == 0)
+        part_drained[2] = cycle - release_cycle;
+      if (waited >= 2000)
+        break;
     end
     drained_cycle = cycle;
     $display("FIGURE hot_bank_cold_drain_cycles %0d", drained_cycle - release_cycle);
+    // one update per cycle in each partition, whose ready clients all have their heads in free banks
+    for (int i = 0; i < 3; i++)
+      if (part_drained[i] < 0 || part_drained[i] > cold_entries[i] + COLD_DRAIN_LATENCY)
+        error($sformatf("hot_bank: partition %0d took %0d cycles for %0d cold entries beside a hot bank",
+                        cold_parts[i], part_drained[i], cold_entries[i]));
     if (feed_queue.size() < 100)
       error($sformatf("hot_bank: cold clients drained only %0d cycles after release, as the hot stream ended",
                       drained_cycle - release_cycle));
     if (drained_cycle - release_cycle > 200)
-      error($sformatf("hot_bank: 60 cold entries took %0d cycles to drain beside a hot bank",
+      error($sformatf("hot_bank: the cold entries took %0d cycles to drain beside a hot bank",
                       drained_cycle - release_cycle));
     // clients whose head lies in the hot bank get nothing until the stream ends
     while (feed_queue.size() > 8)
