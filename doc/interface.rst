@@ -104,7 +104,8 @@ Every input is sampled on the rising edge of its clock and every output comes fr
      - in
      - 1
      - static
-     - 1 in scan test, selects the raw port resets
+     - 1 in scan test, selects the raw port resets. It may change only while both resets are high, and the engine
+       then keeps working, with a reset acting at the next edge instead of the third
    * - ``scan_en``
      - in
      - 1
