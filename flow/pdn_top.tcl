@@ -38,8 +38,10 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Partitions
-# The mesh drops from M8 onto each partition's M7 supply straps.
-define_pdn_grid -name partition -voltage_domains CORE -macro -cells tfe_partition
+# The mesh drops from M8 onto each partition's M7 supply straps. The spine's M5 and M6 straps stop 2.16 um short
+# of every partition, because a strap that ended level with a partition pin on the edge left the router no way
+# out of that pin (53 spacing markers on the east partitions' egress pins that never cleared).
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells tfe_partition -halo {2.16 2.16 2.16 2.16}
 add_pdn_connect -grid partition -layers {M7 M8} -cut_pitch {0.08 0.08}
 
 # Directory SRAMs
