@@ -79,6 +79,16 @@ Clocks are ideal until a run says otherwise. Areas are standard-cell area withou
      - 0
      - not run
      - 1,101 synth
+   * - r07
+     - engine, 5991edc
+     - GDS
+     - 7,258 synth (1,795)
+     - -16.4
+     - -104
+     - -1.3 (FF)
+     - 0
+     - 0
+     - 240,710 die
 
 Hold before the clock tree is only indicative: the tree and hold repair come in the next stage.
 
@@ -215,3 +225,16 @@ The tree builder balanced the spine registers against the partition abstract's c
 the partition's own insertion, so the spine's registers land from 375 to 799 ps. With the partition's internal 318
 to 479 ps (r05) the engine cannot meet 600 ps of insertion and 100 ps of skew with this tree: it needs the designed
 trunk of the plan, with the partition's insertion brought down toward 250 ps first.
+
+r07: engine routed to GDS
+-------------------------
+
+The engine routed with no marker on M1 to M7 after the spine's M5 and M6 straps were stopped 2.16 um short of each
+partition: the first route stuck at 53 spacing markers on the east partitions' egress pins, where a strap ended level
+with a pin. The designed trunk runs up the spine's centre line to a split, with repeaters to the four pair taps at
+371 to 376 ps, and the spine's registers sit behind a delay line per pair. On extracted parasitics at SS the worst
+setup path misses by 16.4 ps (TNS -104 ps) and FF hold by 1.3 ps (``r07_engine_route.png``). The misses come from the
+clock: partition registers arrive about 704 ps after the engine's clock port (taps at 373 ps plus 331 ps inside the
+partition), and the spine's registers spread from 589 to 810 ps, against 600 ps of insertion and 100 ps of skew. The
+top still carries the partition views of r05, whose netlist has the clock-buffer name clash. No sign-off run of the
+engine has been made yet.

@@ -10,8 +10,8 @@ SRAMs and full scan in 100 chains.
 ![Routed partition, spine edge east, outer edge west](runs/r05_partition_route.png)
 
 **Status: not signed off.** The full RTL, its testbench and both levels exist at full size. The partition is routed
-to GDS and has had its first full sign-off run; the engine is routed globally and its detailed routing is in
-progress. What is open is listed item by item in `signoff/pending` and `tb/pending`, and summarised under Status.
+to GDS and has had its first full sign-off run; the engine is routed to GDS with no DRC marker but has not been
+through sign-off yet. What is open is listed item by item in `signoff/pending` and `tb/pending`, and summarised under Status.
 
 ## Targets
 
@@ -22,7 +22,7 @@ placed databases rest on typical-only SRAM views with a 10% derate, so they are 
 |---|---|---|---|
 | Core clock, partition routed, SS | 943 ps | setup +9.6 ps | signoff r05, 5991edc |
 | Hold, partition routed, FF | 0 ps | -6.7 ps at one SRAM pin | signoff r05, 5991edc |
-| Core clock, engine at global route, SS | 943 ps | -3.2 ps | r06, 5991edc |
+| Core clock, engine routed, SS | 943 ps | setup -16.4 ps, FF hold -1.3 ps, no DRC marker | r07, 5991edc |
 | Feed throughput | 2.0 cycles per message | 2.0 | bench workload, 074b515 |
 | Drain peak | 1 update per cycle per partition | 1.0 | bench drain_peak, 074b515 |
 | BIST run, all 106 macros | 24,000 cycles | 20,636 (START to done) | bench bist, 074b515 |
@@ -31,9 +31,9 @@ placed databases rest on typical-only SRAM views with a 10% derate, so they are 
 | Utilization per partition | 52% at RTL freeze | 53.0% placed, 56.1% routed | r03, r05 |
 | Scan chains within 10% | 12 per partition, 4 at the top | 430 and 449 flops (4.4%) | flow scan reports, r05 and r06 |
 | SLVT share | 32% | 0.6% partition, 0.4% top | r05, r06 |
-| Clock insertion and skew | 600 ps, 100 ps | partition 318 to 479 ps alone; spine 375 to 799 ps | r05, r06 (missed) |
+| Clock insertion and skew | 600 ps, 100 ps | about 704 ps to partition registers; spine 589 to 810 ps | r07 (missed) |
 | Coverage | 90% lines and branches | 98.8% and 98.3% top, 97.7% and 97.7% partition | signoff coverage, 074b515 |
-| Mutants | 85% all, 70% control | 80% top, 83.3% partition; control 95% | signoff mutants (missed) |
+| Mutants | 85% all, 70% control | top 90% and 90%; partition 80% (missed) and 95% | signoff mutants, 4cd59bf |
 | IR drop | 0.75% partition, 2.25% top | not measured: the final netlist does not read yet | r05 |
 | Partition DRC and LVS | clean | clean | signoff r05 |
 
@@ -88,8 +88,9 @@ Open, with their figures in `signoff/pending` and `tb/pending`:
   reset arrives
 - hold at FF (one SRAM pin, -6.7 ps), slew at 11 to 27 pins, port buffers on 7 partition ports
 - clock insertion: the partition's tree alone takes 318 to 479 ps against a 250 ps budget
-- the mutation bars at both levels (80% and 83.3% against 85%)
-- the engine's detailed routing, GDS and sign-off run, the flat timing and IR drop at both levels.
+- the partition's mutation bar (80% against 85%)
+- the engine's setup (-16.4 ps) and hold (-1.3 ps), which follow from the clock insertion, and its sign-off run
+- flat timing and IR drop at both levels.
 
 CLIENTS stays 16: the partition maps to 23,775 cells at 16 clients (the estimate is 24,000). Generic synthesis
 gives 21,965 cells at 12 clients, 26,556 at 16 and 33,842 at 20, so 16 is the nearest setting. The top holds 7,258 cells against an estimate of 15,000; it is not padded.
