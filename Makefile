@@ -89,5 +89,16 @@ ci:
 	@passed=$$(grep -c '^PASS' $(CI_STEPS)); failed=$$(grep -c '^FAIL' $(CI_STEPS)); \
 	  echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
+# Sign-off
+# Both levels are built to GDS with their hand-off views, then each level goes through the sign-off command in
+# every mode and the own checks run on the routed databases. Every step runs even after one fails.
+signoff: views
+	@failed=""; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$level || failed="$$failed $$level"; \
+	done; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
+
 clean:
 	rm -rf build/*

@@ -69,8 +69,8 @@ proc place_clock_buffer { name master x y input } {
 
 # SRAM clock pins on the register tree
 # Each macro gets a buffer of its own beside its clock pins, driven from the net that feeds the nearest leaf
-# buffer under root. The macro then sees the flops' insertion delay without loading their leaf, whose slew it
-# would spoil.
+# buffer under root. The macro then sees about the flops' insertion delay without loading their leaf, whose slew
+# it would spoil.
 proc hang_macro_clocks { root pins } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -99,7 +99,7 @@ proc hang_macro_clocks { root pins } {
     set leaf_buffer [$nearest getInst]
     set parent [[$leaf_buffer findITerm A] getNet]
     set name macro_[string map {[ _ ] _ . _ \\ {}} [$macro getName]]
-    set net [place_clock_buffer $name [[$leaf_buffer getMaster] getName] \
+    set net [place_clock_buffer $name $::env(CTS_MACRO_BUFFER) \
                [expr { double($pin_x) / $dbu }] [expr { double($pin_y) / $dbu }] $parent]
     foreach iterm $pins {
       $iterm connect $net

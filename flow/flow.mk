@@ -46,17 +46,24 @@ export CELL_LEFS MACRO_LEFS MACRO_LIBS SLOW_LIBS FAST_LIBS TYPICAL_LIBS RCX_RULE
 
 # Clock tree and repair settings
 # Repair stages hold SS and FF together, so setup and hold are fixed at once at their own corners.
+# The tree's buffers are SLVT for a shorter stage delay, though in the partition the tree builder's own latency
+# balancing still sets the insertion (r08). Each SRAM's own clock buffer is the strongest, since its pin and wire
+# load it several times more than a leaf buffer's flops do. The hold margin of 20 ps also covers the shift paths,
+# which cost about 6,700 hold buffers in r08.
 REPAIR_CORNERS := slow fast
-CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
-CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+PORT_BUFFER := BUFx2_ASAP7_75t_L
+CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_SL
+CTS_BUFFERS := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+CTS_MACRO_BUFFER := BUFx16f_ASAP7_75t_SL
 CTS_GATE_CLUSTER_SIZE := 10
 CTS_GATE_CLUSTER_DIAMETER := 40
 CLOCK_DELAY_BUFFER := BUFx4_ASAP7_75t_L
 CLOCK_DELAY_BUFFER_PS := 25
 SETUP_MARGIN := 10
-HOLD_MARGIN := 15
-export CTS_ROOT_BUFFER CTS_BUFFERS CTS_GATE_CLUSTER_SIZE CTS_GATE_CLUSTER_DIAMETER SETUP_MARGIN HOLD_MARGIN
-export CLOCK_DELAY_BUFFER CLOCK_DELAY_BUFFER_PS
+HOLD_MARGIN := 20
+GRT_SLEW_MARGIN := 25
+export PORT_BUFFER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_BUFFER CTS_GATE_CLUSTER_SIZE CTS_GATE_CLUSTER_DIAMETER
+export SETUP_MARGIN HOLD_MARGIN GRT_SLEW_MARGIN CLOCK_DELAY_BUFFER CLOCK_DELAY_BUFFER_PS
 
 # Routing and finishing settings
 # M8 and M9 carry power only, so the partition routes up to M6 and the top up to M7.
@@ -267,7 +274,7 @@ top-grt: $(TOP_DIR)/5_1_grt.odb
 top-route: $(TOP_DIR)/5_2_route.odb
 top-final: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds
 top-reports: $(foreach s,3_place 6_final,$(foreach c,slow fast,$(TOP_DIR)/reports/$(s)_$(c)_summary.rpt))
-CLOCK_TRUNK_BUFFER := BUFx16f_ASAP7_75t_L
+CLOCK_TRUNK_BUFFER := BUFx16f_ASAP7_75t_SL
 top_repair_env = $(top_env) CORNERS="$(REPAIR_CORNERS)"
 
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb $(FLOW_DIR)/cts_top.tcl $(FLOW_DIR)/clock_tree.tcl \

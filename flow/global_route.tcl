@@ -20,7 +20,7 @@ global_route \
 estimate_parasitics -global_routing
 
 # Repair on global-route parasitics
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
@@ -30,7 +30,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 30
 
 # Timing repair can leave a weak driver on a long routed net, so slew and load are checked once more.
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt

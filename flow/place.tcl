@@ -5,6 +5,7 @@ free_test_controls
 set reports $::env(REPORT_DIR)
 
 # Electrical repair
+buffer_bare_ports $::env(PORT_BUFFER)
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 detailed_placement

@@ -91,6 +91,41 @@ proc free_test_controls { } {
   set_false_path -setup -from [get_ports -quiet {scan_en test_mode}]
 }
 
+# Port buffers
+# buffer_ports skips ports under case analysis, and repair leaves a short port net alone, so a port can meet a flop
+# or a gate directly. Every such port gets a buffer of its own: an input ahead of all its loads, an output behind
+# its driver.
+proc buffer_bare_ports { master } {
+  set block [ord::get_db_block]
+  set count 0
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    if { $bterm eq "NULL" || [$bterm getNet] eq "NULL" } {
+      continue
+    }
+    set net [get_nets [[$bterm getNet] getName]]
+    set direction [get_property $port direction]
+    set side [expr { $direction eq "input" ? "input" : "output" }]
+    set bare 0
+    foreach cell [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction == $side"]] {
+      set lib_cell [get_lib_cells -of_objects $cell]
+      if { ![get_property $lib_cell is_buffer] && ![get_property $lib_cell is_inverter] } {
+        set bare 1
+      }
+    }
+    if { !$bare } {
+      continue
+    }
+    if { $direction eq "input" } {
+      insert_buffer -buffer_cell $master -net $net -buffer_name port_buffer_ -net_name port_net_
+    } else {
+      insert_buffer -buffer_cell $master -net $net -load_pins $port -buffer_name port_buffer_ -net_name port_net_
+    }
+    incr count
+  }
+  puts "port buffers: $count"
+}
+
 # Functional mode again for reports: scan and test mode off, as the SDC holds them
 proc restore_test_controls { } {
   foreach port [get_ports -quiet {scan_en test_mode}] {
