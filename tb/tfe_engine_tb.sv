@@ -1208,12 +1208,19 @@ module tfe_engine_tb;
       reg_expect(addresses[n], 32'(values[n]), {where, ": counter"});
   endtask
 
+  // The design's flops start unknown, and its assertions could judge that state before the reset arrives
+  // through the synchronizers. They are held off from time zero until the power-up reset has acted.
+  initial begin : assertion_hold
+    $assertoff;
+  end
+
   // Power-up: both resets, then wait for initialization
   task automatic power_up();
     scoreboard_init();
     rst_n = 1'b0;
     apb_rst_n = 1'b0;
     wait_cycles(20);
+    $asserton;
     rst_n = 1'b1;
     scoreboard_frozen = 1'b0;
     #7.3;
