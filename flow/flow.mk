@@ -102,7 +102,7 @@ top_env = FLOW_DIR=$(FLOW_DIR) DESIGN=tfe_engine SDC=$(ENGINE_SDC) BLOCK_SLOW_LI
   REPORT_DIR=$(TOP_DIR)/reports ROUTING_TOP_LAYER=$(TOP_TOP_LAYER) QT_QPA_PLATFORM=offscreen
 
 .PHONY: partition-synth partition-floorplan partition-place partition-abstract partition-ci
-.PHONY: partition-cts partition-grt partition-route partition-final partition-reports
+.PHONY: partition-cts partition-grt partition-route partition-eco partition-final partition-reports
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-reports views flow-check-demo
 
 # Partition
@@ -159,6 +159,7 @@ $(PART_DIR)/3_place.odb: $(PART_DIR)/3_2_scan.odb $(FLOW_DIR)/place.tcl
 partition-cts: $(PART_DIR)/4_cts.odb
 partition-grt: $(PART_DIR)/5_1_grt.odb
 partition-route: $(PART_DIR)/5_2_route.odb
+partition-eco: $(PART_DIR)/5_3_eco.odb
 partition-final: $(PART_DIR)/6_final.odb $(PART_DIR)/6_final.gds
 partition-reports: $(foreach s,3_place 6_final,$(foreach c,slow fast,$(PART_DIR)/reports/$(s)_$(c)_summary.rpt))
 
@@ -174,7 +175,20 @@ $(PART_DIR)/5_2_route.odb: $(PART_DIR)/5_1_grt.odb $(FLOW_DIR)/detail_route.tcl
 	$(call logged,$(part_env) INPUT_DB=$< OUTPUT_DB=$@ \
 	  $(openroad_tcl) $(FLOW_DIR)/detail_route.tcl,$(@D)/logs/5_2_route.log)
 
-$(PART_DIR)/6_final.odb: $(PART_DIR)/5_2_route.odb $(FLOW_DIR)/final.tcl
+# Hold ECO on the routed wires
+# The last hold misses at FF are mended by threshold swaps, which move no wire. The margins are in ps.
+ECO_HOLD_MARGIN := 3
+ECO_SETUP_MARGIN := 5
+
+$(PART_DIR)/5_3_eco.odb: $(PART_DIR)/5_2_route.odb $(FLOW_DIR)/eco_hold.tcl
+	$(call logged,$(part_env) CORNERS="$(REPAIR_CORNERS)" INPUT_DB=$< OUTPUT_DB=$@ SWAP_LIST=$(@D)/5_3_eco.swaps \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  $(openroad_tcl) $(FLOW_DIR)/eco_hold.tcl,$(@D)/logs/5_3_eco.log)
+	$(call logged,$(part_env) INPUT_DB=$< OUTPUT_DB=$@ SWAP_LIST=$(@D)/5_3_eco.swaps APPLY_SWAPS=1 \
+	  $(openroad_tcl) $(FLOW_DIR)/eco_hold.tcl,$(@D)/logs/5_3_eco_apply.log)
+	cat $(@D)/reports/5_3_eco_swaps.rpt
+
+$(PART_DIR)/6_final.odb: $(PART_DIR)/5_3_eco.odb $(FLOW_DIR)/final.tcl
 	$(call logged,$(part_env) INPUT_DB=$< OUTPUT_DB=$@ \
 	  $(openroad_tcl) $(FLOW_DIR)/final.tcl,$(@D)/logs/6_final.log)
 

@@ -113,3 +113,10 @@ reason = "scan flops are swapped in and stitched on the placed database, so the 
 what = "constant_output"
 names = ["egress_data[79]"]
 reason = "the top bit of the update word's client field is 0 while CLIENTS is 16"
+
+# Registers that synthesis moves
+# Yosys maps the pending-lane decode array as one 16-bit memory with new bit names, and merges the March engines'
+# compare registers, which hold the same value in every macro port.
+[[retimed]]
+registers = ["u_flags.pend_lane*", "*.check_value", "*.check_alternate"]
+reason = "Yosys renames the pending-lane array's bits and merges the equal March compare registers"
