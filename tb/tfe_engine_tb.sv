@@ -457,6 +457,7 @@ module tfe_engine_tb;
 
   // Per client
   int list_count [CLIENT_KEYS];
+  int list_appends [CLIENT_KEYS];
   int expected_sequence [CLIENT_KEYS];
   int last_append_delivered [CLIENT_KEYS];
   int ready_low_cycles [CLIENT_KEYS];
@@ -498,6 +499,7 @@ module tfe_engine_tb;
     end
     for (int pc = 0; pc < CLIENT_KEYS; pc++) begin
       list_count[pc] = 0;
+      list_appends[pc] = 0;
       expected_sequence[pc] = 0;
       last_append_delivered[pc] = -1;
       stopped_updates[pc] = 0;
@@ -572,6 +574,7 @@ module tfe_engine_tb;
             continue;
           end
           list_count[pc]++;
+          list_appends[pc]++;
           outstanding++;
         end
         definite_last[k] = serial;

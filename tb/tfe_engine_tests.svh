@@ -16,9 +16,10 @@
   endfunction
 
   // Runs whose subject is not the host interface set the APB clock to 1.25 ns, because at 10 ns
-  // their hundreds of subscription accesses would take most of the bench's time.
+  // their hundreds of subscription accesses would take most of the bench's time. +host_at_spec keeps
+  // 10 ns, as the power analysis needs.
   task automatic fast_host(bit fast);
-    apb_period_ns = fast ? 1.25 : 10.0;
+    apb_period_ns = (fast && !$test$plusargs("host_at_spec")) ? 1.25 : 10.0;
   endtask
 
   function automatic int tick_of(int index, logic [7:0] kind);
@@ -961,7 +962,112 @@
   endtask
 
   // ---------------------------------------------------------------------------------------------
-  // churn: unsubscribe and subscribe churn, and a list overfilled past the host's cap
+  // Every PEND bit of one row and every list of one partition
+  // ---------------------------------------------------------------------------------------------
+  // The sixteen instruments of one PEND row, one in each bank and lane
+  task automatic load_pend_row(ref int indexes [$]);
+    int row;
+    row = -1;
+    for (int r = 0; r < INSTRUMENTS / 16 && row < 0; r++) begin
+      bit free;
+      free = 1'b1;
+      for (int k = 0; k < 16; k++)
+        if (index_used[16 * r + k])
+          free = 1'b0;
+      if (free)
+        row = r;
+    end
+    if (row < 0) begin
+      error("no free PEND row");
+      return;
+    end
+    for (int k = 0; k < 16; k++) begin
+      index_used[16 * row + k] = 1'b1;
+      dir_load(pick_code(), 16 * row + k);
+      indexes.push_back(16 * row + k);
+    end
+  endtask
+
+  // Every client on the whole row sets and clears each bank, lane and client bit of PEND. All lists then take the
+  // same appends, so they stand at the same entry, and each pass below starts a burst of sixteen on the third entry
+  // of a word, even in the first four passes and odd in the last four. The sixth append fills the second tail word,
+  // and the head's next entry then leaves the tail words before its word is prefetched. Clients are released one
+  // per cycle from about the cycle of that append, in an order rotated by four each pass, so every client pops
+  // while its word is being fetched. The burst runs on until the word after next is no longer a tail word.
+  task automatic lists_phase(int partition);
+    int row [$];
+    int next;
+    int sixth;
+    load_pend_row(row);
+    for (int c = 0; c < CLIENTS; c++)
+      foreach (row[k])
+        subscribe(partition, c, row[k]);
+    set_enable(1'b1);
+
+    // every pending bit set, then cleared by the drain
+    set_partition_ready(partition, 1'b0);
+    wait_cycles(4);
+    tick_all(row, TYPE_UPDATE);
+    feed_drain();
+    wait_cycles(40);
+    foreach (row[k])
+      query_expect(partition, k % CLIENTS, row[k], 1'b1, 1'b1, "every lane pending");
+    set_partition_ready(partition, 1'b1);
+    wait_drained("every lane");
+    foreach (row[k])
+      query_expect(partition, (k + 5) % CLIENTS, row[k], 1'b1, 1'b0, "every lane drained");
+
+    // word boundaries
+    next = 0;
+    for (int pass = 0; pass < 8; pass++) begin
+      if (pass % 4 == 0) begin
+        for (int n = 0; n < (pass + 10 - list_appends[partition * CLIENTS] % 8) % 8; n++)
+          void'(tick_of(row[next++ % 16], TYPE_UPDATE));
+        feed_drain();
+        wait_drained("word boundaries");
+      end
+      set_partition_ready(partition, 1'b0);
+      wait_cycles(20);
+      for (int n = 0; n < 16; n++) begin
+        if (n == 5)
+          sixth = tick_of(row[next++ % 16], TYPE_UPDATE);
+        else
+          void'(tick_of(row[next++ % 16], TYPE_UPDATE));
+      end
+      while (tick_cycle[sixth] == 0)
+        @(posedge clk);
+      wait_cycles(8);
+      for (int n = 0; n <= CLIENTS; n++) begin
+        for (int k = 0; k < CLIENTS; k++)
+          set_client_ready(partition, (4 * (pass % 4) + k) % CLIENTS, n == k);
+        @(posedge clk);
+      end
+      feed_drain();
+      wait_cycles(20);
+      set_partition_ready(partition, 1'b1);
+      wait_drained("word boundaries");
+    end
+
+    // a flush of every client from a full list, then lists refilled
+    set_partition_ready(partition, 1'b0);
+    wait_cycles(4);
+    tick_all(row, TYPE_IMAGE);
+    feed_drain();
+    wait_cycles(40);
+    for (int c = 0; c < CLIENTS; c++)
+      flush(partition, c, "flush of every client");
+    foreach (row[k])
+      query_expect(partition, (k + 11) % CLIENTS, row[k], 1'b1, 1'b0, "after a flush of every client");
+    set_partition_ready(partition, 1'b1);
+    start_traffic(row, 100);
+    feed_drain();
+    wait_drained("after a flush of every client");
+    scoreboard_final("lists");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // churn: every PEND bit and list word boundary of one partition, unsubscribe and subscribe churn,
+  // and a list overfilled past the host's cap
   // ---------------------------------------------------------------------------------------------
   task automatic test_churn();
     int full [$];
@@ -973,6 +1079,7 @@
     fast_host(1'b1);
     watchdog_ns = 200000.0;
     power_up();
+    lists_phase(6);
     partition = 4;
     client = 3;
     pc = partition * CLIENTS + client;
