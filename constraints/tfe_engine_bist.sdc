@@ -91,3 +91,9 @@ set_max_delay -ignore_clock_latency 943 -from [get_clocks apb_clk] -to [get_cloc
 set_max_delay -ignore_clock_latency 943 -from [get_clocks clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
+
+# Partition outputs held constant
+# Each partition ties bit 79 of its update word (the client field's top bit) to 0 while CLIENTS is 16, so its timing
+# view has no arc to that pin and the engine's matching outputs would stand unconstrained. The partition's own
+# sign-off lists the bit as a constant output.
+set_case_analysis 0 [get_pins u_part*/egress_data[79]]

@@ -53,3 +53,16 @@ set_input_delay {*}$apb_outside -max 2500 $apb_inputs
 set_input_delay {*}$apb_outside -min 0 $apb_inputs
 set_output_delay {*}$apb_outside -max 2500 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
+
+# Partition outputs held constant
+# Each partition ties bit 79 of its update word (the client field's top bit) to 0 while CLIENTS is 16, so its timing
+# view has no arc to that pin and the engine's matching outputs would stand unconstrained. The partition's own
+# sign-off lists the bit as a constant output.
+set_case_analysis 0 [get_pins u_part*/egress_data[79]]
+
+# Functional inputs of the core's copy registers
+# With scan_en at 1 every scan flop takes its scan input, so the copy registers' functional inputs from the APB
+# request registers are not sampled in this mode. Their hold check against the core clock, whose tree arrives about
+# 500 ps after the APB tree's (r10), has no meaning here. Setup stays timed, and so do the scan paths between the two
+# clocks, through their lockup latches.
+set_false_path -hold -from [get_clocks apb_clk] -to [get_pins {access_address*/D access_wdata*/D access_write*/D}]

@@ -74,9 +74,12 @@ for inst in flops:
 if None in domains:
     raise SystemExit("ERROR: flops without a clock port: " + " ".join(i.getName() for i in domains[None][:5]))
 
-# Domains follow one another in the order, so a chain changes clock at most once for each extra domain.
+# Domains follow one another in the order, so a chain changes clock at most once for each extra domain. The
+# largest domain comes last, so that every chain ends on it and each scan output leaves from the clock that the
+# shift constraints time the scan ports against (at the top, an APB register at a chain's end fired about 500 ps
+# before the core registers and missed output hold, r10).
 order = []
-for port in sorted(domains, key=lambda p: -len(domains[p])):
+for port in sorted(domains, key=lambda p: len(domains[p])):
     share = max(1, round(2 * chains * len(domains[port]) / len(flops)))
     order += serpentine(domains[port], share)
 
