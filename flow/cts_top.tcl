@@ -11,6 +11,130 @@ set file [open $::env(BLOCK_INSERTION)]
 set partition_insertion [string trim [read $file]]
 close $file
 
+# Clock nets of the free-running tree from a net down, in walking order: the net itself, the nets below each buffer
+# or inverter on it, and so on to the leaves
+proc free_tree_nets { root } {
+  set tree {}
+  set nets [list $root]
+  while { [llength $nets] } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    lappend tree $net
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [string match {BUF*} $master] || [string match {INV*} $master] } {
+        set output [[$inst getFirstOutput] getNet]
+        if { $output ne "NULL" } {
+          lappend nets $output
+        }
+      }
+    }
+  }
+  return $tree
+}
+
+# Clock gates moved up their tree
+# A gate's branch adds the gate and a tree of its own below a leaf of the free-running tree, so its registers
+# arrived 50 to 110 ps after the free ones at the top (r10 and its rebuild). Each gate below a net whose registers are
+# later than the target by more than half a step is fed instead from the net of the tree (delay line included) whose
+# arrival lies closest to its own less the lateness and less the delay of a lead buffer. The gates that share such a
+# net get one lead buffer beside that net's driver, which then sees one pin more: hung on the tree's nets directly,
+# 30 gates slowed the net they joined by 60 ps, and a lead buffer at the gates' centre, 30 um from a delay line,
+# slowed the line's registers by 32 ps. A lead buffer that leaves its gates' registers no nearer the target is taken
+# back. The nets' arrivals are read at their drivers.
+proc advance_clock_gates { name line_start root target step master lead_ps } {
+  set candidates {}
+  foreach net [free_tree_nets $line_start] {
+    set driver [net_driver $net]
+    if { $driver ne "NULL" } {
+      lappend candidates [list $net [clock_arrival_ps [sta_pin $driver]]]
+    }
+  }
+  set leaves [lmap net [free_leaf_nets $root] { $net getName }]
+  set moves [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![string match ICG* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set net [$clock_pin getNet]
+    if { $net eq "NULL" } {
+      continue
+    }
+    set on_tree 0
+    foreach candidate $candidates {
+      if { [[lindex $candidate 0] getName] eq [$net getName] } {
+        set on_tree 1
+        break
+      }
+    }
+    if { !$on_tree } {
+      continue
+    }
+    set late [expr { [mean_register_arrival_ps [[$inst findITerm GCLK] getNet]] - $target }]
+    if { $late <= $step / 2.0 } {
+      continue
+    }
+    set wanted [expr { [clock_arrival_ps [sta_pin $clock_pin]] - $late - $lead_ps }]
+    set best ""
+    foreach candidate $candidates {
+      lassign $candidate candidate_net arrival
+      if { $best eq "" || abs($arrival - $wanted) < abs([lindex $best 1] - $wanted) } {
+        set best $candidate
+      }
+    }
+    dict lappend moves [[lindex $best 0] getName] $inst
+    puts [format "clock gate %s: %.1f ps late, to a lead buffer on %s" [$inst getName] $late [[lindex $best 0] getName]]
+  }
+  # One lead buffer for the gates that share a net, at their centre, so the tree's own nets take one load each
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  dict for {net_name insts} $moves {
+    set net [$block findNet $net_name]
+    lassign [[net_driver $net] getAvgXY] found x y
+    set lead [place_clock_buffer gate_lead_[string map {[ _ ] _ . _ \\ {}} $name]_$count $master \
+                [expr { double($x) / $dbu }] [expr { double($y) / $dbu }] $net]
+    set before 0.0
+    set origins {}
+    foreach inst $insts {
+      set before [expr { $before + abs([mean_register_arrival_ps [[$inst findITerm GCLK] getNet]] - $target) }]
+      set clock_pin [$inst findITerm CLK]
+      lappend origins [$clock_pin getNet]
+      $clock_pin disconnect
+      $clock_pin connect $lead
+    }
+    # A group is kept only if its registers come out nearer the target than before
+    estimate_parasitics -placement
+    set after 0.0
+    foreach inst $insts {
+      set after [expr { $after + abs([mean_register_arrival_ps [[$inst findITerm GCLK] getNet]] - $target) }]
+    }
+    if { $after >= $before } {
+      foreach inst $insts origin $origins {
+        set clock_pin [$inst findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect $origin
+      }
+      set buffer [[net_driver $lead] getInst]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $lead
+      puts [format "lead buffer on %s taken back: %d gates %.1f ps from the target on average, %.1f before" \
+              $net_name [llength $insts] [expr { $after / [llength $insts] }] [expr { $before / [llength $insts] }]]
+      estimate_parasitics -placement
+      continue
+    }
+    puts [format "lead buffer on %s kept: %d gates %.1f ps from the target on average, %.1f before" \
+            $net_name [llength $insts] [expr { $after / [llength $insts] }] [expr { $before / [llength $insts] }]]
+    incr count
+  }
+  return $count
+}
+
 # Pair geometry
 # Pair k holds u_part{2k} (west) and u_part{2k+1} (east). Their clock pins face each other across the spine at
 # the pair's mid-height, so the pair's tap sits on the spine's centre line between them.
@@ -165,10 +289,31 @@ for { set pair 0 } { $pair < 4 } { incr pair } {
 }
 detailed_placement
 estimate_parasitics -placement
+
+# Clock gates of each pair's spine tree move up the tree and its line, so their registers also arrive with the
+# partitions' own
+for { set pair 0 } { $pair < 4 } { incr pair } {
+  set tap_arrival [clock_arrival_ps [sta_pin [dict get $partition_pins [expr { 2 * $pair }]]]]
+  set root [lindex $spine_roots $pair]
+  set line_start [[[[net_driver $root] getInst] findITerm A] getNet]
+  while { [string match clknet_spine_${pair}_delay_* [$line_start getName]] } {
+    set line_start [[[[net_driver $line_start] getInst] findITerm A] getNet]
+  }
+  set moved [advance_clock_gates spine_$pair $line_start $root [expr { $tap_arrival + $partition_insertion }] $buffer_delay \
+               $::env(CTS_ROOT_BUFFER) 20.0]
+  puts $report [format "pair %d: %d lead buffers for its late clock gates" $pair $moved]
+}
+estimate_parasitics -placement
 for { set pair 0 } { $pair < 4 } { incr pair } {
   set tap_arrival [clock_arrival_ps [sta_pin [dict get $partition_pins [expr { 2 * $pair }]]]]
   puts $report [format "pair %d after the line: partition registers %.1f ps, spine registers %.1f ps" $pair \
                   [expr { $tap_arrival + $partition_insertion }] [mean_register_arrival_ps [lindex $spine_roots $pair]]]
+}
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    puts $report [format "clock gate %s: registers %.1f ps" [$inst getName] \
+                    [mean_register_arrival_ps [[$inst findITerm GCLK] getNet]]]
+  }
 }
 close $report
 puts [exec cat $reports/4_cts_trunk.rpt]
