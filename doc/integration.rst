@@ -120,36 +120,41 @@ under BIST (estimates), which is the engine's highest macro load.
 Hand-off views
 --------------
 
-``make`` builds every view from a clean checkout. Nothing in the list is committed.
+``make views`` builds every view from a clean checkout into ``build/views`` (``make signoff`` builds them too, then
+runs the sign-off). Nothing in the list is committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 20 45 35
 
    * - View
      - Content
-     - Location
+     - File in ``build/views``
    * - GDS
      - ``tfe_engine`` with the partitions merged, and ``tfe_partition``
-     - see note 1
+     - ``tfe_engine.gds``, ``tfe_partition.gds``
    * - LEF
-     - Abstracts of ``tfe_engine`` and ``tfe_partition``
-     - see note 1
+     - Abstract of ``tfe_partition``
+     - ``tfe_partition.lef``
    * - Liberty
-     - Timing models of ``tfe_engine`` and ``tfe_partition`` at SS and FF
-     - see note 1
+     - Timing models of ``tfe_partition`` at SS, TT and FF, each written in a session of its own
+     - ``tfe_partition_slow.lib``, ``tfe_partition_typical.lib``, ``tfe_partition_fast.lib``
    * - Netlist
      - Verilog of both levels after routing, with scan
-     - see note 1
+     - ``tfe_engine.v``, ``tfe_partition.v``
    * - SPEF
      - Extracted parasitics of both levels
-     - see note 1
+     - ``tfe_engine.spef``, ``tfe_partition.spef``
    * - SDC
      - Constraints by mode (``func``, ``bist``, ``shift``) for both levels
-     - see note 1
-   * - Chain and BIST maps
-     - Flops of each scan chain in shift order, macro of each fail bit
-     - see note 1
+     - ``tfe_engine_func.sdc`` and the others
+   * - Chain map
+     - Level and length of each of the 100 chains
+     - ``scan_chains.rpt``
+
+The engine's own LEF and Liberty models are not written yet. In each ``BIST_FAIL_PART`` register, bits 3 to 0 are
+the LVS banks 3 to 0, bit 4 the SUB macro, bits 8 to 5 the PEND register files of banks 3 to 0 and bits 12 to 9
+the ORD macros 3 to 0. ``BIST_FAIL_TOP`` bits 1 and 0 are directory ways 1 and 0.
 
 BIST and scan access
 --------------------
@@ -167,10 +172,12 @@ Scan uses 100 chains between ``scan_in[n]`` and ``scan_out[n]``. Chains 12p to 1
 Status of sign-off
 ------------------
 
-Not signed off yet (see note 2).
+Not signed off. The partition's sign-off run (r08, rebuilt as r11's partition) is open on its static IR drop
+(1.23% against 0.75%) only. The engine's first run (r10) failed timing, clock, constraint, crossing, structure and
+power checks whose fixes have not yet been through a sign-off run, and its registers sit about 641 ps from ``clk``
+against 600 ps of insertion. ``signoff/pending`` lists every open item with its figure, and the run record
+(``runs/runs.rst``) gives each run's lines and figures. ``make views`` writes the hand-off views listed above from
+the routed databases.
 
-Notes
------
-
-1. Make targets and output directories of the hand-off views and maps.
-2. Open sign-off items and their best figures.
+Scan chains end on the core clock's registers (the stitching puts the larger clock domain last), so every scan
+output is launched by ``clk``.

@@ -89,6 +89,36 @@ Clocks are ideal until a run says otherwise. Areas are standard-cell area withou
      - 0
      - 0
      - 240,710 die
+   * - r08
+     - partition, 45cd351
+     - GDS, signoff
+     - 37,007 placed (5,159)
+     - +4.3
+     - 0
+     - +1.3 (FF, after ECO)
+     - 0
+     - 0
+     - 4,924
+   * - r10
+     - engine, 45cd351
+     - GDS, signoff
+     - 7,258 synth (1,795)
+     - -3.5
+     - not read
+     - -472 (shift)
+     - 0
+     - not read
+     - 285,867 die
+   * - r11
+     - engine, 45cd351
+     - global route
+     - 7,258 synth (1,795)
+     - +5.6
+     - 0
+     - +18.3 (FF)
+     - 0
+     - not run
+     - 285,867 die
 
 Hold before the clock tree is only indicative: the tree and hold repair come in the next stage.
 
@@ -238,3 +268,125 @@ clock: partition registers arrive about 704 ps after the engine's clock port (ta
 partition), and the spine's registers spread from 589 to 810 ps, against 600 ps of insertion and 100 ps of skew. The
 top still carries the partition views of r05, whose netlist has the clock-buffer name clash. No sign-off run of the
 engine has been made yet.
+
+r08: partition rebuilt, sign-off run
+------------------------------------
+
+The partition went through placement, the clock tree and routing again with the flow of f0b38a4 on the RTL of
+45cd351 (unchanged since r05). Ports that met a flop or gate directly now get a buffer at placement (150 of them),
+the clock tree uses SLVT buffers, each SRAM clock pin hangs on a BUFx16f of its own, global route repairs slew
+with 25 ps of margin, and hold is repaired with 20 ps of margin. The final netlist has no net named like a cell,
+so every check that reads it now runs (``r08_partition_route.png``, drawn from its rebuild in r11). The sign-off
+run of the routed database left one miss of its own::
+
+   OPEN  slack  fail hold/func/FF: -0.00143 ns, u_lists.g_macro[1].u_order.u_port.bist_local$_DFF_P_/QN
+                to u_lists.g_macro[1]...u_macro/wd_in[63]; 1 of 12067 endpoints miss
+   OPEN  ir     fail drop/VDD: 1.234 % (at most 0.75), 8.64 mV at u_flags.g_set[0].g_bank[3]...u_macro
+
+The hold miss is mended by a new stage on the routed database (``flow/eco_hold.tcl``): it extracts the wires,
+finds every endpoint under 3 ps of hold slack at SS and FF together and gives the cells on its path their slower
+threshold flavour while setup through them keeps 5 ps. Here one NOR2x1 went from LVT to RVT. A swap keeps the
+footprint, so no wire changes. Extraction drops the router's patches from the database, so the swaps are found in
+one session and applied to the routed database in another; the first version wrote the extracted database and the
+sign-off's GDS check found five M2 patches missing.
+
+The hold margin of 20 ps made the tree stage insert 6,761 hold buffers, most of them on shift paths, whose hold
+slack at FF lies between 15 and 20 ps (r05 inserted 270 at 15 ps). Equivalence, structure, crossings, power,
+parasitics and gate-level simulation, all blocked in r05, pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r05
+     - r08
+   * - setup slack SS (signoff)
+     - +9.6 ps
+     - +4.3 ps
+   * - hold slack FF (signoff)
+     - -6.7 ps
+     - -1.4 ps, +1.3 ps after the swap
+   * - slew misses, bare ports
+     - 11 to 27, 7
+     - 0, 0
+   * - flop clock arrival from the partition's pin, SS (flow report)
+     - 318 to 343 ps
+     - 297 to 399 ps (mean 315 ps)
+   * - cells (placed, without fill)
+     - 34,798
+     - 37,007
+   * - IR drop VDD / VSS (signoff)
+     - not run
+     - 1.23% / 1.16% (limit 0.75%)
+
+The IR drop is highest at the PEND register files on the partition's south edge. The grid was not changed in
+this run.
+
+r09: own balancing of the partition tree, not taken
+---------------------------------------------------
+
+The tree builder balances the free-running registers' tree against the clock gates' tree by inserting delay
+buffers at the root of both (26 in r08, about 150 ps on the registers' side), and then the gated branches came
+out from 295 to 415 ps. With the delay buffers taken out, the registers' tree alone reached its flops at 249 ps and
+the gates' branches at 246 to 362 ps. The latest gates sit behind one long wire of the gates' tree: a level-two
+buffer at (77.5, 97.1) drove a leaf 104 um away at the partition's south-west corner with no repeater.
+
+Tighter gate clusters (5 gates within 20 um, in place of 10 within 40 um) brought the gates to 238 to 339 ps,
+and a delay line ahead of every branch brought all registers to one arrival (mean 357 ps at SS against about
+375 ps in r08). Hold repair then stopped at its 30% buffer cap (RSZ-0060, 9,629 buffers) with 5,027 endpoints
+under margin: the lines sit below the branch points, so the 5% OCV derate works on each of them apart, and the
+input ports were referred to a register near the mean while their capture registers lay 80 ps later. The
+attempt stayed out of the flow. What remains is a gates' tree with repeaters on its long wires and delay lines
+shared above the branch points.
+
+r10: engine on the routed partition, first sign-off run
+-------------------------------------------------------
+
+The engine was rebuilt with the flow of f0b38a4 on the partition views of r08, and went to GDS with no DRC marker
+at detailed route. The SLVT trunk brought the four taps to 325 to 327 ps (373 ps in r07), the partition registers to
+about 641 ps from the clock port and the spine's free registers to 645 to 664 ps behind their delay lines; global
+route read -9.3 ps of setup at SS. ``signoff run signoff/tfe_engine.toml`` in every mode passed lock, size, design,
+equivalence, bench (16 of 16), coverage, rtl, placement, gate-level simulation, LVS, grid, electrical, parasitics,
+corners, macros, exceptions, SDC and routing, and failed these:
+
+- slack: setup -3.5 ps at SS in func and bist (egress_ready[6] to u_part6/egress_ready, 2 endpoints); in shift,
+  hold -472 ps at the 43 copy registers of the APB crossing and output hold -247 ps at scan_out[99]. Both clocks
+  come from one tester edge in shift, and the APB tree reaches its registers about 500 ps before the core tree.
+- clocks: port skew 69.6 ps at SS against 47.15 ps at 88 of 90 port registers (beat_locate[2] at 716 ps against a
+  mean of 647 ps); clock-pin slew 69.5 ps at TT against 60 ps at the core reset synchronizer's first stage.
+- constrained: the eight egress_data outputs fed by each partition's constant bit 79 had no timing arc.
+- structure: 173 inputs that the specification leaves unread were not listed.
+- crossings: the crossing list named the APB ports, not the APB side's request registers.
+- power, and with it IR drop: the workload ran with the bench's 1.25 ns APB clock.
+
+The result of its DRC check was not read before the machine that held the run was replaced; the engine's mutants
+passed (27 of 30 caught). The database and reports of this run are lost, so its figures here are the only record.
+
+What changed after r10: the shift constraints no longer hold the copy registers' functional inputs to hold, since
+scan_en deselects them in shift (a6612d2); scan chains end on the largest clock domain, so no scan output leaves from
+an APB register; the engine's constraints hold each partition's constant output by case analysis; and the sign-off
+configuration lists the unread inputs, the request registers of the crossing and a power workload at the specified
+APB clock.
+
+r11: engine rebuilt with the clock gates led
+--------------------------------------------
+
+The machine was replaced between r10 and r11, and the partition was rebuilt from the committed files: it came out
+as in r08 (the same hold swap, setup +4.3 ps and hold +1.3 ps at sign-off, OPEN on IR drop and the record only).
+
+At the engine's tree stage every clock gate of the spine sat 60 to 100 ps behind the free registers: the tree builder
+gives each gate's branch a tree of its own below a leaf of the free tree, and the line ahead of each spine tree was
+sized on the free registers only. The feed's load gate clocks 88 of the 90 registers on the core ports, which set the
+port skew of r10. The tree stage now feeds each late gate through a lead buffer from the net of its tree or line
+whose arrival makes up the lateness, and takes a lead back where its registers come out no nearer the target. Three
+attempts at the tree stage, each read from the stage's trunk report::
+
+   gates hung on tree nets directly    feed 653.9 ps, free registers of pair 0 693.6 and pair 1 705.8 ps
+   lead buffer at the gates' centre     feed 647.3 ps, free registers of pair 0 688.5 ps
+   lead buffer at the net's driver      feed 640.1 ps, free registers 662.5 / 648.2 / 645.3 / 664.0 ps
+
+In the first two, the added load on a delay line or tree net slowed every register below it. With the third, the
+register block's 34 gates, which share one net, came out later than before (98.8 ps from the target against
+63.7 ps), so their lead was taken back and they stay 60 to 85 ps late (705 to 727 ps). Against 640 ps at the
+partitions' registers, the feed's gated registers now arrive at 640.1 ps and the crossing's at 644.7 and 648.2 ps.
+Global route then read setup +5.6 ps at SS and hold +18.3 ps at FF (r10: -9.3 ps setup).
