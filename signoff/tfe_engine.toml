@@ -95,15 +95,9 @@ reason = "the APB side holds its copy of the access through the handshake, and t
 
 [[crossing]]
 scheme = "other"
-from = ["apb_request_address"]
-to = ["scan_out"]
-reason = "the last flop of top chain 99 drives its scan output, which is observed only while shifting"
-
-[[crossing]]
-scheme = "other"
 from = ["scan_in"]
-to = ["u_part*.scan_in"]
-reason = "scan data, which moves only in shift mode with both clocks from one tester edge"
+to = ["u_part*.scan_in", "apb_request_*"]
+reason = "scan data, which moves only in shift mode with both clocks from one tester edge; top chain 96 begins on the APB registers, since the stitching puts the smaller clock domain first"
 
 [[crossing]]
 scheme = "other"
