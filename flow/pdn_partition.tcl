@@ -55,12 +55,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard cell grid
 # Rails on M1 and M2, M5 and M6 straps, and M7 straps that the top reaches as the partition's supply pins.
+# Pitches follow the static drop at the partition's 0.75% share. With M5 and M6 at 5.4 um and M7 at 10.8 um, the
+# drop was 8.64 mV (1.23%) at the flag register files on the south edge, the M6 straps and M6-M7 cuts between
+# the M7 pins carrying most of it, and 5.6 mV at the SRAM clock buffers in the west channel, 3.6 um of thin rail
+# away from the nearest M5 strap. The same solver on the routed r12 partition with this grid gave 3.40 mV
+# (M5 at 2.7 um: 2.2 mV at those buffers; M7 at 5.4 um and M6 at 2.7 um: 3.4 mV at the register files).
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
