@@ -74,14 +74,19 @@ for inst in flops:
 if None in domains:
     raise SystemExit("ERROR: flops without a clock port: " + " ".join(i.getName() for i in domains[None][:5]))
 
-# Domains follow one another in the order, so a chain changes clock at most once for each extra domain. The
-# largest domain comes last, so that every chain ends on it and each scan output leaves from the clock that the
-# shift constraints time the scan ports against (at the top, an APB register at a chain's end fired about 500 ps
-# before the core registers and missed output hold, r10).
+# Domains follow one another in the order, so a chain changes clock at most twice for each extra domain. Every
+# chain begins and ends on the largest domain, so that each scan port meets the clock that the constraints time
+# the scan ports against: the other domains follow the largest one's first flop. At the top, an APB register at a
+# chain's end fired about 500 ps before the core registers and missed output hold (r10), and one at a chain's start
+# took the scan input across the clocks without a bound in the functional modes (r12).
+ranked = sorted(domains, key=lambda p: len(domains[p]))
 order = []
-for port in sorted(domains, key=lambda p: len(domains[p])):
+for port in ranked:
     share = max(1, round(2 * chains * len(domains[port]) / len(flops)))
     order += serpentine(domains[port], share)
+if len(ranked) > 1:
+    largest = len(order) - len(domains[ranked[-1]])
+    order = [order[largest]] + order[:largest] + order[largest + 1:]
 
 lengths = [len(order) // chains + (1 if k < len(order) % chains else 0) for k in range(chains)]
 segments = []
@@ -99,16 +104,28 @@ def output_net(inst):
     return qn.getNet()
 
 
+def is_first_stage(inst):
+    return sync_first_stage.search(plain(inst.getName())) is not None
+
+
 lockups = 0
 for k, chain in enumerate(segments):
-    # A synchronizer's first stage may not drive a scan output, so it trades places with the nearest other flop.
-    if sync_first_stage.search(plain(chain[-1].getName())):
-        for index in range(len(chain) - 2, -1, -1):
-            if not sync_first_stage.search(plain(chain[index].getName())):
-                chain[index], chain[-1] = chain[-1], chain[index]
+    # A synchronizer's first stage may feed nothing but its second stage and the next flop's scan input, which the
+    # scan enable deselects outside shift. So it may neither drive a scan output nor a lockup latch: at the chain's
+    # end or ahead of a change of clock it trades places with the nearest earlier flop of its own clock that is no
+    # first stage (at the top of r12, an APB first stage fed chain 96's lockup latch and failed the crossing check).
+    for position in range(len(chain) - 1, -1, -1):
+        last_of_clock = position == len(chain) - 1 or clock_port(chain[position + 1]) != clock_port(chain[position])
+        if not last_of_clock or not is_first_stage(chain[position]):
+            continue
+        for index in range(position - 1, -1, -1):
+            if clock_port(chain[index]) != clock_port(chain[position]):
+                break
+            if not is_first_stage(chain[index]):
+                chain[index], chain[position] = chain[position], chain[index]
                 break
         else:
-            raise SystemExit(f"ERROR: chain {k} holds only synchronizer first stages")
+            raise SystemExit(f"ERROR: chain {k} has no flop to put after {chain[position].getName()}")
 
     scan_in = ports[f"scan_in[{first_port + k}]"]
     scan_out = ports[f"scan_out[{first_port + k}]"]

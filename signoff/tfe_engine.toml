@@ -96,14 +96,8 @@ reason = "the APB side holds its copy of the access through the handshake, and t
 [[crossing]]
 scheme = "other"
 from = ["scan_in"]
-to = ["u_part*.scan_in", "apb_request_*"]
-reason = "scan data, which moves only in shift mode with both clocks from one tester edge; top chain 96 begins on the APB registers, since the stitching puts the smaller clock domain first"
-
-[[crossing]]
-scheme = "other"
-from = ["u_part*.egress_data"]
-to = ["egress_data"]
-reason = "bit 79 of every partition's update word (the client field's top bit) is constant 0 at 16 clients"
+to = ["u_part*.scan_in"]
+reason = "scan data, which moves only in shift mode with both clocks from one tester edge"
 
 [[crossing]]
 scheme = "qualified"
