@@ -60,9 +60,18 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 # sign-off lists the bit as a constant output.
 set_case_analysis 0 [get_pins u_part*/egress_data[79]]
 
-# Functional inputs of the core's copy registers
-# With scan_en at 1 every scan flop takes its scan input, so the copy registers' functional inputs from the APB
-# request registers are not sampled in this mode. Their hold check against the core clock, whose tree arrives about
-# 500 ps after the APB tree's (r10), has no meaning here. Setup stays timed, and so do the scan paths between the two
-# clocks, through their lockup latches.
-set_false_path -hold -from [get_clocks apb_clk] -to [get_pins {access_address*/D access_wdata*/D access_write*/D}]
+# Functional inputs between the two clocks
+# With scan_en at 1 every scan flop takes its scan input, so the functional inputs that one clock's registers take
+# from the other's are not sampled in this mode: the core's copy registers of the APB request, and the first stages
+# of the synchronizers in both directions. Their hold check between trees that arrive about 500 ps apart (r10, r12)
+# has no meaning here. Setup stays timed, and so do the scan paths between the two clocks, through their lockup
+# latches.
+set_false_path -hold -from [get_clocks apb_clk] \
+  -to [get_pins {access_address*/D access_wdata*/D access_write*/D u_mode.u_seen_sync.stage1*/D u_crossing.u_request_sync.stage1*/D}]
+set_false_path -hold -from [get_clocks clk] -to [get_pins {u_apb.u_*_sync.stage1*/D}]
+
+# First stages of the reset synchronizers
+# test_mode at 1 passes each raw reset straight to the registers, so what a synchronizer's first stage samples from
+# its reset port reaches no register in this mode (scripts/prove_reset_bypass.sh proves it for every state of the
+# synchronizer). The raw resets' paths to the registers stay timed.
+set_false_path -hold -from [get_ports {rst_n apb_rst_n}] -to [get_pins {u_core_reset.stage1*/D u_apb_reset.stage1*/D}]

@@ -147,5 +147,9 @@ for pattern in "^FAIL  partition utilization" "^FAIL  tfe_partition SRAM paths";
   fi
 done
 
+# Reset bypass proof: the functional mode, in which the synchronizer's state reaches its output
+expect "prove_reset_bypass, test_mode 0" "^FAIL  reset bypass" "$work/reset_bypass.log" \
+  env WORK="$work/reset_bypass" TEST_MODE=0 scripts/prove_reset_bypass.sh
+
 echo "own_checks_fail: $failures demonstrations went wrong"
 [ $failures -eq 0 ]
