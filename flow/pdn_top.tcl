@@ -18,15 +18,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Spine grid and the mesh
 # The spine repeats the partition's rails and straps up to M7. M8 and M9 carry power only and form a mesh
-# over the whole die, whose M9 straps are the engine's supply pins.
+# over the whole die, whose M9 straps are the engine's supply pins. The sign-off's drop analysis draws each
+# partition's 116 mW at its centre line, where the mesh meets its M7 straps. With M8 and M9 straps of 1.6 um at
+# 21.6 um the drop there was 37 to 53 mV (r12, 9.05% in all); the same solver on r12 with straps of 1.2 um at
+# 5.4 um, bump pads on every strap of their rail beneath them and the channel rails fed (below) gave 14.2 mV.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.2 -spacing 1.2 -pitch 5.4 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.2 -spacing 1.2 -pitch 5.4 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -39,9 +42,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Partitions
 # The mesh drops from M8 onto each partition's M7 supply straps. The spine's M5 and M6 straps stop 2.16 um short
-# of every partition, because a strap that ended level with a partition pin on the edge left the router no way
-# out of that pin (53 spacing markers on the east partitions' egress pins that never cleared).
-define_pdn_grid -name partition -voltage_domains CORE -macro -cells tfe_partition -halo {2.16 2.16 2.16 2.16}
+# of every partition's east and west edges, because a strap that ended level with a partition pin on the edge left
+# the router no way out of that pin (53 spacing markers on the east partitions' egress pins that never cleared).
+# The north and south edges have no pins, and there the straps stop 0.54 um short: at 2.16 um the M5 straps missed
+# the lower rails of the 5.4 um rows between stacked partitions, which were then fed from one end over 210 um
+# (51.6 mV at a clock load there in r12).
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells tfe_partition -halo {2.16 0.54 2.16 0.54}
 add_pdn_connect -grid partition -layers {M7 M8} -cut_pitch {0.08 0.08}
 
 # Directory SRAMs

@@ -43,21 +43,25 @@ die = block.getDieArea()
 width = die.xMax() / 1000.0
 height = die.yMax() / 1000.0
 
-# Each rail has its own array of bumps at least 50 um apart. VSS sits between the VDD columns and half a pitch up,
-# and each pad is modelled by three points along the strap beneath it.
-vdd_columns = columns(straps(block, "VDD"), EDGE_UM, width)
-vss_columns = columns(straps(block, "VSS"), vdd_columns[0] + PAD_UM, width)
-rails = {"VDD": (vdd_columns, EDGE_UM), "VSS": (vss_columns, EDGE_UM + PITCH_UM / 2)}
+# Each rail has its own array of bumps at least 50 um apart. VSS sits between the VDD columns and half a pitch up.
+# A pad is modelled by three points along each strap of its rail that lies beneath it.
+vdd_straps = straps(block, "VDD")
+vss_straps = straps(block, "VSS")
+vdd_columns = columns(vdd_straps, EDGE_UM, width)
+vss_columns = columns(vss_straps, vdd_columns[0] + PAD_UM, width)
+rails = {"VDD": (vdd_columns, vdd_straps, EDGE_UM), "VSS": (vss_columns, vss_straps, EDGE_UM + PITCH_UM / 2)}
 span = PAD_UM * 3 / 8
 
 lines = [f"# {len(vdd_columns)} VDD and {len(vss_columns)} VSS bump columns on the {width:.1f} x {height:.1f} um die"]
-for net, (xs, first_y) in rails.items():
+for net, (xs, all_straps, first_y) in rails.items():
     points = []
     for x in xs:
+        beneath = [s for s in all_straps if abs(s - x) <= PAD_UM / 2]
         y = first_y
         while y <= height - EDGE_UM:
             for dy in (-span, 0.0, span):
-                points.append(f'["M9", {x:.3f}, {y + dy:.3f}]')
+                for strap in beneath:
+                    points.append(f'["M9", {strap:.3f}, {y + dy:.3f}]')
             y += PITCH_UM
     lines.append(f"sources.{net} = [")
     for start in range(0, len(points), 4):
