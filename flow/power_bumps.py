@@ -43,13 +43,14 @@ die = block.getDieArea()
 width = die.xMax() / 1000.0
 height = die.yMax() / 1000.0
 
-# Each rail has its own array of bumps at least 50 um apart. VSS sits between the VDD columns and half a pitch up.
+# Each rail has its own array of bumps at least 50 um apart. VSS sits half a pitch east of VDD on the same rows, so
+# each row holds pads of both rails 25 um apart.
 # A pad is modelled by three points along each strap of its rail that lies beneath it.
 vdd_straps = straps(block, "VDD")
 vss_straps = straps(block, "VSS")
 vdd_columns = columns(vdd_straps, EDGE_UM, width)
-vss_columns = columns(vss_straps, vdd_columns[0] + PAD_UM, width)
-rails = {"VDD": (vdd_columns, vdd_straps, EDGE_UM), "VSS": (vss_columns, vss_straps, EDGE_UM + PITCH_UM / 2)}
+vss_columns = columns(vss_straps, vdd_columns[0] + PITCH_UM / 2, width)
+rails = {"VDD": (vdd_columns, vdd_straps, EDGE_UM), "VSS": (vss_columns, vss_straps, EDGE_UM)}
 span = PAD_UM * 3 / 8
 
 lines = [f"# {len(vdd_columns)} VDD and {len(vss_columns)} VSS bump columns on the {width:.1f} x {height:.1f} um die"]
