@@ -113,7 +113,8 @@ The supply pins are ``VDD`` and ``VSS``. The engine's M8 and M9 mesh covers the 
 connection. M8 and M9 carry no signals. Inside, the mesh drops onto the partitions' M7 straps and the spine's grid.
 
 Static IR drop within the engine is held to 3% per rail, 0.75% inside a partition and 2.25% at the top level. The top
-figure assumes supply bumps of each rail on a pitch of 50 um, modelled as pads on the M9 straps. A chip that feeds the
+figure assumes supply bumps of each rail on a pitch of 50 um, VDD and VSS pads on the same rows 25 um apart,
+each modelled as points on the M9 straps of its rail beneath a 16 um pad. A chip that feeds the
 engine more sparsely must re-run the top analysis. For the analysis the macros draw 474 mW with all of them active
 under BIST (estimates), which is the engine's highest macro load.
 
@@ -172,12 +173,12 @@ Scan uses 100 chains between ``scan_in[n]`` and ``scan_out[n]``. Chains 12p to 1
 Status of sign-off
 ------------------
 
-Not signed off. The partition's sign-off run (r08, rebuilt as r11's partition) is open on its static IR drop
-(1.23% against 0.75%) only. The engine's first run (r10) failed timing, clock, constraint, crossing, structure and
-power checks whose fixes have not yet been through a sign-off run, and its registers sit about 641 ps from ``clk``
-against 600 ps of insertion. ``signoff/pending`` lists every open item with its figure, and the run record
-(``runs/runs.rst``) gives each run's lines and figures. ``make views`` writes the hand-off views listed above from
-the routed databases.
+The partition is signed off: its run in every mode is SIGNOFF PASS (r13). The engine is not: its run of r13
+failed setup at SS by 10.3 ps at six endpoints from ``egress_ready[6]`` into partition 6, and its IR drop on VSS
+(2.59% against 2.25%) with a bump model that has changed since (1.64% in a run of the power and IR checks alone).
+Its registers sit up to 742.5 ps from ``clk`` at SS against 600 ps of insertion. ``signoff/pending`` lists every
+open item with its figure, and the run record (``runs/runs.rst``) gives each run's lines and figures. ``make
+views`` writes the hand-off views listed above from the routed databases.
 
-Scan chains end on the core clock's registers (the stitching puts the larger clock domain last), so every scan
-output is launched by ``clk``.
+Scan chains begin and end on the core clock's registers (the stitching puts the smaller domain after the first core
+register), so every scan input and output meets ``clk``.

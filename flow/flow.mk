@@ -286,7 +286,7 @@ $(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_2_scan.odb $(FLOW_DIR)/place.tcl
 top-cts: $(TOP_DIR)/4_cts.odb
 top-grt: $(TOP_DIR)/5_1_grt.odb
 top-route: $(TOP_DIR)/5_2_route.odb
-top-final: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds
+top-final: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds $(PART_DIR)/tfe_partition_typical.lib
 top-reports: $(foreach s,3_place 6_final,$(foreach c,slow fast,$(TOP_DIR)/reports/$(s)_$(c)_summary.rpt))
 CLOCK_TRUNK_BUFFER := BUFx16f_ASAP7_75t_SL
 top_repair_env = $(top_env) CORNERS="$(REPAIR_CORNERS)"

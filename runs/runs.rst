@@ -119,6 +119,36 @@ Clocks are ideal until a run says otherwise. Areas are standard-cell area withou
      - 0
      - not run
      - 285,867 die
+   * - r12
+     - engine, 45cd351
+     - GDS, signoff
+     - 7,258 synth (1,795)
+     - +5.7
+     - 0
+     - -412.3 (shift)
+     - 0
+     - clean
+     - 285,867 die
+   * - r13
+     - partition, 45cd351
+     - GDS, signoff
+     - 37,105 placed (5,159)
+     - +13.8
+     - 0
+     - +7.3 (FF)
+     - 0
+     - clean
+     - 4,948
+   * - r13
+     - engine, 45cd351
+     - GDS, signoff
+     - 7,258 synth (1,795)
+     - -10.3
+     - -35.2
+     - +10.6 (FF)
+     - 0
+     - clean
+     - 285,867 die
 
 Hold before the clock tree is only indicative: the tree and hold repair come in the next stage.
 
@@ -390,3 +420,90 @@ register block's 34 gates, which share one net, came out later than before (98.8
 63.7 ps), so their lead was taken back and they stay 60 to 85 ps late (705 to 727 ps). Against 640 ps at the
 partitions' registers, the feed's gated registers now arrive at 640.1 ps and the crossing's at 644.7 and 648.2 ps.
 Global route then read setup +5.6 ps at SS and hold +18.3 ps at FF (r10: -9.3 ps setup).
+
+r11 was routed to GDS and went through sign-off, but the run's log was lost with its machine before it was read
+beyond the verdicts; r12 repeats it.
+
+r12: both levels rebuilt on a new machine, engine's sign-off run in every mode
+------------------------------------------------------------------------------
+
+Both levels were rebuilt from the committed files at 8 threads (partition about 55 minutes to GDS, engine about
+35 with its abstract). The partition came out as in r08 and r11 (the same single hold swap; sign-off OPEN on IR drop only). The engine
+matched r11 at global route (setup +5.6 ps at SS, hold +18.3 ps at FF) and routed with no marker.
+
+The errors of r11's sign-off run (size, corners, parasitics, electrical and seven more within 17 s) did not
+recur: the partition's typical view, which only ``make views`` and ``make signoff`` build, was missing then, and
+here it was built before the run. The engine's run (``signoff run signoff/tfe_engine.toml -j 6``, 66 minutes, 54 of
+them in drc) passed lock, size, structure, design, equiv, bench, placement, grid, rtl, coverage, gatesim, lvs,
+power (947.6 mW), electrical, parasitics, corners, macros, exceptions, clocks, sdc, routing, drc, goals and
+mutants. It missed::
+
+   slack        hold/shift SS -412.3 ps, apb_ready_seen to u_mode.u_seen_sync.stage1/D; also
+                u_crossing.u_request_sync.stage1/D -394.1 ps and rst_n to u_core_reset.stage1/D -60.1 ps
+   crossings    u_apb.u_ready_sync.stage1 feeds scan_lockup_96_0 besides its second stage
+   constrained  func and bist: clk to apb_clk, no bound on the paths to apb_request_wdata[9]/SI
+   ir           drop/VDD 9.05% (63.4 mV at clkload66, 211.194, 146.61), drop/VSS 8.39% (58.7 mV at u_part0)
+
+Setup at SS was +5.7 ps in func and bist. Diagnosis and fixes:
+
+- Shift hold: the misses are functional inputs between the two clocks (the handshake synchronizers' first
+  stages) and the core reset synchronizer's first stage. scan_en deselects the first kind in shift, and test_mode
+  bypasses the synchronizer's output; the shift SDC waives their hold (8e570f0), the second with a SAT proof
+  (``scripts/prove_reset_bypass.sh``).
+- Crossing and constraint: chain 96 began on the APB domain and its last APB flop was a synchronizer's first
+  stage. Chains now begin and end on the core domain and no first stage sits ahead of a lockup latch (edc2494).
+- IR drop at the top, read from the solver's node voltages with one layer's resistance set to almost zero at a
+  time: the rows between stacked partitions lay inside the partition grid's 2.16 um halo in y, so their lower
+  rails had no M5 strap and were fed from one end over 210 um (51.6 mV with an ideal mesh above M6); and the
+  analysis draws each partition's power at its centre line, where a mesh of 1.6 um straps 21.6 um apart gave
+  37 to 53 mV. The same solver on the r12 database, with the grid rebuilt, read::
+
+     grid                                                           worst   partitions   spine
+     r12 as built                                                   63.4     37 - 53      51.6
+     halo 0.54 um in y                                              53.0     37 - 53      41.4
+     and M8, M9 1.6 um at 10.8 um                                   34.3     23 - 34      25.2
+     and M8, M9 1.2 um at 5.4 um                                    17.5     13 - 18       9.8
+     and each pad on every strap of its rail beneath it             14.2     10 - 14       6.7
+
+  (mV on VDD.) The last row is the committed top grid (674aec7).
+- IR drop in the partition (1.23%): the same method on the routed partition put 3.0 mV in the M6 straps, 1.9 mV in
+  the M6-M7 cuts and 2.5 mV in M4 and M5 at the flag register files, and 5.6 mV at the SRAM clock buffers in the
+  west channel, 3.6 um of rail from the nearest M5 strap. M7 at 5.4 um gave 5.39 mV, with M5 at 2.7 um the buffers
+  fell to 2.2 mV, and with M6 at 2.7 um as well the register files to 3.40 mV (1775185).
+
+r13: partition with the denser grid, engine with the new mesh and chain order
+-----------------------------------------------------------------------------
+
+The partition was rebuilt from its floorplan with the grid of 1775185. Placement and the tree are identical to r12
+(the grid stage touches no cell); global route read setup +8.4 ps at SS and hold +5.6 ps at FF, detailed routing
+ended with no marker, and the hold ECO found no endpoint under its 3 ps margin. Its sign-off run in every mode
+passes every check but the record: IR drop 0.486% (3.40 mV, the figure the solver gave beforehand), setup
++13.8 ps at SS, hold +7.3 ps at FF, 37,105 cells, 4,947.6 um2, 56.8% utilization, 116.1 mW.
+
+The engine was rebuilt on that partition from its floorplan, with the mesh of 674aec7 and the chain order of
+edc2494 (``r13_engine_route.png``; ``r13_partition_route.png`` is the partition). The tree stage read setup +19.1 ps
+at SS and hold +19.9 ps at FF, global route +15.0 ps and +17.4 ps, and detailed routing ended with no marker. Its
+sign-off run in every mode (``-j 10 --record``, about 50 minutes) passed 27 checks, crossings, constrained, clocks, drc
+and levels among them (the partition's run is PASS), with hold +10.6 ps at FF in every mode, 948.8 mW and mutants
+at 90% and 90%. It failed two::
+
+   slack   setup/func/SS and setup/bist/SS: -10.3 ps, egress_ready[6] to u_part6/egress_ready;
+           6 of 4727 endpoints miss, by 35.2 ps in all
+   ir      drop/VSS: 2.59% (at most 2.25), 18.1 mV at u_part1 (370.924, 73.242); VDD passed
+
+The VSS pads lay half a pitch north of the VDD rows, 22 um from the partitions' centre lines, where the analysis
+draws each partition's power; VDD's lay 3 um from them. With both rails' pads on the same rows, 25 um apart
+(f6ae81d), ``signoff run --only power,ir`` on the same database read 1.64% (11.5 mV); a full run with those pads
+has not been made. The setup miss is on the outer-edge input into partition 6, whose view carries the
+partition's hold buffers on that input; flat timing reads it at -39.5 ps.
+
+The run wrote the engine's figures to ``runs/signoff.csv`` although it failed: they are the baseline for the record
+check, not a sign-off.
+
+The project's own checks on r13 (``make own-checks``): chains 429 to 449 over all 100 (4.7%), every lockup latch
+and chain end in place; scan shift through the partition's 12 chains and the engine's 4, with the 96 partition
+chains traced through all eight instances; reset X and latency (8 cycles) pass; SRAM-path setup at SS +111.1 ps
+into and +189.6 ps out of the partition's macros, +76.2 ps and +412.8 ps at the directory; SLVT 4.0% of all cells;
+partition utilization 51.9% at synthesis; reset-bypass proof passes. Clock insertion at SS 742.5 ps at
+hash1_rows[17] with 125.5 ps of skew (FF 515.5 ps and 87.0 ps), and flat setup at SS -39.5 ps in func and bist,
+miss; flat hold passes everywhere (shift +2.9 ps at FF).

@@ -7,12 +7,13 @@ each of 2,048 instruments and a first-pending list per client, and drains up to 
 egress port, so a slow client sees fewer updates but never a stale one. The engine carries memory BIST on all 106
 SRAMs and full scan in 100 chains.
 
-![Routed partition, spine edge east, outer edge west](runs/r08_partition_route.png)
+![Routed partition, spine edge east, outer edge west](runs/r13_partition_route.png)
 
-**Status: not signed off.** Both levels are routed to GDS and have been through `signoff run` in every mode. The
-partition's run (r08, rebuilt as r11's partition) is OPEN on its IR drop only, besides the record; the engine's
-first run (r10) failed slack, clocks, constraint, crossing, structure and power checks, whose fixes have not yet been
-through sign-off. Every open item stands in `signoff/pending`, and is summarised under Status.
+**Status: the partition is signed off; the engine is not.** Both levels are routed to GDS (r13) and have been
+through `signoff run` in every mode. The partition's run is SIGNOFF PASS, with its figures in `runs/signoff.csv`.
+The engine's run failed setup at SS by 10.3 ps at six endpoints into partition 6's `egress_ready`, and its IR drop
+on VSS (2.59% against 2.25%), for which the bump model was changed after the run (1.64% in a run of the power and
+IR checks alone). Every open item stands in `signoff/pending`, and is summarised under Status.
 
 **RTL freeze** is declared at commit 45cd351: the RTL under `rtl/` has not changed since, and after freeze an RTL
 change needs a reason from a report, a review or a failing test. At freeze the placed partition holds 4,009 um2 of
@@ -29,24 +30,24 @@ placed databases rest on typical-only SRAM views with a 10% derate, so they are 
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, partition routed, SS | 943 ps | setup +4.3 ps | signoff, r08 and its rebuild in r11 |
-| Hold, partition routed, FF | 0 ps | +1.3 ps after one threshold swap | signoff, r08 and r11 |
-| Core clock, engine routed, SS | 943 ps | setup -3.5 ps (2 endpoints); +5.6 ps at global route in r11 | signoff r10; r11 |
-| Hold, engine, FF and shift | 0 ps | shift -472 ps at 43 copy registers, scan_out[99] -247 ps (constraints changed since) | signoff r10 |
-| Feed throughput | 2.0 cycles per message | 2.0 | bench workload, 074b515 |
-| Drain peak | 1 update per cycle per partition | 1.0 | bench drain_peak, 074b515 |
-| BIST run, all 106 macros | 24,000 cycles | 20,636 (START to done) | bench bist, 074b515 |
-| Latency, feed beat to slot write in u_part7 | 11 cycles | 8 | scripts/check_latency.sh, c309a06 |
-| Functional SRAM-path setup slack, SS | 47 ps | +207.9 ps placed, ideal clocks | r03, dd15676 |
-| Utilization per partition | 52% at RTL freeze | 53.0% placed, 56.7% routed | floorplan check and signoff, r11 |
-| Scan chains within 10% | 12 per partition, 4 at the top | 429 to 449 flops (4.5%) | floorplan check, r11 |
-| SLVT share | 32% | 3.7% partition after global route | flow report, r11 |
-| Clock insertion and skew | 600 ps, 100 ps | partition registers about 641 ps; spine 640 to 727 ps at the tree stage | r11 (missed) |
-| Port skew, engine | 47 ps at SS | 69.6 ps; feed registers moved from 739.5 to 640.1 ps at the tree stage since | signoff r10; r11 |
-| Coverage | 90% lines and branches | 97.7% and 97.7% partition; 98.8% and 98.3% top | signoff coverage, r11; 074b515 |
-| Mutants | 85% all, 70% control | partition 93.3% and 95.0% (sign-off's sample) | signoff mutants, r11 |
-| IR drop | 0.75% partition, 2.25% top | partition 1.23% (missed); top not measured | signoff, r08 and r11 |
-| Partition DRC and LVS | clean | clean | signoff, r11 |
+| Core clock, partition routed, SS | 943 ps | setup +13.8 ps | signoff, r13 |
+| Hold, partition routed, FF | 0 ps | +7.3 ps | signoff, r13 |
+| Core clock, engine routed, SS | 943 ps | setup -10.3 ps (6 endpoints into u_part6); flat -39.5 ps (missed) | signoff r13; scripts/check_timing.py, r13 |
+| Hold, engine, every mode | 0 ps | +10.6 ps at FF; flat +2.9 ps (shift, FF) | signoff r13; scripts/check_timing.py, r13 |
+| Feed throughput | 2.0 cycles per message | 2.0 | bench workload, signoff r13 |
+| Drain peak | 1 update per cycle per partition | 1.0 | bench drain_peak, signoff r13 |
+| BIST run, all 106 macros | 24,000 cycles | 20,636 (START to done) | bench bist, signoff r13 |
+| Latency, feed beat to slot write in u_part7 | 11 cycles | 8 | scripts/check_latency.sh, r13 |
+| Functional SRAM-path setup slack, SS | 47 ps | +111.1 ps into partition macros, +76.2 ps into the directory | scripts/check_timing.py, r13 |
+| Utilization per partition | 52% at RTL freeze | 51.9% synthesized, 56.8% routed | scripts/check_timing.py and signoff, r13 |
+| Scan chains within 10% | 12 per partition, 4 at the top | 429 to 449 flops (4.7%) | scripts/check_chains.py, r13 |
+| SLVT share | 32% | 4.0% of all cells (partition 4.0%, spine 3.1%) | scripts/check_timing.py, r13 |
+| Clock insertion and skew | 600 ps, 100 ps | SS 742.5 ps and 125.5 ps (missed); FF 515.5 ps and 87.0 ps | scripts/check_timing.py, r13 |
+| Port skew, engine | 47 ps at SS | 46.6 ps | signoff clocks, r13 |
+| Coverage | 90% lines and branches | 97.7% and 97.7% partition; 98.8% and 98.3% top | signoff coverage, r13; 074b515 |
+| Mutants | 85% all, 70% control | partition 93.3% and 95.0%, engine 90.0% and 90.0% (sign-off's samples) | signoff mutants, r13 |
+| IR drop | 0.75% partition, 2.25% top | partition 0.49%; top 2.59% on VSS in the full run (missed), 1.64% with the bump model of f6ae81d | signoff, r13 |
+| DRC and LVS | clean | clean at both levels | signoff, r13 |
 
 ## Building and testing
 
@@ -86,22 +87,29 @@ run --early` at both levels, and `scripts/check_floorplan.py`. Other targets:
 
 ## Status
 
+Figures come from r13 (commit 674aec7 for the layout, f6ae81d for the bump model; see `runs/runs.rst`).
+
 Closed: the specification and interface description, the Murphi models of the tick and pop ordering, the full
 RTL at 16 clients (12 to 20 elaborate and pass the bench's smoke run), the testbench with its runs, coverage in CI,
-constraints for every mode at both levels, and the partition's sign-off checks other than IR drop: timing at every
-corner and mode, electrical, DRC, LVS, equivalence, crossings, power, gate-level simulation and mutants (r11).
-The project's own checks (`make own-checks`) last ran on the engine of r10; their log was lost with that machine.
+constraints for every mode at both levels, the partition's sign-off (SIGNOFF PASS in every mode, r13), and at the
+engine every sign-off check but slack and IR drop: bench, equivalence, gate-level simulation, crossings,
+constraints, clocks and port skew, electrical, power, DRC, LVS, routing and mutants (r13). The project's own
+checks ran on r13 (`make own-checks`): chains, scan shift, reset X, latency, SRAM-path margin, SLVT share,
+utilization and the reset-bypass proof pass; clock insertion and flat setup miss.
 
 Open, with their figures in `signoff/pending`:
 
-- the partition's IR drop, 1.23% against 0.75%, highest at the PEND register files on its south edge
-- clock insertion: the partition's tree takes 297 to 399 ps from its pin (mean 315 ps) against a budget of about
-  250 ps, so its registers sit about 641 ps from the engine's clock port against 600 ps; two attempts to shorten it
-  (SLVT buffers in r08, an own balancing of the tree in r09) are recorded in `runs/runs.rst`
-- the engine's sign-off: r10's misses in slack, clocks, constrained, crossings, structure and power have fixes
-  in the constraints, the chain order, the tree and the sign-off configuration that have not been through a
-  sign-off run; IR drop at the top has not been measured
-- the register block's 34 clock gates, 60 to 85 ps behind the free registers of their pair (r11).
+- engine setup at SS, -10.3 ps at six endpoints from `egress_ready[6]` into partition 6, -39.5 ps in flat timing
+- the engine's IR drop: 2.59% on VSS in the full run of r13; with the bump model changed after it, a run of the
+  power and IR checks on the same database reads 1.64%, but no full run has been made with it
+- clock insertion: 742.5 ps at SS at the spine's `hash1_rows[17]` against 600 ps, skew 125.5 ps against 100 ps;
+  the partition's own tree takes a mean of 320 ps (up to 349 ps) from its pin against a budget of about 250 ps.
+  Two attempts to shorten it (SLVT buffers in r08, an own balancing of the tree in r09) and the engine's lead
+  buffers (r11) are recorded in `runs/runs.rst`
+- surviving mutants that pass the sign-off's rates but still want a better test: `bist_local` stuck at 0 in an
+  SRAM port (both levels), `tick_type == TYPE_UPDATE` stuck at 1 in the tick stage, a partition's reset stuck
+  inactive at `u_config.subscribed`, a bit of the register files' march mask, an SRAM write enable stuck at 1,
+  `is_flush` stuck at 1 in the configuration sequencer, and `apb_rst_n` stuck low at the APB slave's data load.
 
 CLIENTS stays 16: the partition maps to 23,775 cells at 16 clients (the estimate is 24,000). Generic synthesis
 gives 21,965 cells at 12 clients, 26,556 at 16 and 33,842 at 20, so 16 is the nearest setting. The top holds 7,258 cells against an estimate of 15,000; it is not padded.
