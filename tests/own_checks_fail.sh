@@ -52,9 +52,16 @@ db = odb.dbDatabase.create()
 odb.read_db(db, sys.argv[1])
 block = db.getChip().getBlock()
 net = block.findBTerm("scan_in[3]").getNet()
-cut = [iterm for iterm in net.getITerms() if iterm.getMTerm().getName() == "SI"]
+# The port may reach the chain's first flop through port buffers
+for _ in range(8):
+    cut = [iterm for iterm in net.getITerms() if iterm.getMTerm().getName() == "SI"]
+    buffers = [iterm.getInst() for iterm in net.getITerms()
+               if iterm.isInputSignal() and iterm.getInst().getMaster().getName().startswith("BUF")]
+    if cut or len(buffers) != 1:
+        break
+    net = [iterm for iterm in buffers[0].getITerms() if iterm.isOutputSignal()][0].getNet()
 if not cut:
-    sys.exit("scan_in[3] reaches no SI pin directly")
+    sys.exit("scan_in[3] reaches no SI pin directly or through one line of buffers")
 cut[0].disconnect()
 print(f"cut: {cut[0].getInst().getName()}/SI")
 odb.write_db(db, sys.argv[2])
