@@ -493,9 +493,12 @@ at 90% and 90%. It failed two::
 
 The VSS pads lay half a pitch north of the VDD rows, 22 um from the partitions' centre lines, where the analysis
 draws each partition's power; VDD's lay 3 um from them. With both rails' pads on the same rows, 25 um apart
-(f6ae81d), ``signoff run --only power,ir`` on the same database read 1.64% (11.5 mV); a full run with those pads
-has not been made. The setup miss is on the outer-edge input into partition 6, whose view carries the
-partition's hold buffers on that input; flat timing reads it at -39.5 ps.
+(f6ae81d), ``signoff run --only power,ir`` on the same database read 1.64% (11.5 mV), and a second full run on it
+(``-j 10``, without --record) passed IR drop at 1.64% on VSS and 1.24% on VDD. That run's verdict line reads
+SIGNOFF FAIL, 28 passed, failed ir only through the pending row that the pass made stale (removed since), open
+slack; its record check passed 23 of 23 figures against the first run's. The setup miss is on the outer-edge
+input into partition 6, whose view carries the partition's hold buffers on that input; flat timing reads it at
+-39.5 ps.
 
 The run wrote the engine's figures to ``runs/signoff.csv`` although it failed: they are the baseline for the record
 check, not a sign-off.

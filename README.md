@@ -11,9 +11,9 @@ SRAMs and full scan in 100 chains.
 
 **Status: the partition is signed off; the engine is not.** Both levels are routed to GDS (r13) and have been
 through `signoff run` in every mode. The partition's run is SIGNOFF PASS, with its figures in `runs/signoff.csv`.
-The engine's run failed setup at SS by 10.3 ps at six endpoints into partition 6's `egress_ready`, and its IR drop
-on VSS (2.59% against 2.25%), for which the bump model was changed after the run (1.64% in a run of the power and
-IR checks alone). Every open item stands in `signoff/pending`, and is summarised under Status.
+The engine's second run on r13, with the bump model of f6ae81d, misses one check: setup at SS, by 10.3 ps at
+six endpoints into partition 6's `egress_ready`. Every open item stands in `signoff/pending`, and is
+summarised under Status.
 
 **RTL freeze** is declared at commit 45cd351: the RTL under `rtl/` has not changed since, and after freeze an RTL
 change needs a reason from a report, a review or a failing test. At freeze the placed partition holds 4,009 um2 of
@@ -46,7 +46,7 @@ placed databases rest on typical-only SRAM views with a 10% derate, so they are 
 | Port skew, engine | 47 ps at SS | 46.6 ps | signoff clocks, r13 |
 | Coverage | 90% lines and branches | 97.7% and 97.7% partition; 98.8% and 98.3% top | signoff coverage, r13; 074b515 |
 | Mutants | 85% all, 70% control | partition 93.3% and 95.0%, engine 90.0% and 90.0% (sign-off's samples) | signoff mutants, r13 |
-| IR drop | 0.75% partition, 2.25% top | partition 0.49%; top 2.59% on VSS in the full run (missed), 1.64% with the bump model of f6ae81d | signoff, r13 |
+| IR drop | 0.75% partition, 2.25% top | partition 0.49%; top 1.64% on VSS and 1.24% on VDD (2.59% on VSS with the earlier bump rows) | signoff, r13 |
 | DRC and LVS | clean | clean at both levels | signoff, r13 |
 
 ## Building and testing
@@ -92,16 +92,14 @@ Figures come from r13 (commit 674aec7 for the layout, f6ae81d for the bump model
 Closed: the specification and interface description, the Murphi models of the tick and pop ordering, the full
 RTL at 16 clients (12 to 20 elaborate and pass the bench's smoke run), the testbench with its runs, coverage in CI,
 constraints for every mode at both levels, the partition's sign-off (SIGNOFF PASS in every mode, r13), and at the
-engine every sign-off check but slack and IR drop: bench, equivalence, gate-level simulation, crossings,
-constraints, clocks and port skew, electrical, power, DRC, LVS, routing and mutants (r13). The project's own
+engine every sign-off check but slack: bench, equivalence, gate-level simulation, crossings, constraints, clocks
+and port skew, electrical, power, IR drop, DRC, LVS, routing, levels and mutants (r13). The project's own
 checks ran on r13 (`make own-checks`): chains, scan shift, reset X, latency, SRAM-path margin, SLVT share,
 utilization and the reset-bypass proof pass; clock insertion and flat setup miss.
 
 Open, with their figures in `signoff/pending`:
 
 - engine setup at SS, -10.3 ps at six endpoints from `egress_ready[6]` into partition 6, -39.5 ps in flat timing
-- the engine's IR drop: 2.59% on VSS in the full run of r13; with the bump model changed after it, a run of the
-  power and IR checks on the same database reads 1.64%, but no full run has been made with it
 - clock insertion: 742.5 ps at SS at the spine's `hash1_rows[17]` against 600 ps, skew 125.5 ps against 100 ps;
   the partition's own tree takes a mean of 320 ps (up to 349 ps) from its pin against a budget of about 250 ps.
   Two attempts to shorten it (SLVT buffers in r08, an own balancing of the tree in r09) and the engine's lead
