@@ -500,7 +500,7 @@ slack; its record check passed 23 of 23 figures against the first run's. The set
 input into partition 6, whose view carries the partition's hold buffers on that input; flat timing reads it at
 -39.5 ps.
 
-The run wrote the engine's figures to ``runs/signoff.csv`` although it failed: they are the baseline for the record
+The first run wrote the engine's figures to ``runs/signoff.csv`` although it failed: they are the baseline for the record
 check, not a sign-off.
 
 The project's own checks on r13 (``make own-checks``): chains 429 to 449 over all 100 (4.7%), every lockup latch
