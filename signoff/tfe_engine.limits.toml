@@ -108,3 +108,9 @@ min = 530.0
 [[goal]]
 figure = "bench_bist_cycles"
 max = 24000
+
+# Outline at RTL freeze: partitions at 52% utilization (204.768 x 144.180 um each), four mirrored pairs
+# about a 60 um spine, 487.944 x 595.080 um on the site grid
+[[goal]]
+figure = "die_area_um2"
+max = 290400

@@ -27,3 +27,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at RTL freeze: 52% utilization, 204.768 x 144.180 um, about 1.4:1 long from spine to outer edge
+[[goal]]
+figure = "die_area_um2"
+max = 29530
