@@ -51,6 +51,12 @@ proc free_leaf_nets { root } {
   return $leaves
 }
 
+# Centre of a box in um
+proc centre_um { box } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
+}
+
 # Buffer of a clock trunk or branch, placed at a point and legalized later
 # The buffer is clkbuf_NAME and its output clknet_NAME, as the tree builder names its own. A net that shares an
 # instance's name is misread in SPEF, where NET:NODE looks like INSTANCE:PIN.
@@ -158,25 +164,300 @@ proc delay_line { name pin count master } {
   $pin connect $input
 }
 
-# Clock gates' branches against the free-running registers
-# The builder gives the gates a tree of their own, and their branches came out up to 200 ps early. Each gate gets
-# a delay line ahead of its clock pin that brings its registers' mean arrival to that of the free registers.
-proc balance_clock_gates { root master step } {
-  set target [mean_register_arrival_ps $root]
-  set lines 0
-  set buffers 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if { ![string match ICG* [[$inst getMaster] getName]] } {
-      continue
-    }
-    set arrival [mean_register_arrival_ps [[$inst findITerm GCLK] getNet]]
-    set count [expr { int(round(($target - $arrival) / $step)) }]
-    if { $arrival == 0 || $count <= 0 } {
-      continue
-    }
-    delay_line gate_[string map {[ _ ] _ . _ \\ {} / _} [$inst getName]] [$inst findITerm CLK] $count $master
-    incr lines
-    incr buffers $count
+# Gated branches of more than max_fanout registers
+# A clock gate drives up to max_fanout registers itself. Larger branches get one buffer for each group of about
+# that many registers, grouped by position, so every gated register sits one gate and at most one buffer below the
+# gate's clock pin.
+proc split_gated_branch { gate max_fanout master } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set net [[$gate findITerm GCLK] getNet]
+  set sinks [lmap iterm [$net getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
+  set groups [expr { int(ceil([llength $sinks] / double($max_fanout))) }]
+  if { $groups < 2 } {
+    return 0
   }
-  puts [format "clock gates: free registers at %.1f ps, %d delay lines of %d buffers in all" $target $lines $buffers]
+  set points [lmap iterm $sinks { lassign [$iterm getAvgXY] found x y; list $x $y }]
+  set sorted [lsort -real -index 0 $points]
+  set centres {}
+  for { set k 0 } { $k < $groups } { incr k } {
+    lappend centres [lindex $sorted [expr { int(($k + 0.5) * [llength $sorted] / $groups) }]]
+  }
+  for { set pass 0 } { $pass < 10 } { incr pass } {
+    set assignment {}
+    foreach point $points {
+      set best 0
+      set best_distance ""
+      for { set k 0 } { $k < $groups } { incr k } {
+        set distance [expr { abs([lindex $point 0] - [lindex $centres $k 0]) + abs([lindex $point 1] - [lindex $centres $k 1]) }]
+        if { $best_distance eq "" || $distance < $best_distance } {
+          set best $k
+          set best_distance $distance
+        }
+      }
+      lappend assignment $best
+    }
+    for { set k 0 } { $k < $groups } { incr k } {
+      set xs {}
+      set ys {}
+      foreach point $points group $assignment {
+        if { $group == $k } {
+          lappend xs [lindex $point 0]
+          lappend ys [lindex $point 1]
+        }
+      }
+      if { [llength $xs] } {
+        lset centres $k [list [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }] [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]]
+      }
+    }
+  }
+  set name [string map {[ _ ] _ . _ \\ {} / _} [$gate getName]]
+  for { set k 0 } { $k < $groups } { incr k } {
+    set loads {}
+    foreach iterm $sinks group $assignment {
+      if { $group == $k } {
+        lappend loads $iterm
+      }
+    }
+    if { ![llength $loads] } {
+      continue
+    }
+    lassign [lindex $centres $k] x y
+    set branch [place_clock_buffer gated_${name}_$k $master [expr { $x / $dbu }] [expr { $y / $dbu }] $net]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+  }
+  return $groups
+}
+
+# Sinks of a clock net sorted by kind: registers, clock gates that drive their registers directly, clock gates
+# with a split branch, and SRAM clock pins. Every sink leaves the net.
+proc take_clock_sinks { net max_fanout } {
+  set kinds [dict create registers {} gates {} split_gates {} srams {}]
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if { [$master isBlock] } {
+      dict lappend kinds srams $iterm
+    } elseif { [string match ICG* [$master getName]] } {
+      set loads 0
+      foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        incr loads [$load isInputSignal]
+      }
+      dict lappend kinds [expr { $loads > $max_fanout ? "split_gates" : "gates" }] $iterm
+    } else {
+      dict lappend kinds registers $iterm
+    }
+  }
+  dict for {kind pins} $kinds {
+    foreach iterm $pins {
+      $iterm disconnect
+    }
+  }
+  return $kinds
+}
+
+# Roots of the registers' and the gates' trees
+# Registers and clock gates get trees of their own from one point, so the builder never mixes them on one net and
+# adds no delay to balance them. A gate and its branch stand in for the leaf level of the registers' tree. Gates
+# whose branch was split get a tree of their own, which comes out shallower since they are few. Returns the root
+# nets, registers first.
+proc sink_roots { input name x y kinds master } {
+  set roots {}
+  foreach kind {registers gates split_gates} {
+    set pins [dict get $kinds $kind]
+    if { ![llength $pins] } {
+      continue
+    }
+    set net [place_clock_buffer ${name}_$kind $master $x $y $input]
+    foreach iterm $pins {
+      $iterm connect $net
+    }
+    lappend roots $net
+  }
+  return $roots
+}
+
+# A branch root that drives only the tree builder's root buffer leaves the tree, and the root drives the builder's
+# buffer directly. Returns the net that now starts the tree.
+proc remove_branch_root { net } {
+  set loads [lmap iterm [$net getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
+  if { [llength $loads] != 1 } {
+    return $net
+  }
+  set branch [[net_driver $net] getInst]
+  set input [[$branch findITerm A] getNet]
+  set load [lindex $loads 0]
+  $load disconnect
+  $load connect $input
+  odb::dbInst_destroy $branch
+  odb::dbNet_destroy $net
+  return [[[$load getInst] getFirstOutput] getNet]
+}
+
+# Repeaters on long wires of a tree
+# The tree builder leaves a gate of a sparse tree up to 100 um from its buffer, which gave a clock slew of 444 ps at
+# the gate and a late capture clock in r14. Loads farther than max_um from their driver are grouped within 25 um
+# of each other, and each group gets a repeater halfway between the driver and the group's centre.
+proc repeat_long_clock_wires { nets max_um master } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach net $nets {
+    set driver [net_driver $net]
+    if { $driver eq "NULL" } {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lassign [$iterm getAvgXY] found x y
+        if { abs($x - $driver_x) + abs($y - $driver_y) > $max_um * $dbu } {
+          lappend far [list $iterm $x $y]
+        }
+      }
+    }
+    while { [llength $far] } {
+      lassign [lindex $far 0] first first_x first_y
+      set group {}
+      set rest {}
+      foreach entry $far {
+        lassign $entry iterm x y
+        if { abs($x - $first_x) + abs($y - $first_y) <= 25 * $dbu } {
+          lappend group $entry
+        } else {
+          lappend rest $entry
+        }
+      }
+      set far $rest
+      set xs [lmap entry $group { lindex $entry 1 }]
+      set ys [lmap entry $group { lindex $entry 2 }]
+      set x [expr { ($driver_x + [tcl::mathop::+ {*}$xs] / double([llength $xs])) / 2.0 / $dbu }]
+      set y [expr { ($driver_y + [tcl::mathop::+ {*}$ys] / double([llength $ys])) / 2.0 / $dbu }]
+      set repeater [place_clock_buffer repeater_$count $master $x $y $net]
+      foreach entry $group {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $repeater
+      }
+      incr count
+    }
+  }
+  return $count
+}
+
+# Nets of the trees below a list of roots, through buffers only
+proc tree_nets { roots } {
+  set nets {}
+  set queue $roots
+  while { [llength $queue] } {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+        set output [[$iterm getInst] getFirstOutput]
+        if { $output ne "NULL" && [$output getNet] ne "NULL" } {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# Mean clock arrival of the registers below a list of gates
+proc mean_gated_arrival_ps { gates } {
+  set times {}
+  foreach iterm $gates {
+    lappend times [mean_register_arrival_ps [[[$iterm getInst] findITerm GCLK] getNet]]
+  }
+  return [expr { [llength $times] ? [tcl::mathop::+ {*}$times] / [llength $times] : 0.0 }]
+}
+
+# Spread of clock arrivals at every register and SRAM clock pin, for the stage's log
+proc report_clock_spread { label } {
+  set times {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if { [string match SDF* [$master getName]] } {
+      set pins [list [$inst findITerm CLK]]
+    } elseif { [$master isBlock] && [$master getName] ne "tfe_partition" } {
+      set pins [lmap name {clk wclk rclk} { expr { [$inst findITerm $name] ne "NULL" ? [$inst findITerm $name] : [continue] } }]
+    } else {
+      continue
+    }
+    foreach pin $pins {
+      if { [$pin getNet] ne "NULL" } {
+        lappend times [clock_arrival_ps [sta_pin $pin]]
+      }
+    }
+  }
+  set times [lsort -real $times]
+  if { [llength $times] } {
+    puts [format "%s: %d sinks from %.1f to %.1f ps, mean %.1f ps" $label [llength $times] [lindex $times 0] \
+            [lindex $times end] [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]]
+  }
+}
+
+# Clock tree as line segments for its picture: the die, the macros, and a segment from each clock driver to each of
+# its loads, with the driver's depth below the clock port
+proc write_clock_picture_data { path } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set file [open $path w]
+  set die [$block getDieArea]
+  puts $file [format "die %.3f %.3f %.3f %.3f" [expr { [$die xMin] / double($dbu) }] [expr { [$die yMin] / double($dbu) }] \
+                [expr { [$die xMax] / double($dbu) }] [expr { [$die yMax] / double($dbu) }]]
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set box [$inst getBBox]
+      puts $file [format "macro %.3f %.3f %.3f %.3f %s" [expr { [$box xMin] / double($dbu) }] [expr { [$box yMin] / double($dbu) }] \
+                    [expr { [$box xMax] / double($dbu) }] [expr { [$box yMax] / double($dbu) }] [[$inst getMaster] getName]]
+    }
+  }
+  foreach port {clk apb_clk} {
+    set bterm [$block findBTerm $port]
+    if { $bterm eq "NULL" || [$bterm getNet] eq "NULL" } {
+      continue
+    }
+    set box [$bterm getBBox]
+    set nets [list [list [$bterm getNet] 0 [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]]
+    while { [llength $nets] } {
+      lassign [lindex $nets 0] net depth x0 y0
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        lassign [$iterm getAvgXY] found x1 y1
+        if { [string match {BUF*} $master] || [string match {INV*} $master] || [string match {ICG*} $master] } {
+          if { [string match {ICG*} $master] && [[$iterm getMTerm] getName] ne "CLK" } {
+            continue
+          }
+          set kind [expr { [string match {ICG*} $master] ? "gate" : "buffer" }]
+          puts $file [format "%s %d %.3f %.3f %.3f %.3f" $kind $depth [expr { $x0 / double($dbu) }] [expr { $y0 / double($dbu) }] \
+                        [expr { $x1 / double($dbu) }] [expr { $y1 / double($dbu) }]]
+          set output [$inst getFirstOutput]
+          if { $output ne "NULL" && [$output getNet] ne "NULL" } {
+            lassign [$output getAvgXY] found x2 y2
+            lappend nets [list [$output getNet] [expr { $depth + 1 }] $x2 $y2]
+          }
+        } else {
+          set kind [expr { [[$inst getMaster] isBlock] ? "macro_pin" : "sink" }]
+          puts $file [format "%s %d %.3f %.3f %.3f %.3f" $kind $depth [expr { $x0 / double($dbu) }] [expr { $y0 / double($dbu) }] \
+                        [expr { $x1 / double($dbu) }] [expr { $y1 / double($dbu) }]]
+        }
+      }
+    }
+  }
+  close $file
 }

@@ -1,62 +1,81 @@
-# Clock tree, then setup and hold repair at SS and FF
+# Partition clock tree: a root at the clock pin, separate trees for registers and clock gates from the core's
+# centre, and the SRAMs hung on the registers' tree
 source $::env(FLOW_DIR)/views.tcl
+source $::env(FLOW_DIR)/clock_tree.tcl
 load_stage $::env(INPUT_DB)
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set reports $::env(REPORT_DIR)
 
-# SRAM clock pins leave the root net
-# The tree builder would give the macros a tree of their own, clocked well apart from the registers. They are
-# joined to the register tree once it is built.
-source $::env(FLOW_DIR)/clock_tree.tcl
-set clock_net [[$block findBTerm clk] getNet]
-set sram_clock_pins [macro_clock_pins $clock_net]
-foreach iterm $sram_clock_pins {
-  $iterm disconnect
+# Sinks leave the root net
+# Given registers, gates and macros on one net, the builder builds the gates and macros a tree of their own and put
+# about 150 ps of delay buffers at the root to balance the registers' tree against it (r13).
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
+set kinds [take_clock_sinks $clock_net $::env(CTS_GATE_FANOUT)]
+
+# Gates and their branches
+# Every gate takes the stronger cell of its kind, so it drives up to CTS_GATE_FANOUT registers about as fast as a
+# leaf buffer does. Larger branches get a buffer for each group of about that many registers.
+set gate_master [[ord::get_db] findMaster $::env(CTS_GATE_CELL)]
+foreach iterm [concat [dict get $kinds gates] [dict get $kinds split_gates]] {
+  [$iterm getInst] swapMaster $gate_master
+}
+foreach iterm [dict get $kinds split_gates] {
+  split_gated_branch [$iterm getInst] $::env(CTS_GATE_FANOUT) $::env(CTS_GATED_BUFFER)
 }
 
-# Register tree
-# Clock gates are sinks of a tree of their own, ahead of the registers' tree. Their clusters are kept small and
-# tight, since their gated branches add a gate and two buffer levels after them.
+# Root and branch roots
+# A strong buffer beside the clock pin drives the run to the centre. The tree builder moves each listed net's
+# driver to its own root point and puts its root buffer beside it, so once the trees are built the branch roots
+# go and the root drives the builder's root buffers directly.
+lassign [centre_um [$clock_port getBBox]] pin_x pin_y
+set root [place_clock_buffer partition_root $::env(CTS_MACRO_BUFFER) [expr { $pin_x - 4.0 }] $pin_y $clock_net]
+set roots [sink_roots $root partition $pin_x $pin_y $kinds $::env(CTS_ROOT_BUFFER)]
+detailed_placement
+
+# Trees
 estimate_parasitics -placement
 clock_tree_synthesis \
+  -clk_nets [join [lmap net $roots { $net getName }]] \
   -root_buf $::env(CTS_ROOT_BUFFER) \
   -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable \
-  -macro_clustering_size $::env(CTS_GATE_CLUSTER_SIZE) \
-  -macro_clustering_max_diameter $::env(CTS_GATE_CLUSTER_DIAMETER) \
   -repair_clock_nets
-
-hang_macro_clocks $clock_net $sram_clock_pins
 set_propagated_clock [all_clocks]
+set kind_names [lrange {registers gates split_gates} 0 [expr { [llength $roots] - 1 }]]
+set roots [lmap net $roots { remove_branch_root $net }]
+set registers_root [lindex $roots 0]
+hang_macro_clocks $registers_root [dict get $kinds srams]
+puts "repeaters on long tree wires: [repeat_long_clock_wires [tree_nets $roots] $::env(CTS_MAX_WIRE) $::env(CTS_ROOT_BUFFER)]"
 detailed_placement
 estimate_parasitics -placement
-report_clock_latency -clocks clk > $reports/4_cts_clock_tree.rpt
 
-balance_clock_gates $clock_net $::env(CLOCK_DELAY_BUFFER) $::env(CLOCK_DELAY_BUFFER_PS)
+# Kinds balanced
+# A kind whose registers arrive early by more than about two thirds of a delay buffer gets a delay line at its
+# branch root.
+set arrivals {}
+foreach kind $kind_names net $roots {
+  lappend arrivals [expr { $kind eq "registers" ? [mean_register_arrival_ps $net] : [mean_gated_arrival_ps [dict get $kinds $kind]] }]
+}
+set latest [lindex [lsort -real $arrivals] end]
+set report [open $reports/4_1_tree.rpt w]
+foreach kind $kind_names net $roots arrival $arrivals {
+  set count [expr { int(floor(($latest - $arrival + 8.0) / $::env(CLOCK_DELAY_BUFFER_PS))) }]
+  if { $count > 0 } {
+    delay_line partition_${kind}_delay [[[net_driver $net] getInst] findITerm A] $count $::env(CLOCK_DELAY_BUFFER)
+  }
+  puts $report [format "%-12s %7.1f ps before balancing, %d delay buffers" $kind $arrival $count]
+}
 detailed_placement
 estimate_parasitics -placement
-report_clock_latency -clocks clk > $reports/4_cts_clock_before_repair.rpt
-
-# Port budgets follow the tree
-# The SDC is read again now that the clock propagates, so every port delay counts from the registers' mean arrival.
-set ::clock_tree_built 1
-read_constraints $::env(SDC)
-set_block_constants
-free_test_controls
-estimate_parasitics -placement
-
-# Setup, then hold at both corners
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 30
-repair_design -slew_margin 20 -cap_margin 20
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-estimate_parasitics -placement
-
-# Reports
-restore_test_controls
-report_clock_latency -clocks clk > $reports/4_cts_clock.rpt
-report_stage_summary 4_cts
+foreach kind $kind_names net $roots {
+  set arrival [expr { $kind eq "registers" ? [mean_register_arrival_ps $net] : [mean_gated_arrival_ps [dict get $kinds $kind]] }]
+  puts $report [format "%-12s %7.1f ps" $kind $arrival]
+}
+close $report
+report_clock_spread "tree"
+report_clock_latency -clocks clk > $reports/4_1_tree_clock.rpt
+write_clock_picture_data $reports/4_1_tree_clock.txt
 
 write_db $::env(OUTPUT_DB)

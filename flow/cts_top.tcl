@@ -11,137 +11,9 @@ set file [open $::env(BLOCK_INSERTION)]
 set partition_insertion [string trim [read $file]]
 close $file
 
-# Clock nets of the free-running tree from a net down, in walking order: the net itself, the nets below each buffer
-# or inverter on it, and so on to the leaves
-proc free_tree_nets { root } {
-  set tree {}
-  set nets [list $root]
-  while { [llength $nets] } {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    lappend tree $net
-    foreach iterm [$net getITerms] {
-      if { ![$iterm isInputSignal] } {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if { [string match {BUF*} $master] || [string match {INV*} $master] } {
-        set output [[$inst getFirstOutput] getNet]
-        if { $output ne "NULL" } {
-          lappend nets $output
-        }
-      }
-    }
-  }
-  return $tree
-}
-
-# Clock gates moved up their tree
-# A gate's branch adds the gate and a tree of its own below a leaf of the free-running tree, so its registers
-# arrived 50 to 110 ps after the free ones at the top (r10 and its rebuild). Each gate below a net whose registers are
-# later than the target by more than half a step is fed instead from the net of the tree (delay line included) whose
-# arrival lies closest to its own less the lateness and less the delay of a lead buffer. The gates that share such a
-# net get one lead buffer beside that net's driver, which then sees one pin more: hung on the tree's nets directly,
-# 30 gates slowed the net they joined by 60 ps, and a lead buffer at the gates' centre, 30 um from a delay line,
-# slowed the line's registers by 32 ps. A lead buffer that leaves its gates' registers no nearer the target is taken
-# back. The nets' arrivals are read at their drivers.
-proc advance_clock_gates { name line_start root target step master lead_ps } {
-  set candidates {}
-  foreach net [free_tree_nets $line_start] {
-    set driver [net_driver $net]
-    if { $driver ne "NULL" } {
-      lappend candidates [list $net [clock_arrival_ps [sta_pin $driver]]]
-    }
-  }
-  set leaves [lmap net [free_leaf_nets $root] { $net getName }]
-  set moves [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if { ![string match ICG* [[$inst getMaster] getName]] } {
-      continue
-    }
-    set clock_pin [$inst findITerm CLK]
-    set net [$clock_pin getNet]
-    if { $net eq "NULL" } {
-      continue
-    }
-    set on_tree 0
-    foreach candidate $candidates {
-      if { [[lindex $candidate 0] getName] eq [$net getName] } {
-        set on_tree 1
-        break
-      }
-    }
-    if { !$on_tree } {
-      continue
-    }
-    set late [expr { [mean_register_arrival_ps [[$inst findITerm GCLK] getNet]] - $target }]
-    if { $late <= $step / 2.0 } {
-      continue
-    }
-    set wanted [expr { [clock_arrival_ps [sta_pin $clock_pin]] - $late - $lead_ps }]
-    set best ""
-    foreach candidate $candidates {
-      lassign $candidate candidate_net arrival
-      if { $best eq "" || abs($arrival - $wanted) < abs([lindex $best 1] - $wanted) } {
-        set best $candidate
-      }
-    }
-    dict lappend moves [[lindex $best 0] getName] $inst
-    puts [format "clock gate %s: %.1f ps late, to a lead buffer on %s" [$inst getName] $late [[lindex $best 0] getName]]
-  }
-  # One lead buffer for the gates that share a net, at their centre, so the tree's own nets take one load each
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set count 0
-  dict for {net_name insts} $moves {
-    set net [$block findNet $net_name]
-    lassign [[net_driver $net] getAvgXY] found x y
-    set lead [place_clock_buffer gate_lead_[string map {[ _ ] _ . _ \\ {}} $name]_$count $master \
-                [expr { double($x) / $dbu }] [expr { double($y) / $dbu }] $net]
-    set before 0.0
-    set origins {}
-    foreach inst $insts {
-      set before [expr { $before + abs([mean_register_arrival_ps [[$inst findITerm GCLK] getNet]] - $target) }]
-      set clock_pin [$inst findITerm CLK]
-      lappend origins [$clock_pin getNet]
-      $clock_pin disconnect
-      $clock_pin connect $lead
-    }
-    # A group is kept only if its registers come out nearer the target than before
-    estimate_parasitics -placement
-    set after 0.0
-    foreach inst $insts {
-      set after [expr { $after + abs([mean_register_arrival_ps [[$inst findITerm GCLK] getNet]] - $target) }]
-    }
-    if { $after >= $before } {
-      foreach inst $insts origin $origins {
-        set clock_pin [$inst findITerm CLK]
-        $clock_pin disconnect
-        $clock_pin connect $origin
-      }
-      set buffer [[net_driver $lead] getInst]
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $lead
-      puts [format "lead buffer on %s taken back: %d gates %.1f ps from the target on average, %.1f before" \
-              $net_name [llength $insts] [expr { $after / [llength $insts] }] [expr { $before / [llength $insts] }]]
-      estimate_parasitics -placement
-      continue
-    }
-    puts [format "lead buffer on %s kept: %d gates %.1f ps from the target on average, %.1f before" \
-            $net_name [llength $insts] [expr { $after / [llength $insts] }] [expr { $before / [llength $insts] }]]
-    incr count
-  }
-  return $count
-}
-
 # Pair geometry
 # Pair k holds u_part{2k} (west) and u_part{2k+1} (east). Their clock pins face each other across the spine at
 # the pair's mid-height, so the pair's tap sits on the spine's centre line between them.
-proc centre_um { box } {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
-}
 
 set clock_port [$block findBTerm clk]
 set clock_net [$clock_port getNet]
@@ -184,23 +56,29 @@ foreach iterm $sinks {
 }
 
 # Trunk
-# From the south-end port up the centre line to the spine's centre, with a buffer every 75 um or less, then one
-# split north and south, a repeater halfway along each branch and a split again to the two taps of each half.
-# Every tap is then the same distance and the same number of stages from the port.
+# From the south-end port up the centre line to the spine's centre, then one split north and south and a split
+# again to the two taps of each half, with a buffer at least every CLOCK_TRUNK_SPAN um. Every tap is then the same
+# distance and the same number of stages from the port. Spans of 75 um took 41 ps a stage at SS in r13, most of it
+# the buffer's own delay, so the spans are twice as long. The first buffer sits at the port, whose driver would
+# otherwise bring a 200 ps slew to the first span's end.
 set trunk_master $::env(CLOCK_TRUNK_BUFFER)
-set stages [expr { int(ceil(($centre_y - $port_y) / 75.0)) }]
-set net $clock_net
+set span $::env(CLOCK_TRUNK_SPAN)
+set net [place_clock_buffer trunk_0 $trunk_master $port_x [expr { $port_y + 3.0 }] $clock_net]
+set stages [expr { int(ceil(($centre_y - $port_y) / $span)) }]
 for { set stage 1 } { $stage <= $stages } { incr stage } {
   set y [expr { $port_y + ($centre_y - $port_y) * $stage / $stages }]
   set net [place_clock_buffer trunk_$stage $trunk_master $centre_x $y $net]
 }
 set centre $net
-set half_branch [expr { ($north_y - $centre_y) / 2.0 }]
 set branches [dict create]
-foreach {side y sign} [list south $south_y -1 north $north_y 1] {
-  set repeater [place_clock_buffer ${side}_repeater $trunk_master $centre_x \
-                  [expr { $centre_y + $sign * $half_branch }] $centre]
-  dict set branches $side [place_clock_buffer ${side}_branch $trunk_master $centre_x $y $repeater]
+foreach {side y} [list south $south_y north $north_y] {
+  set input $centre
+  set repeaters [expr { int(ceil(abs($y - $centre_y) / $span)) - 1 }]
+  for { set stage 1 } { $stage <= $repeaters } { incr stage } {
+    set input [place_clock_buffer ${side}_repeater_$stage $trunk_master $centre_x \
+                 [expr { $centre_y + ($y - $centre_y) * $stage / ($repeaters + 1) }] $input]
+  }
+  dict set branches $side [place_clock_buffer ${side}_branch $trunk_master $centre_x $y $input]
 }
 set taps {}
 for { set pair 0 } { $pair < 4 } { incr pair } {
@@ -212,12 +90,14 @@ for { set pair 0 } { $pair < 4 } { incr pair } {
 }
 
 # Spine sinks by pair
-# Each register, clock gate and directory SRAM joins the tap nearest in height. Its tree hangs below a delay line
-# from the tap, sized after the tree is built so that the spine registers match the partitions' insertion.
-set spine_roots {}
+# Each register, clock gate and directory SRAM joins the tap nearest in height. As in the partition, registers,
+# gates and gates with split branches get trees of their own from the tap, and the SRAMs hang on the registers'
+# tree.
+set gate_master [[ord::get_db] findMaster $::env(CTS_GATE_CELL)]
 set spine_sinks [dict create]
 foreach iterm $sinks {
-  if { [[[$iterm getInst] getMaster] getName] eq "tfe_partition" } {
+  set inst [$iterm getInst]
+  if { [[$inst getMaster] getName] eq "tfe_partition" } {
     continue
   }
   lassign [$iterm getAvgXY] found x y
@@ -229,121 +109,124 @@ foreach iterm $sinks {
   }
   dict lappend spine_sinks $pair $iterm
 }
-set sram_pins {}
+set pair_kinds [dict create]
+set pair_roots [dict create]
+set all_roots {}
 for { set pair 0 } { $pair < 4 } { incr pair } {
-  set root [place_clock_buffer spine_$pair $trunk_master $centre_x [lindex $tap_y $pair] [lindex $taps $pair]]
-  foreach iterm [expr { [dict exists $spine_sinks $pair] ? [dict get $spine_sinks $pair] : {} }] {
-    if { [[[$iterm getInst] getMaster] isBlock] } {
-      lappend sram_pins [list $root $iterm]
+  set pins [expr { [dict exists $spine_sinks $pair] ? [dict get $spine_sinks $pair] : {} }]
+  set kinds [dict create registers {} gates {} split_gates {} srams {}]
+  foreach iterm $pins {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if { [$master isBlock] } {
+      dict lappend kinds srams $iterm
+    } elseif { [string match ICG* [$master getName]] } {
+      set loads 0
+      foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        incr loads [$load isInputSignal]
+      }
+      dict lappend kinds [expr { $loads > $::env(CTS_GATE_FANOUT) ? "split_gates" : "gates" }] $iterm
+      $inst swapMaster $gate_master
     } else {
-      $iterm connect $root
+      dict lappend kinds registers $iterm
     }
   }
-  lappend spine_roots $root
+  foreach iterm [dict get $kinds split_gates] {
+    split_gated_branch [$iterm getInst] $::env(CTS_GATE_FANOUT) $::env(CTS_GATED_BUFFER)
+  }
+  set roots [sink_roots [lindex $taps $pair] spine_$pair $centre_x [lindex $tap_y $pair] $kinds $::env(CTS_ROOT_BUFFER)]
+  dict set pair_kinds $pair $kinds
+  dict set pair_roots $pair $roots
+  set all_roots [concat $all_roots $roots]
 }
-
 detailed_placement
 
 # Spine and APB trees
-# Clock gates' branches are listed, since only listed nets get a tree below the trunk. The names go as one
-# plain string, so the escaped brackets in them reach the database lookup unchanged.
-set gated {}
-foreach inst [$block getInsts] {
+# The APB clock's gates keep their place on its net, and their branches are listed, since only listed nets get a
+# tree below the trunk. The names go as one plain string, so the escaped brackets in them reach the database
+# lookup unchanged.
+set apb_net [[$block findBTerm apb_clk] getNet]
+set apb_gated {}
+foreach iterm [$apb_net getITerms] {
+  set inst [$iterm getInst]
   if { [string match ICG* [[$inst getMaster] getName]] } {
-    lappend gated [[[$inst findITerm GCLK] getNet] getName]
+    lappend apb_gated [[[$inst findITerm GCLK] getNet] getName]
   }
 }
-set apb_net [[$block findBTerm apb_clk] getNet]
 estimate_parasitics -placement
 clock_tree_synthesis \
-  -clk_nets [join [concat [lmap net $spine_roots { $net getName }] $gated [list [$apb_net getName]]]] \
+  -clk_nets [join [concat [lmap net $all_roots { $net getName }] $apb_gated [list [$apb_net getName]]]] \
   -root_buf $::env(CTS_ROOT_BUFFER) \
   -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable \
-  -macro_clustering_size $::env(CTS_GATE_CLUSTER_SIZE) \
-  -macro_clustering_max_diameter $::env(CTS_GATE_CLUSTER_DIAMETER) \
   -repair_clock_nets
-foreach pair_pin $sram_pins {
-  lassign $pair_pin root iterm
-  hang_macro_clocks $root [list $iterm]
-}
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# Delay lines
-# Spine registers of a pair should arrive one partition insertion after the tap, as the partition's own
-# registers do. The line ahead of each spine tree takes whole buffers of the trunk's type to close the gap.
-set line_buffer $::env(CLOCK_DELAY_BUFFER)
-set buffer_delay $::env(CLOCK_DELAY_BUFFER_PS)
-set report [open $reports/4_cts_trunk.rpt w]
 for { set pair 0 } { $pair < 4 } { incr pair } {
-  set tap [sta_pin [dict get $partition_pins [expr { 2 * $pair }]]]
-  set tap_arrival [clock_arrival_ps $tap]
-  set root [lindex $spine_roots $pair]
-  set spine_arrival [mean_register_arrival_ps $root]
-  set gap [expr { $tap_arrival + $partition_insertion - $spine_arrival }]
-  set count [expr { max(0, int(round($gap / $buffer_delay))) }]
-  delay_line spine_${pair}_delay [[[net_driver $root] getInst] findITerm A] $count $line_buffer
-  puts $report [format "pair %d: tap %.1f ps, partition registers %.1f ps, spine registers %.1f ps before the line, %d delay buffers" \
-                  $pair $tap_arrival [expr { $tap_arrival + $partition_insertion }] $spine_arrival $count]
+  set roots [lmap net [dict get $pair_roots $pair] { remove_branch_root $net }]
+  dict set pair_roots $pair $roots
+  hang_macro_clocks [lindex $roots 0] [dict get $pair_kinds $pair srams]
+  puts "pair $pair: repeaters on long tree wires: [repeat_long_clock_wires [tree_nets $roots] $::env(CTS_MAX_WIRE) $::env(CTS_ROOT_BUFFER)]"
 }
 detailed_placement
 estimate_parasitics -placement
 
-# Clock gates of each pair's spine tree move up the tree and its line, so their registers also arrive with the
-# partitions' own
+# Delay lines
+# The spine's registers of a pair should arrive one partition insertion after the tap, as the partitions' own
+# registers do. A line of delay buffers ahead of each kind's tree closes the gap, never below a branch point, so a
+# spine register and a partition register share the trunk down to the tap.
+set line_buffer $::env(CLOCK_DELAY_BUFFER)
+set buffer_delay $::env(CLOCK_DELAY_BUFFER_PS)
+set report [open $reports/4_1_tree_trunk.rpt w]
 for { set pair 0 } { $pair < 4 } { incr pair } {
   set tap_arrival [clock_arrival_ps [sta_pin [dict get $partition_pins [expr { 2 * $pair }]]]]
-  set root [lindex $spine_roots $pair]
-  set line_start [[[[net_driver $root] getInst] findITerm A] getNet]
-  while { [string match clknet_spine_${pair}_delay_* [$line_start getName]] } {
-    set line_start [[[[net_driver $line_start] getInst] findITerm A] getNet]
+  set target [expr { $tap_arrival + $partition_insertion }]
+  set kinds [dict get $pair_kinds $pair]
+  set index 0
+  foreach kind {registers gates split_gates} {
+    if { ![llength [dict get $kinds $kind]] } {
+      continue
+    }
+    set net [lindex [dict get $pair_roots $pair] $index]
+    incr index
+    set arrival [expr { $kind eq "registers" ? [mean_register_arrival_ps $net] : [mean_gated_arrival_ps [dict get $kinds $kind]] }]
+    set count [expr { max(0, int(floor(($target - $arrival + 8.0) / $buffer_delay))) }]
+    if { $count > 0 } {
+      delay_line spine_${pair}_${kind}_delay [[[net_driver $net] getInst] findITerm A] $count $line_buffer
+    }
+    puts $report [format "pair %d %-12s tap %.1f ps, partition registers %.1f ps, spine %.1f ps before the line, %d delay buffers" \
+                    $pair $kind $tap_arrival $target $arrival $count]
   }
-  set moved [advance_clock_gates spine_$pair $line_start $root [expr { $tap_arrival + $partition_insertion }] $buffer_delay \
-               $::env(CTS_ROOT_BUFFER) 20.0]
-  puts $report [format "pair %d: %d lead buffers for its late clock gates" $pair $moved]
 }
+detailed_placement
 estimate_parasitics -placement
 for { set pair 0 } { $pair < 4 } { incr pair } {
   set tap_arrival [clock_arrival_ps [sta_pin [dict get $partition_pins [expr { 2 * $pair }]]]]
-  puts $report [format "pair %d after the line: partition registers %.1f ps, spine registers %.1f ps" $pair \
-                  [expr { $tap_arrival + $partition_insertion }] [mean_register_arrival_ps [lindex $spine_roots $pair]]]
-}
-foreach inst [$block getInsts] {
-  if { [string match ICG* [[$inst getMaster] getName]] } {
-    puts $report [format "clock gate %s: registers %.1f ps" [$inst getName] \
-                    [mean_register_arrival_ps [[$inst findITerm GCLK] getNet]]]
+  set kinds [dict get $pair_kinds $pair]
+  set index 0
+  foreach kind {registers gates split_gates} {
+    if { ![llength [dict get $kinds $kind]] } {
+      continue
+    }
+    set net [lindex [dict get $pair_roots $pair] $index]
+    incr index
+    set arrival [expr { $kind eq "registers" ? [mean_register_arrival_ps $net] : [mean_gated_arrival_ps [dict get $kinds $kind]] }]
+    puts $report [format "pair %d %-12s after the line: partition registers %.1f ps, spine %.1f ps" $pair $kind \
+                    [expr { $tap_arrival + $partition_insertion }] $arrival]
   }
 }
 close $report
-puts [exec cat $reports/4_cts_trunk.rpt]
+puts [exec cat $reports/4_1_tree_trunk.rpt]
 
 # The trunk is final as placed, so the repairs leave it alone.
 set trunk_nets [concat [list $clock_net] [lmap net [$block getNets] {
-  expr { [regexp {^clknet_(trunk_\d+|(south|north)_(repeater|branch)|tap_\d)$} [$net getName]] ? $net : [continue] }
+  expr { [regexp {^clknet_(trunk_\d+|(south|north)_(repeater_\d+|branch)|tap_\d)$} [$net getName]] ? $net : [continue] }
 }]]
 foreach net $trunk_nets {
   set_dont_touch [get_nets [$net getName]]
 }
 
-# Port budgets follow the tree
-set ::clock_tree_built 1
-read_constraints $::env(SDC)
-set_block_constants
-free_test_controls
-estimate_parasitics -placement
-
-# Setup, then hold at both corners
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 30
-repair_design -slew_margin 20 -cap_margin 20
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-
-# Reports
-restore_test_controls
-report_clock_latency -clocks [get_clocks *] > $reports/4_cts_clock.rpt
-report_stage_summary 4_cts
+report_clock_spread "tree"
+report_clock_latency -clocks [get_clocks *] > $reports/4_1_tree_clock.rpt
+write_clock_picture_data $reports/4_1_tree_clock.txt
 
 write_db $::env(OUTPUT_DB)

@@ -3,7 +3,7 @@ source $::env(FLOW_DIR)/views.tcl
 read_db $::env(INPUT_DB)
 set reports $::env(REPORT_DIR)
 set top_layer $::env(ROUTING_TOP_LAYER)
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_routing_layers -signal M2-$top_layer -clock $::env(CLOCK_BOTTOM_LAYER)-$top_layer
 
 detailed_route \
   -output_drc $reports/5_2_route_drc.rpt \

@@ -45,28 +45,37 @@ export FLOW_HOME PLATFORM_DIR NUM_THREADS TECH_LEF CLOCK_PERIOD_PS DONT_USE_CELL
 export CELL_LEFS MACRO_LEFS MACRO_LIBS SLOW_LIBS FAST_LIBS TYPICAL_LIBS RCX_RULES
 
 # Clock tree and repair settings
-# Repair stages hold SS and FF together, so setup and hold are fixed at once at their own corners.
-# The tree's buffers are SLVT for a shorter stage delay, though in the partition the tree builder's own latency
-# balancing still sets the insertion (r08). Each SRAM's own clock buffer is the strongest, since its pin and wire
-# load it several times more than a leaf buffer's flops do. The hold margin of 20 ps also covers the shift paths,
-# which cost about 6,700 hold buffers in r08.
-REPAIR_CORNERS := slow fast
+# Repair stages hold SS, FF and TT together, so setup and hold are fixed at once at every corner that sign-off
+# times. An input's hold can be worst at TT, where the clock's insertion is longer than at FF (r14).
+# The tree's buffers are SLVT for a shorter stage delay. The builder sees the registers only; clock gates and SRAMs
+# join its tree afterwards at the registers' level (flow/cts.tcl). A gate drives up to CTS_GATE_FANOUT registers
+# itself, and a level of the tree takes about CTS_LEVEL_PS at SS. Each SRAM's own clock buffer is the strongest,
+# since its pin and wire load it several times more than a leaf buffer's flops do.
+# The hold margin covers what the placement-stage estimate misses against extracted wires (up to 5 ps between
+# global route and sign-off in r13) and what a partition's hold loses in flat timing against its own (4 to 6 ps),
+# on top of the SDC's 8 ps of uncertainty and 5% derate. The 20 ps of r08 to r13 cost 6,761 hold buffers at the
+# tree stage, most of them on scan hops between leaf clusters.
+REPAIR_CORNERS := slow fast typical
 PORT_BUFFER := BUFx2_ASAP7_75t_L
 CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_SL
 CTS_BUFFERS := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 CTS_MACRO_BUFFER := BUFx16f_ASAP7_75t_SL
-CTS_GATE_CLUSTER_SIZE := 10
-CTS_GATE_CLUSTER_DIAMETER := 40
+CTS_GATE_CELL := ICGx8DC_ASAP7_75t_SL
+CTS_GATED_BUFFER := BUFx8_ASAP7_75t_SL
+CTS_GATE_FANOUT := 16
+CTS_MAX_WIRE := 50
 CLOCK_DELAY_BUFFER := BUFx4_ASAP7_75t_L
-CLOCK_DELAY_BUFFER_PS := 25
+CLOCK_DELAY_BUFFER_PS := 30
 SETUP_MARGIN := 10
-HOLD_MARGIN := 20
+HOLD_MARGIN := 10
 GRT_SLEW_MARGIN := 25
-export PORT_BUFFER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_BUFFER CTS_GATE_CLUSTER_SIZE CTS_GATE_CLUSTER_DIAMETER
+export CTS_MAX_WIRE PORT_BUFFER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_BUFFER CTS_GATE_CELL CTS_GATED_BUFFER CTS_GATE_FANOUT
 export SETUP_MARGIN HOLD_MARGIN GRT_SLEW_MARGIN CLOCK_DELAY_BUFFER CLOCK_DELAY_BUFFER_PS
 
 # Routing and finishing settings
-# M8 and M9 carry power only, so the partition routes up to M6 and the top up to M7.
+# M8 and M9 carry power only, so the partition routes up to M6 and the top up to M7. The partition's tree is routed
+# on M4 to M6 and estimated on M5. The top's trunk spans 150 um, so its clock nets keep to M6 and M7, with half the
+# resistance of M4 and M5, and are estimated on M6.
 PART_TOP_LAYER := M6
 TOP_TOP_LAYER := M7
 ROUTING_ADJUSTMENT := 0.3
@@ -94,16 +103,20 @@ synth_env = DESIGN=$(1) OUT_DIR=$(2) RTL_FILES="$(3)" SYNTH_BLACKBOXES="$(4)" SY
   CELL_LIBS="$(SLOW_LIBS)" SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_FLOP_LIB="$(SYNTH_FLOP_LIB)" \
   TIEHI_CELL_AND_PORT="TIEHIx1_ASAP7_75t_L H" TIELO_CELL_AND_PORT="TIELOx1_ASAP7_75t_L L" \
   MIN_BUF_CELL_AND_PORTS="BUFx2_ASAP7_75t_L A Y"
-part_env = FLOW_DIR=$(FLOW_DIR) DESIGN=tfe_partition SDC=$(PARTITION_SDC) BLOCK_LEFS= \
+part_env = FLOW_DIR=$(FLOW_DIR) CLOCK_WIRE_LAYER=M5 CLOCK_BOTTOM_LAYER=M4 DESIGN=tfe_partition SDC=$(PARTITION_SDC) BLOCK_LEFS= \
   REPORT_DIR=$(PART_DIR)/reports ROUTING_TOP_LAYER=$(PART_TOP_LAYER) QT_QPA_PLATFORM=offscreen
-top_env = FLOW_DIR=$(FLOW_DIR) DESIGN=tfe_engine SDC=$(ENGINE_SDC) BLOCK_SLOW_LIBS=$(PART_DIR)/tfe_partition_slow.lib \
+top_env = FLOW_DIR=$(FLOW_DIR) CLOCK_WIRE_LAYER=M6 CLOCK_BOTTOM_LAYER=M6 DESIGN=tfe_engine SDC=$(ENGINE_SDC) BLOCK_SLOW_LIBS=$(PART_DIR)/tfe_partition_slow.lib \
   BLOCK_FAST_LIBS=$(PART_DIR)/tfe_partition_fast.lib BLOCK_TYPICAL_LIBS=$(PART_DIR)/tfe_partition_typical.lib \
   BLOCK_LEFS=$(PART_DIR)/tfe_partition.lef BLOCK_CONSTANTS=$(PART_DIR)/tfe_partition_constants.txt \
   REPORT_DIR=$(TOP_DIR)/reports ROUTING_TOP_LAYER=$(TOP_TOP_LAYER) QT_QPA_PLATFORM=offscreen
 
 .PHONY: partition-synth partition-floorplan partition-place partition-abstract partition-ci
-.PHONY: partition-cts partition-grt partition-route partition-eco partition-final partition-reports
+.PHONY: partition-tree top-tree partition-cts partition-grt partition-route partition-eco partition-final partition-reports
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-reports views flow-check-demo
+
+# Picture of a level's clock tree over its floorplan
+clock_picture = QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r $(FLOW_DIR)/clock_picture.py \
+  -rd source=$(1)/reports/4_1_tree_clock.txt -rd out=$(1)/reports/4_1_tree_clock.png > $(1)/logs/4_1_tree_picture.log 2>&1
 
 # Partition
 partition-synth: $(PART_DIR)/1_synth.v
@@ -156,6 +169,7 @@ $(PART_DIR)/3_place.odb: $(PART_DIR)/3_2_scan.odb $(FLOW_DIR)/place.tcl
 # Clock tree and routing
 # Each repair stage holds both corners. The clock tree stage reads the SDC again once the tree is built, so port
 # budgets count from the registers' mean clock arrival from there on.
+partition-tree: $(PART_DIR)/4_1_tree.odb
 partition-cts: $(PART_DIR)/4_cts.odb
 partition-grt: $(PART_DIR)/5_1_grt.odb
 partition-route: $(PART_DIR)/5_2_route.odb
@@ -163,9 +177,21 @@ partition-eco: $(PART_DIR)/5_3_eco.odb
 partition-final: $(PART_DIR)/6_final.odb $(PART_DIR)/6_final.gds
 partition-reports: $(foreach s,3_place 6_final,$(foreach c,slow fast,$(PART_DIR)/reports/$(s)_$(c)_summary.rpt))
 
-$(PART_DIR)/4_cts.odb: $(PART_DIR)/3_place.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_tree.tcl $(FAST_LIBS)
+$(PART_DIR)/4_1_tree.odb: $(PART_DIR)/3_place.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_tree.tcl
+	$(call logged,$(part_env) INPUT_DB=$< OUTPUT_DB=$@ \
+	  $(openroad_tcl) $(FLOW_DIR)/cts.tcl,$(@D)/logs/4_1_tree.log)
+	cat $(@D)/reports/4_1_tree.rpt; grep '^tree' $(@D)/logs/4_1_tree.log
+	$(call clock_picture,$(@D))
+
+$(PART_DIR)/4_2_scan.odb: $(PART_DIR)/4_1_tree.odb $(FLOW_DIR)/scan_reorder.py
+	$(call logged,$(part_env) INPUT_DB=$< OUTPUT_DB=$@ SCAN_CHAINS=12 SCAN_FIRST_PORT=0 \
+	  CHAIN_REPORT=$(@D)/reports/scan_reorder.rpt \
+	  $(openroad_python) $(FLOW_DIR)/scan_reorder.py,$(@D)/logs/4_2_scan.log)
+	cat $(@D)/reports/scan_reorder.rpt
+
+$(PART_DIR)/4_cts.odb: $(PART_DIR)/4_2_scan.odb $(FLOW_DIR)/cts_repair.tcl $(FAST_LIBS)
 	$(call logged,$(part_env) CORNERS="$(REPAIR_CORNERS)" INPUT_DB=$< OUTPUT_DB=$@ \
-	  $(openroad_tcl) $(FLOW_DIR)/cts.tcl,$(@D)/logs/4_cts.log)
+	  $(openroad_tcl) $(FLOW_DIR)/cts_repair.tcl,$(@D)/logs/4_cts.log)
 
 $(PART_DIR)/5_1_grt.odb: $(PART_DIR)/4_cts.odb $(FLOW_DIR)/global_route.tcl
 	$(call logged,$(part_env) CORNERS="$(REPAIR_CORNERS)" INPUT_DB=$< OUTPUT_DB=$@ \
@@ -175,17 +201,18 @@ $(PART_DIR)/5_2_route.odb: $(PART_DIR)/5_1_grt.odb $(FLOW_DIR)/detail_route.tcl
 	$(call logged,$(part_env) INPUT_DB=$< OUTPUT_DB=$@ \
 	  $(openroad_tcl) $(FLOW_DIR)/detail_route.tcl,$(@D)/logs/5_2_route.log)
 
-# Hold ECO on the routed wires
-# The last hold misses at FF are mended by threshold swaps, which move no wire. The margins are in ps.
+# ECO on the routed wires
+# The last setup misses at SS and hold misses at FF are mended by threshold swaps, which move no wire. The margins
+# are in ps.
 ECO_HOLD_MARGIN := 3
 ECO_SETUP_MARGIN := 5
 
-$(PART_DIR)/5_3_eco.odb: $(PART_DIR)/5_2_route.odb $(FLOW_DIR)/eco_hold.tcl
+$(PART_DIR)/5_3_eco.odb: $(PART_DIR)/5_2_route.odb $(FLOW_DIR)/eco_swap.tcl
 	$(call logged,$(part_env) CORNERS="$(REPAIR_CORNERS)" INPUT_DB=$< OUTPUT_DB=$@ SWAP_LIST=$(@D)/5_3_eco.swaps \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	  $(openroad_tcl) $(FLOW_DIR)/eco_hold.tcl,$(@D)/logs/5_3_eco.log)
+	  $(openroad_tcl) $(FLOW_DIR)/eco_swap.tcl,$(@D)/logs/5_3_eco.log)
 	$(call logged,$(part_env) INPUT_DB=$< OUTPUT_DB=$@ SWAP_LIST=$(@D)/5_3_eco.swaps APPLY_SWAPS=1 \
-	  $(openroad_tcl) $(FLOW_DIR)/eco_hold.tcl,$(@D)/logs/5_3_eco_apply.log)
+	  $(openroad_tcl) $(FLOW_DIR)/eco_swap.tcl,$(@D)/logs/5_3_eco_apply.log)
 	cat $(@D)/reports/5_3_eco_swaps.rpt
 
 $(PART_DIR)/6_final.odb: $(PART_DIR)/5_3_eco.odb $(FLOW_DIR)/final.tcl
@@ -283,19 +310,34 @@ $(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_2_scan.odb $(FLOW_DIR)/place.tcl
 # Engine clock tree
 # A designed trunk runs from the south-end port up the spine's centre line to the four pair taps. The spine's
 # own registers hang below their pair's tap behind a delay line that matches the partitions' insertion delay.
+top-tree: $(TOP_DIR)/4_1_tree.odb
 top-cts: $(TOP_DIR)/4_cts.odb
 top-grt: $(TOP_DIR)/5_1_grt.odb
 top-route: $(TOP_DIR)/5_2_route.odb
 top-final: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds $(PART_DIR)/tfe_partition_typical.lib
 top-reports: $(foreach s,3_place 6_final,$(foreach c,slow fast,$(TOP_DIR)/reports/$(s)_$(c)_summary.rpt))
 CLOCK_TRUNK_BUFFER := BUFx16f_ASAP7_75t_SL
+CLOCK_TRUNK_SPAN := 150
 top_repair_env = $(top_env) CORNERS="$(REPAIR_CORNERS)"
 
-$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb $(FLOW_DIR)/cts_top.tcl $(FLOW_DIR)/clock_tree.tcl \
-    $(PART_DIR)/tfe_partition_insertion.txt $(PART_DIR)/tfe_partition_fast.lib
-	$(call logged,$(top_repair_env) INPUT_DB=$< OUTPUT_DB=$@ BLOCK_INSERTION=$(PART_DIR)/tfe_partition_insertion.txt \
-	  CLOCK_TRUNK_BUFFER=$(CLOCK_TRUNK_BUFFER) $(openroad_tcl) $(FLOW_DIR)/cts_top.tcl,$(@D)/logs/4_cts.log)
-	cat $(@D)/reports/4_cts_trunk.rpt
+$(TOP_DIR)/4_1_tree.odb: $(TOP_DIR)/3_place.odb $(FLOW_DIR)/cts_top.tcl $(FLOW_DIR)/clock_tree.tcl \
+    $(PART_DIR)/tfe_partition_insertion.txt $(PART_DIR)/tfe_partition_slow.lib
+	$(call logged,$(top_env) INPUT_DB=$< OUTPUT_DB=$@ BLOCK_INSERTION=$(PART_DIR)/tfe_partition_insertion.txt \
+	  CLOCK_TRUNK_BUFFER=$(CLOCK_TRUNK_BUFFER) CLOCK_TRUNK_SPAN=$(CLOCK_TRUNK_SPAN) \
+	  $(openroad_tcl) $(FLOW_DIR)/cts_top.tcl,$(@D)/logs/4_1_tree.log)
+	cat $(@D)/reports/4_1_tree_trunk.rpt
+	$(call clock_picture,$(@D))
+
+$(TOP_DIR)/4_2_scan.odb: $(TOP_DIR)/4_1_tree.odb $(FLOW_DIR)/scan_reorder.py
+	$(call logged,$(top_env) INPUT_DB=$< OUTPUT_DB=$@ SCAN_CHAINS=4 SCAN_FIRST_PORT=96 \
+	  CHAIN_REPORT=$(@D)/reports/scan_reorder.rpt \
+	  $(openroad_python) $(FLOW_DIR)/scan_reorder.py,$(@D)/logs/4_2_scan.log)
+	cat $(@D)/reports/scan_reorder.rpt
+
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_2_scan.odb $(FLOW_DIR)/cts_repair.tcl $(PART_DIR)/tfe_partition_fast.lib \
+    $(PART_DIR)/tfe_partition_typical.lib
+	$(call logged,$(top_repair_env) INPUT_DB=$< OUTPUT_DB=$@ \
+	  $(openroad_tcl) $(FLOW_DIR)/cts_repair.tcl,$(@D)/logs/4_cts.log)
 
 $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_cts.odb $(FLOW_DIR)/global_route.tcl
 	$(call logged,$(top_repair_env) INPUT_DB=$< OUTPUT_DB=$@ \

@@ -7,9 +7,9 @@ set reports $::env(REPORT_DIR)
 set top_layer $::env(ROUTING_TOP_LAYER)
 
 # Layers
-# Signals take M2 up to the level's top layer, since M1 holds the cells' pins. The tree stays on M4 and above,
-# matching the wire estimate it was built with.
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+# Signals take M2 up to the level's top layer, since M1 holds the cells' pins. The tree keeps to the layers that
+# its wire estimate assumed.
+set_routing_layers -signal M2-$top_layer -clock $::env(CLOCK_BOTTOM_LAYER)-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer $::env(ROUTING_ADJUSTMENT)
 
 # A route with overflow stops the stage here.

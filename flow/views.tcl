@@ -38,10 +38,18 @@ proc read_constraints { sdc } {
 }
 
 # Wire parasitics
-# Clock nets are estimated on M5, where the tree is routed, instead of the platform's blended 51 ohm/um.
+# A stage run by hand takes the partition's clock layers.
+if { ![info exists ::env(CLOCK_WIRE_LAYER)] } {
+  set ::env(CLOCK_WIRE_LAYER) M5
+}
+if { ![info exists ::env(CLOCK_BOTTOM_LAYER)] } {
+  set ::env(CLOCK_BOTTOM_LAYER) M4
+}
+
+# Clock nets are estimated on the layer where the level routes its tree, instead of the platform's blended 51 ohm/um.
 proc set_flow_parasitics { } {
   source $::env(PLATFORM_DIR)/setRC.tcl
-  set_wire_rc -clock -layer M5
+  set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 }
 
 proc load_stage { db } {
