@@ -342,7 +342,11 @@ latch (DLLx1) sits wherever a chain passes from one clock to the other. Clock ga
 Floorplan
 ---------
 
-The partition outline follows from its cell and macro area at 52% utilization.
+The partition outline follows from its cell and macro area at 52% utilization. Utilization is the area of the
+standard cells of the synthesized netlist, each flop counted as its scan twin (SDFH), plus the area of the SRAM
+macros, over the core area. Buffers, clock-tree cells, tap and fill cells that the flow adds later are not counted,
+so the figure is known before the floorplan is drawn. The floorplan script sizes the core from it at an aspect of
+1.4 and rounds up to whole rows and sites, and ``scripts/check_utilization.py`` measures it on the built core.
 
 .. list-table::
    :header-rows: 1

@@ -1,4 +1,4 @@
-"""Clock insertion and skew, SRAM-path slack, SLVT share, partition utilization and flat timing across both levels."""
+"""Clock insertion and skew, SRAM-path slack, SLVT share and flat timing across both levels."""
 
 import argparse
 import concurrent.futures
@@ -26,7 +26,6 @@ parser.add_argument("--max-insertion", type=float, default=600.0, help="ps")
 parser.add_argument("--max-skew", type=float, default=100.0, help="ps")
 parser.add_argument("--min-sram-slack", type=float, default=47.0, help="ps")
 parser.add_argument("--max-slvt", type=float, default=32.0, help="percent of cells")
-parser.add_argument("--target-utilization", type=float, default=52.0, help="percent")
 parser.add_argument("--no-flat", action="store_true", help="leave out flat timing (reported as FAIL)")
 parser.add_argument("--timeout", type=int, default=1800, help="seconds for one tool session")
 parser.add_argument("--assume-tree", action="store_true",
@@ -433,10 +432,10 @@ if part is not None and part["measure"].get("core_um2"):
     print(f"      partition core {core:.0f} um2, macros {macros:.0f} um2, cells {standard:.0f} um2 "
           f"({logic:.0f} um2 without flow buffers)", flush=True)
     print(f"      partition utilization at {stages['tfe_partition']}: {stage_util:.1f}% with every cell", flush=True)
-    results.check("partition utilization, synthesized cells and macros", freeze_util <= args.target_utilization,
-                  f"{freeze_util:.1f}%", f"target {args.target_utilization:.0f}%")
+    print(f"      partition utilization at {stages['tfe_partition']} without flow buffers: {freeze_util:.1f}% "
+          "(the specification's figure comes from scripts/check_utilization.py)", flush=True)
 else:
-    results.fail("partition utilization", "no core area read")
+    results.fail("partition core", "no core area read")
 
 # (e) Flat timing across both levels
 if args.no_flat:

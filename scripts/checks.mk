@@ -8,12 +8,13 @@ CHECK_THREADS ?= 3
 check_stage = $(if $(CHECK_STAGE),--stage $(CHECK_STAGE))
 
 .PHONY: own-checks own-checks-demo check-chains check-scan-shift check-reset-x check-latency check-timing \
-  prove-reset-bypass
+  prove-reset-bypass check-port-budgets check-utilization
 
 # Every check runs, and the target fails if any of them failed.
 own-checks:
 	@failed=""; \
-	for target in check-chains check-scan-shift check-reset-x check-latency check-timing prove-reset-bypass; do \
+	for target in check-chains check-scan-shift check-reset-x check-latency check-timing prove-reset-bypass \
+	    check-utilization check-port-budgets check-bist-inject; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
@@ -32,6 +33,17 @@ check-latency:
 
 check-timing:
 	$(PYTHON) scripts/check_timing.py $(check_stage) --threads $(CHECK_THREADS)
+
+# Partition utilization as the specification defines it
+check-utilization:
+	$(OPENROAD) -python -no_splash -exit scripts/check_utilization.py --build $(BUILD_DIR)
+
+# Partition port budgets against the eight placements of the routed engine, and the budgets as SDC and a table
+# for the hand-off
+check-port-budgets:
+	$(PYTHON) scripts/port_budgets.py --build $(BUILD_DIR) --work $(BUILD_DIR)/checks/port_budgets \
+	  --sdc $(BUILD_DIR)/tfe_partition/port_budgets.sdc --table $(BUILD_DIR)/tfe_partition/port_budgets.csv \
+	  --threads $(CHECK_THREADS)
 
 # Proof behind the shift-mode hold exception on the reset synchronizers' first stages
 prove-reset-bypass:

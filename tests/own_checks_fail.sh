@@ -144,8 +144,8 @@ expect "check_latency, limit 7 cycles" "^FAIL  latency: partition 7 writes the s
 # Timing: tightened limits, one corner, no flat run
 expect "check_timing, SLVT limit 1%" "^FAIL  tfe_partition SLVT share" "$work/timing.log" \
   python3 scripts/check_timing.py --partition-db "$partition_db" --top-db "$top_db" --work "$work/timing" \
-  --corners ss --no-flat --max-slvt 1 --target-utilization 40 --min-sram-slack 1000
-for pattern in "^FAIL  partition utilization" "^FAIL  tfe_partition SRAM paths"; do
+  --corners ss --no-flat --max-slvt 1 --min-sram-slack 1000
+for pattern in "^FAIL  tfe_partition SRAM paths"; do
   if grep -qE "$pattern" "$work/timing.log"; then
     echo "ok    check_timing, tightened limit: $(grep -m1 -E "$pattern" "$work/timing.log")"
   else
@@ -154,6 +154,23 @@ for pattern in "^FAIL  partition utilization" "^FAIL  tfe_partition SRAM paths";
   fi
 done
 
+# Utilization: a target below the built core's figure
+expect "check_utilization, target 50%" "^FAIL  partition utilization" "$work/utilization.log" \
+  openroad -python -no_splash -exit scripts/check_utilization.py --build "$build" --target 50
+
+# Port budgets: the outer-edge input budget cut to 100 ps in a copy of the configuration
+sed -e '/^name = "client_ready\*"/,/^against/s/^input_ns = .*/input_ns = [0.0, 0.100]/' signoff/tfe_partition.toml \
+  > "$work/budgets.toml"
+expect "port_budgets, client_ready budget 100 ps" "^FAIL  input client_ready\* func setup" "$work/port_budgets.log" \
+  python3 scripts/port_budgets.py --build "$build" --work "$work/port_budgets" --config "$work/budgets.toml"
+
+# BIST injection: injections whose expected fail bits disagree with the fault, in a script of their own
+if WORK="$work/bist_inject" tests/bist_inject_fail.sh > "$work/bist_inject.log" 2>&1; then
+  echo "ok    check_bist_inject: $(tail -n 1 "$work/bist_inject.log")"
+else
+  echo "FAIL  check_bist_inject demonstration (see $work/bist_inject.log)"
+  failures=$((failures + 1))
+fi
 # Reset bypass proof: the functional mode, in which the synchronizer's state reaches its output
 expect "prove_reset_bypass, test_mode 0" "^FAIL  reset bypass" "$work/reset_bypass.log" \
   env WORK="$work/reset_bypass" TEST_MODE=0 scripts/prove_reset_bypass.sh
