@@ -6,6 +6,8 @@ SHELL := /bin/bash
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/clients.mk
+include scripts/bist.mk
+include scripts/handoff.mk
 
 SIGNOFF ?= signoff
 LEVELS := tfe_partition tfe_engine
