@@ -90,9 +90,11 @@ against = "mean"
 # Memories
 [[macro]]
 name = "fakeram_256x128"
+model = ["tb/tfe_fault_pkg.sv", "tb/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeram_256x64"
+model = ["tb/tfe_fault_pkg.sv", "tb/fakeram_256x64.v"]
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -120,3 +122,28 @@ reason = "the top bit of the update word's client field is 0 while CLIENTS is 16
 [[retimed]]
 registers = ["u_flags.pend_lane*", "*.check_value", "*.check_alternate"]
 reason = "Yosys renames the pending-lane array's bits and merges the equal March compare registers"
+
+# BIST with stuck cells in the macro models; the design's bench already holds twelve runs
+[[extra_bench]]
+top = "tfe_engine_tb"
+files = [
+  "rtl/top/tfe_ecc_pkg.sv",
+  "rtl/top/tfe_apb_slave.sv",
+  "rtl/top/tfe_cfg_sequencer.sv",
+  "rtl/top/tfe_core_crossing.sv",
+  "rtl/top/tfe_core_registers.sv",
+  "rtl/top/tfe_counters.sv",
+  "rtl/top/tfe_directory.sv",
+  "rtl/top/tfe_directory_march.sv",
+  "rtl/top/tfe_engine.sv",
+  "rtl/top/tfe_feed_register.sv",
+  "rtl/top/tfe_hash.sv",
+  "rtl/top/tfe_hsiao_decode.sv",
+  "rtl/top/tfe_hsiao_encode.sv",
+  "rtl/top/tfe_lookup_select.sv",
+  "rtl/top/tfe_mode_sequencer.sv",
+  "rtl/top/tfe_pair_station.sv",
+  "rtl/top/tfe_stash.sv",
+  "tb/tfe_engine_tb.sv",
+]
+plusargs = ["+test=bist_fault"]

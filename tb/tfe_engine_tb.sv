@@ -180,7 +180,10 @@ module tfe_engine_tb;
   // ---------------------------------------------------------------------------------------------
   // The pins are driven from an always block only, so that the engine samples them without a
   // race. Tasks post one request at a time and wait for its end.
-  int apb_timeout = 4000;
+  // The longest access in any run waits about 2 us for the core, so one still open after 8 us is a
+  // hang. Every later access would wait behind it, so the run ends there.
+  real apb_timeout_ns = 8000.0;
+  real apb_start_ns = 0.0;
   longint apb_accesses = 0;
   bit apb_request = 1'b0;
   bit apb_request_write = 1'b0;
@@ -191,7 +194,6 @@ module tfe_engine_tb;
   bit apb_done_error = 1'b0;
   bit apb_done_aborted = 1'b0;
   int apb_phase = 0;
-  int apb_waited = 0;
   bit apb_probe = 1'b0;
   int apb_reset_edges = 0;
 
@@ -206,7 +208,7 @@ module tfe_engine_tb;
       1: begin
         apb_penable <= 1'b1;
         apb_phase = 2;
-        apb_waited = 0;
+        apb_start_ns = $realtime;
       end
       2: begin
         if (!apb_rst_n) begin
@@ -225,17 +227,9 @@ module tfe_engine_tb;
           apb_accesses++;
           apb_psel <= 1'b0;
           apb_penable <= 1'b0;
-        end else begin
-          apb_waited++;
-          if (apb_waited > apb_timeout) begin
-            error($sformatf("APB access to 0x%03h never completed", apb_request_address));
-            apb_done_aborted = 1'b1;
-            apb_done_error = 1'b1;
-            apb_done = 1'b1;
-            apb_phase = 0;
-            apb_psel <= 1'b0;
-            apb_penable <= 1'b0;
-          end
+        end else if ($realtime - apb_start_ns > apb_timeout_ns) begin
+          error($sformatf("APB access to 0x%03h never completed", apb_request_address));
+          finish_run();
         end
       end
       default: begin
@@ -925,13 +919,22 @@ module tfe_engine_tb;
     void'(feed_push(16'(code), kind));
   endfunction
 
+  // A stall gives up after a fixed time without progress, so that a hung engine fails in seconds
+  localparam int STALL_LIMIT = 5000;
+
   task automatic feed_drain(int limit = 200000);
     int waited;
+    int idle;
+    longint taken;
     waited = 0;
+    idle = 0;
+    taken = feed_taken_total;
     while (feed_queue.size() != 0 || feed_presenting) begin
       @(posedge clk);
       waited++;
-      if (waited > limit) begin
+      idle = (feed_taken_total == taken) ? idle + 1 : 0;
+      taken = feed_taken_total;
+      if (waited > limit || idle > STALL_LIMIT) begin
         error($sformatf("feed never took %0d queued beats", feed_queue.size()));
         feed_queue.delete();
         break;
@@ -942,8 +945,12 @@ module tfe_engine_tb;
   // Wait until every client whose ready bit is wanted has nothing outstanding, then for quiet
   task automatic wait_drained(string where, int limit = 100000);
     int waited;
+    int idle;
     int busy;
+    longint progress;
     waited = 0;
+    idle = 0;
+    progress = feed_taken_total + updates_total;
     forever begin
       @(posedge clk);
       busy = eval_queue.size();
@@ -953,7 +960,9 @@ module tfe_engine_tb;
       if (busy == 0 && feed_queue.size() == 0 && !feed_presenting)
         break;
       waited++;
-      if (waited > limit) begin
+      idle = (feed_taken_total + updates_total == progress) ? idle + 1 : 0;
+      progress = feed_taken_total + updates_total;
+      if (waited > limit || idle > STALL_LIMIT) begin
         error($sformatf("%s: drain never finished, %0d entries outstanding", where, busy));
         break;
       end
@@ -1178,14 +1187,14 @@ module tfe_engine_tb;
       client_ready_want[partition * CLIENTS + c] = value;
   endtask
 
-  task automatic wait_core_ready(string where, int limit = 2000);
+  // Initialization takes 2,048 cycles, so the limit is in core cycles
+  task automatic wait_core_ready(string where, int limit = 6000);
     logic [31:0] status;
-    int polls;
-    polls = 0;
-    do begin
+    longint start;
+    start = cycle;
+    do
       reg_read(REG_CORE_STATUS, status);
-      polls++;
-    end while (!status[0] && polls < limit);
+    while (!status[0] && cycle < start + limit);
     if (!status[0])
       error($sformatf("%s: core never became ready", where));
   endtask
@@ -1262,6 +1271,7 @@ module tfe_engine_tb;
       "hot_bank": test_hot_bank();
       "directory": test_directory();
       "config_races": test_config_races();
+      "bist_fault": test_bist_fault();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     $display("tfe_engine_tb: %0d cycles, %0d APB accesses at %0.1f ns, %0d beats taken, %0d updates", cycle,

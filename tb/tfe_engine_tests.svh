@@ -15,9 +15,9 @@
     return check;
   endfunction
 
-  // Runs whose subject is not the host interface set the APB clock to 1.25 ns, because at 10 ns
-  // their hundreds of subscription accesses would take most of the bench's time. +host_at_spec keeps
-  // 10 ns, as the power analysis needs.
+  // Runs and setup phases whose subject is not the host interface set the APB clock to 1.25 ns, because
+  // at 10 ns their hundreds of subscription accesses would take most of the bench's time.
+  // +host_at_spec keeps 10 ns, as the power analysis needs.
   task automatic fast_host(bit fast);
     apb_period_ns = (fast && !$test$plusargs("host_at_spec")) ? 1.25 : 10.0;
   endtask
@@ -159,7 +159,7 @@
     real cycles_per_message;
     real start_ns;
     real end_ns;
-    watchdog_ns = 600000.0;
+    watchdog_ns = $test$plusargs("host_at_spec") ? 150000.0 : 50000.0;
     fast_host(1'b1);
     power_up();
     basic_phase();
@@ -223,6 +223,10 @@
   // ---------------------------------------------------------------------------------------------
   int bist_idle_state = 0;
 
+  // Fail bits that a BIST run must report, clear unless a test has placed stuck cells
+  logic [31:0] bist_expect_top = 32'h0;
+  logic [31:0] bist_expect_part [PARTS] = '{default: 32'h0};
+
   // Start BIST, poll to its end, and check the results; returns the cycles from the START write
   task automatic run_bist(string where, output longint cycles, input bit probe_accesses);
     longint start_cycle;
@@ -231,13 +235,14 @@
     bit slave_error;
     int polls;
     bit probed;
+    bit fail_any;
     start_cycle = cycle;
     reg_write(REG_BIST_CONTROL, 32'h1);
     feed_forbidden = 1'b1;
     probed = 1'b0;
     polls = 0;
     done_cycle = -1;
-    while (done_cycle < 0 && polls < 5000) begin
+    while (done_cycle < 0 && cycle < start_cycle + 30000) begin
       apb_read_raw(REG_STATUS, status, slave_error);
       polls++;
       if (!slave_error && status[2]) begin
@@ -274,13 +279,17 @@
       apb_read_raw(REG_STATUS, status, slave_error);
       polls++;
     end while ((slave_error || status[1] || !status[0]) && polls < 1000);
-    if (status[2:0] != 3'b101 || status[3] != 1'b0)
-      error($sformatf("%s: STATUS 0x%08h after BIST (init_done, not busy, done, no fail expected)", where, status));
+    fail_any = bist_expect_top != 32'h0;
+    for (int p = 0; p < PARTS; p++)
+      fail_any |= bist_expect_part[p] != 32'h0;
+    if (status[2:0] != 3'b101 || status[3] != fail_any)
+      error($sformatf("%s: STATUS 0x%08h after BIST (init_done, not busy, done, bist_fail_any %0d expected)", where,
+                      status, fail_any));
     if (int'(status[6:4]) != bist_idle_state)
       error($sformatf("%s: bist_state %0d after BIST, %0d before", where, status[6:4], bist_idle_state));
-    reg_expect(REG_BIST_FAIL_TOP, 32'h0, {where, ": BIST_FAIL_TOP"});
+    reg_expect(REG_BIST_FAIL_TOP, bist_expect_top, {where, ": BIST_FAIL_TOP"});
     for (int p = 0; p < PARTS; p++)
-      reg_expect(REG_BIST_FAIL_PART + 12'(4 * p), 32'h0, {where, ": BIST_FAIL_PART"});
+      reg_expect(REG_BIST_FAIL_PART + 12'(4 * p), bist_expect_part[p], $sformatf("%s: BIST_FAIL_PART[%0d]", where, p));
   endtask
 
   // After BIST the directory ways and subscriptions are empty
@@ -307,7 +316,8 @@
   task automatic test_bist();
     int instruments [$];
     longint cycles;
-    watchdog_ns = 200000.0;
+    watchdog_ns = 80000.0;
+    fast_host(1'b1);
     power_up();
     load_instruments(16, -1, instruments);
     for (int p = 0; p < PARTS; p++) begin
@@ -327,6 +337,8 @@
     reg_write(REG_STASH + 12'(4 * 6), {4'b0, 1'b0, 16'h5A5A, 11'h155});
     read_idle_state();
 
+    // the run, its probes and the checks after it with the host at 10 ns
+    fast_host(1'b0);
     run_bist("bist", cycles, 1'b1);
     $display("FIGURE bist_cycles %0d", cycles);
     if (cycles > 24000)
@@ -341,6 +353,7 @@
     query_expect(0, 0, instruments[0], 1'b0, 1'b0, "after BIST");
 
     // back in service
+    fast_host(1'b1);
     reload_directory(instruments);
     for (int p = 0; p < PARTS; p++)
       subscribe(p, (p + 3) % CLIENTS, instruments[p]);
@@ -355,13 +368,61 @@
     check_counters("after BIST");
   endtask
 
+  // Instance of a partition macro behind an SRAM port, by its bit in BIST_FAIL_PART: LVS banks, SUB, then ORD
+  function automatic string sram_macro_place(int partition, int macro);
+    int order;
+    if (macro < LVS_MACROS)
+      return $sformatf("u_part%0d.u_store.g_bank[%0d].u_port.g_wide.u_sram.u_macro", partition, macro);
+    if (macro < LVS_MACROS + SUB_MACROS)
+      return $sformatf("u_part%0d.u_flags.g_sub[%0d].u_port.g_wide.u_sram.u_macro", partition, macro - LVS_MACROS);
+    order = macro - LVS_MACROS - SUB_MACROS - PEND_MACROS;
+    return $sformatf("u_part%0d.u_lists.g_macro[%0d].u_order.u_port.g_narrow.u_sram.u_macro", partition, order);
+  endfunction
+
+  // BIST with one stuck cell in an SRAM-port macro of each of seven partitions. Each partition's fail register
+  // must read exactly the bit of its own faulty macro, and partition 7 and the directory must pass.
+  task automatic test_bist_fault();
+    tfe_fault_pkg::fault_t list [$];
+    tfe_fault_pkg::fault_t fault;
+    int macros [7];
+    int rows [7];
+    int columns [7];
+    longint cycles;
+    watchdog_ns = 40000.0;
+    fast_host(1'b1);
+    power_up();
+    read_idle_state();
+
+    // every ORD macro, SUB, and LVS banks 1 and 3, stuck at 0 and at 1
+    macros = '{9, 10, 11, 12, 4, 3, 1};
+    rows = '{255, 64, 0, 128, 200, 1, 37};
+    columns = '{63, 31, 0, 7, 17, 127, 100};
+    for (int p = 0; p < 7; p++) begin
+      fault.place = sram_macro_place(p, macros[p]);
+      fault.row = rows[p];
+      fault.column = columns[p];
+      fault.value = p[0];
+      list.push_back(fault);
+      bist_expect_part[p] = 32'h1 << macros[p];
+    end
+    tfe_fault_pkg::set_faults(list);
+
+    run_bist("bist_fault", cycles, 1'b0);
+    bist_model_exit();
+
+    // a fault that no model took would pass unseen
+    foreach (list[i])
+      if (tfe_fault_pkg::taken[i] != 1)
+        error($sformatf("stuck cell in %s was taken by %0d macro models, not 1", list[i].place, tfe_fault_pkg::taken[i]));
+  endtask
+
   // BIST requested while a client is stopped with entries pending and others drain
   task automatic test_bist_stalled();
     int instruments [$];
     longint cycles;
     longint updates_before;
     int miss_code;
-    watchdog_ns = 200000.0;
+    watchdog_ns = 80000.0;
     fast_host(1'b1);
     power_up();
     load_instruments(24, -1, instruments);
@@ -466,7 +527,8 @@
     bit slave_error;
     int refused;
     longint release_cycle;
-    watchdog_ns = 200000.0;
+    watchdog_ns = 50000.0;
+    fast_host(1'b1);
     power_up();
     load_instruments(8, -1, instruments);
     subscribe_spread(instruments);
@@ -474,6 +536,7 @@
     client_ready_drop_percent = 10;
     egress_ready_drop_percent = 10;
     start_traffic(instruments, 1200);
+    fast_host(1'b0);
     wait_cycles(400);
 
     // core reset in mid-traffic, with a core-side access in flight
@@ -625,7 +688,7 @@
     logic [31:0] data;
     bit slave_error;
     longint feed_before;
-    watchdog_ns = 200000.0;
+    watchdog_ns = 40000.0;
     power_up();
     load_instruments(4, 0, hot);
     load_instruments(8, -1, instruments);
@@ -721,7 +784,7 @@
     int best [2];
     int parts [2];
     real rate;
-    watchdog_ns = 200000.0;
+    watchdog_ns = 25000.0;
     fast_host(1'b1);
     power_up();
     parts[0] = 0;
@@ -751,7 +814,7 @@
   // egress_ready and client_ready dropped in mid-burst
   task automatic test_egress_stall();
     int instruments [$];
-    watchdog_ns = 200000.0;
+    watchdog_ns = 25000.0;
     fast_host(1'b1);
     power_up();
     fill_lists(1, 6, 8, instruments);
@@ -795,7 +858,7 @@
     int fan_out [$];
     int instruments [$];
     int partition;
-    watchdog_ns = 200000.0;
+    watchdog_ns = 70000.0;
     fast_host(1'b1);
     power_up();
 
@@ -887,7 +950,7 @@
     int cold_entries [3] = '{24, 12, 12};
     int waited;
     int hot_before [2];
-    watchdog_ns = 200000.0;
+    watchdog_ns = 25000.0;
     fast_host(1'b1);
     power_up();
     load_instruments(4, 0, hot);
@@ -1077,7 +1140,7 @@
     int client;
     int pc;
     fast_host(1'b1);
-    watchdog_ns = 200000.0;
+    watchdog_ns = 70000.0;
     power_up();
     lists_phase(6);
     partition = 4;
@@ -1236,7 +1299,7 @@
     logic [31:0] data;
     // 2,048 directory writes: the host side runs at 1.25 ns here
     apb_period_ns = 1.25;
-    watchdog_ns = 200000.0;
+    watchdog_ns = 90000.0;
     power_up();
 
     // structured set with the reset hash rows: it needs the stash
@@ -1420,7 +1483,7 @@
     int pc;
     bit subscribed;
     bit pending;
-    watchdog_ns = 200000.0;
+    watchdog_ns = 25000.0;
     fast_host(1'b1);
     power_up();
     load_instruments(8, -1, instruments);
