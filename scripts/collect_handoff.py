@@ -14,6 +14,7 @@ parser.add_argument("--build", default="build")
 parser.add_argument("--signoff", help="sign-off output folder, default BUILD/signoff")
 parser.add_argument("--budgets", help="folder of port_budgets.sdc and .csv, default BUILD/tfe_partition")
 parser.add_argument("--chain-map", default="doc/chain_map.csv")
+parser.add_argument("--bist-map", default="doc/bist_map.rst")
 parser.add_argument("--run", required=True, help="run name, such as r13")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
@@ -58,6 +59,7 @@ for level in ("tfe_partition", "tfe_engine"):
 files.append(("tfe_partition/port_budgets.sdc", os.path.join(budgets, "port_budgets.sdc"), None))
 files.append(("tfe_partition/port_budgets.csv", os.path.join(budgets, "port_budgets.csv"), None))
 files.append(("chain_map.csv", args.chain_map, None))
+files.append(("bist_map.rst", args.bist_map, None))
 
 missing = [source for _, source, _ in files if not os.path.isfile(source)]
 for source in missing:
@@ -114,6 +116,8 @@ for level in ("tfe_partition", "tfe_engine"):
     database = os.path.join(build, level, "6_final.odb")
     if f"{level}/6_final.odb sha256 {sha256(database)[:16]}" not in header:
         errors.append(f"{args.chain_map} was not generated from {database} (make chain-map)")
+    if f"{level}/6_final.odb sha256 {sha256(database)[:16]}" not in "".join(open(args.bist_map).readlines()[:3]):
+        errors.append(f"{args.bist_map} was not generated from {database} (make bist-map)")
 if errors:
     sys.exit("ERROR: " + "\nERROR: ".join(errors))
 

@@ -118,6 +118,11 @@ PY
 expect "engine GDS with a partition missing" "^FAIL  partition placements: 7 in tfe_engine" \
   "$work/gds_instance.log" check_set "$folder"
 
+# BIST map: one macro's row is lost
+folder=$(broken_set bist_row bist_map.rst)
+sed -i "0,/^   u_part3\.u_store/{/^   u_part3\.u_store/d}" "$folder/bist_map.rst"
+expect "BIST map without a macro" "^FAIL  BIST map: 105 macro rows" "$work/bist_row.log" check_set "$folder"
+
 # Chain map: a wrong length, then a wrong port pair
 mkdir -p "$work/map"
 sed 's/^37,\(.*\),430,/37,\1,431,/' "$chain_map" > "$work/map/length.csv"
