@@ -300,17 +300,25 @@ proc remove_branch_root { net } {
   return [[[$load getInst] getFirstOutput] getNet]
 }
 
-# Repeaters on long wires of a tree
+# Long wires of a tree
 # The tree builder leaves a gate of a sparse tree up to 100 um from its buffer, which gave a clock slew of 444 ps at
-# the gate and a late capture clock in r14. Loads farther than max_um from their driver are grouped within 25 um
-# of each other, and each group gets a repeater halfway between the driver and the group's centre.
-proc repeat_long_clock_wires { nets max_um master } {
+# the gate and a late capture clock in r14a. A repeater halfway cured the slew but put a stage more in front of its
+# loads, 25 to 40 ps late against the rest of the tree in r14 (partition port skew 61.8 ps against 47.2 ps). Loads
+# farther than max_um from their driver are now grouped within 25 um of each other, and each group gets a copy of
+# the driver beside it, fed from the driver's input. The group keeps the same number of stages, and both drivers
+# see a lighter load.
+proc copy_long_wire_drivers { nets max_um } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set count 0
   foreach net $nets {
     set driver [net_driver $net]
     if { $driver eq "NULL" } {
+      continue
+    }
+    set driver_inst [$driver getInst]
+    set driver_input [$driver_inst findITerm A]
+    if { $driver_input eq "NULL" || [$driver_input getNet] eq "NULL" } {
       continue
     }
     lassign [$driver getAvgXY] found driver_x driver_y
@@ -336,15 +344,13 @@ proc repeat_long_clock_wires { nets max_um master } {
         }
       }
       set far $rest
-      set xs [lmap entry $group { lindex $entry 1 }]
-      set ys [lmap entry $group { lindex $entry 2 }]
-      set x [expr { ($driver_x + [tcl::mathop::+ {*}$xs] / double([llength $xs])) / 2.0 / $dbu }]
-      set y [expr { ($driver_y + [tcl::mathop::+ {*}$ys] / double([llength $ys])) / 2.0 / $dbu }]
-      set repeater [place_clock_buffer repeater_$count $master $x $y $net]
+      lassign [$driver_inst getLocation] x y
+      set copy [place_clock_buffer copy_[incr ::clock_driver_copies] [[$driver_inst getMaster] getName] \
+                  [expr { $x / double($dbu) }] [expr { $y / double($dbu) }] [$driver_input getNet]]
       foreach entry $group {
         set iterm [lindex $entry 0]
         $iterm disconnect
-        $iterm connect $repeater
+        $iterm connect $copy
       }
       incr count
     }

@@ -47,7 +47,7 @@ set kind_names [lrange {registers gates split_gates} 0 [expr { [llength $roots] 
 set roots [lmap net $roots { remove_branch_root $net }]
 set registers_root [lindex $roots 0]
 hang_macro_clocks $registers_root [dict get $kinds srams]
-puts "repeaters on long tree wires: [repeat_long_clock_wires [tree_nets $roots] $::env(CTS_MAX_WIRE) $::env(CTS_ROOT_BUFFER)]"
+puts "driver copies on long tree wires: [copy_long_wire_drivers [tree_nets $roots] $::env(CTS_MAX_WIRE)]"
 detailed_placement
 estimate_parasitics -placement
 

@@ -164,8 +164,12 @@ set_propagated_clock [all_clocks]
 for { set pair 0 } { $pair < 4 } { incr pair } {
   set roots [lmap net [dict get $pair_roots $pair] { remove_branch_root $net }]
   dict set pair_roots $pair $roots
+  if { ![llength $roots] } {
+    puts "pair $pair: no spine sinks"
+    continue
+  }
   hang_macro_clocks [lindex $roots 0] [dict get $pair_kinds $pair srams]
-  puts "pair $pair: repeaters on long tree wires: [repeat_long_clock_wires [tree_nets $roots] $::env(CTS_MAX_WIRE) $::env(CTS_ROOT_BUFFER)]"
+  puts "pair $pair: driver copies on long tree wires: [copy_long_wire_drivers [tree_nets $roots] $::env(CTS_MAX_WIRE)]"
 }
 detailed_placement
 estimate_parasitics -placement

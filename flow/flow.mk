@@ -68,7 +68,8 @@ CLOCK_DELAY_BUFFER := BUFx4_ASAP7_75t_L
 CLOCK_DELAY_BUFFER_PS := 30
 SETUP_MARGIN := 10
 HOLD_MARGIN := 10
-GRT_SLEW_MARGIN := 25
+# A 64-load net routed 0.4 ps over the slew limit at FF in r14 with 25% of margin at global route.
+GRT_SLEW_MARGIN := 30
 export CTS_MAX_WIRE PORT_BUFFER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_BUFFER CTS_GATE_CELL CTS_GATED_BUFFER CTS_GATE_FANOUT
 export SETUP_MARGIN HOLD_MARGIN GRT_SLEW_MARGIN CLOCK_DELAY_BUFFER CLOCK_DELAY_BUFFER_PS
 
@@ -189,7 +190,7 @@ $(PART_DIR)/4_2_scan.odb: $(PART_DIR)/4_1_tree.odb $(FLOW_DIR)/scan_reorder.py
 	  $(openroad_python) $(FLOW_DIR)/scan_reorder.py,$(@D)/logs/4_2_scan.log)
 	cat $(@D)/reports/scan_reorder.rpt
 
-$(PART_DIR)/4_cts.odb: $(PART_DIR)/4_2_scan.odb $(FLOW_DIR)/cts_repair.tcl $(FAST_LIBS)
+$(PART_DIR)/4_cts.odb: $(PART_DIR)/4_2_scan.odb $(FLOW_DIR)/cts_repair.tcl $(FAST_LIBS) $(TYPICAL_LIBS)
 	$(call logged,$(part_env) CORNERS="$(REPAIR_CORNERS)" INPUT_DB=$< OUTPUT_DB=$@ \
 	  $(openroad_tcl) $(FLOW_DIR)/cts_repair.tcl,$(@D)/logs/4_cts.log)
 
@@ -203,8 +204,9 @@ $(PART_DIR)/5_2_route.odb: $(PART_DIR)/5_1_grt.odb $(FLOW_DIR)/detail_route.tcl
 
 # ECO on the routed wires
 # The last setup misses at SS and hold misses at FF are mended by threshold swaps, which move no wire. The margins
-# are in ps.
-ECO_HOLD_MARGIN := 3
+# are in ps. The hold margin covers the reference register of the port delays, which sign-off picks for each corner
+# alone and this session for all corners together: input ports read 4 ps worse at FF in sign-off in r14.
+ECO_HOLD_MARGIN := 8
 ECO_SETUP_MARGIN := 5
 
 $(PART_DIR)/5_3_eco.odb: $(PART_DIR)/5_2_route.odb $(FLOW_DIR)/eco_swap.tcl
@@ -334,7 +336,7 @@ $(TOP_DIR)/4_2_scan.odb: $(TOP_DIR)/4_1_tree.odb $(FLOW_DIR)/scan_reorder.py
 	  $(openroad_python) $(FLOW_DIR)/scan_reorder.py,$(@D)/logs/4_2_scan.log)
 	cat $(@D)/reports/scan_reorder.rpt
 
-$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_2_scan.odb $(FLOW_DIR)/cts_repair.tcl $(PART_DIR)/tfe_partition_fast.lib \
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_2_scan.odb $(FLOW_DIR)/cts_repair.tcl $(PART_DIR)/tfe_partition_fast.lib $(FAST_LIBS) $(TYPICAL_LIBS) \
     $(PART_DIR)/tfe_partition_typical.lib
 	$(call logged,$(top_repair_env) INPUT_DB=$< OUTPUT_DB=$@ \
 	  $(openroad_tcl) $(FLOW_DIR)/cts_repair.tcl,$(@D)/logs/4_cts.log)
