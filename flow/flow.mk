@@ -68,10 +68,14 @@ CLOCK_DELAY_BUFFER := BUFx4_ASAP7_75t_L
 CLOCK_DELAY_BUFFER_PS := 30
 SETUP_MARGIN := 10
 HOLD_MARGIN := 10
+# Hold moved by up to 10 ps at FF from global route to the routed extraction in r14 (+9.5 ps to -0.3 ps on a scan
+# hop whose only buffer was already the slowest flavour, so the swap ECO could not mend it). Global route repairs
+# to 15 ps.
+GRT_HOLD_MARGIN := 15
 # A 64-load net routed 0.4 ps over the slew limit at FF in r14 with 25% of margin at global route.
 GRT_SLEW_MARGIN := 30
 export CTS_MAX_WIRE PORT_BUFFER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_BUFFER CTS_GATE_CELL CTS_GATED_BUFFER CTS_GATE_FANOUT
-export SETUP_MARGIN HOLD_MARGIN GRT_SLEW_MARGIN CLOCK_DELAY_BUFFER CLOCK_DELAY_BUFFER_PS
+export SETUP_MARGIN HOLD_MARGIN GRT_HOLD_MARGIN GRT_SLEW_MARGIN CLOCK_DELAY_BUFFER CLOCK_DELAY_BUFFER_PS
 
 # Routing and finishing settings
 # M8 and M9 carry power only, so the partition routes up to M6 and the top up to M7. The partition's tree is routed

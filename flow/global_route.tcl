@@ -27,7 +27,7 @@ global_route -end_incremental -congestion_report_file $reports/5_1_congestion_re
 estimate_parasitics -global_routing
 
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 30
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 30
 
 # Timing repair can leave a weak driver on a long routed net, so slew and load are checked once more.
 repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin 10
