@@ -65,7 +65,9 @@ CTS_GATED_BUFFER := BUFx8_ASAP7_75t_SL
 CTS_GATE_FANOUT := 16
 CTS_MAX_WIRE := 50
 CLOCK_DELAY_BUFFER := BUFx4_ASAP7_75t_L
-CLOCK_DELAY_BUFFER_PS := 30
+# A BUFx4 in a delay line takes 23 to 26 ps at SS after the first (r14 engine), so the spine's lines of five came
+# out about 33 ps short with 30 ps assumed.
+CLOCK_DELAY_BUFFER_PS := 24
 SETUP_MARGIN := 10
 HOLD_MARGIN := 10
 # Hold moved by up to 10 ps at FF from global route to the routed extraction in r14 (+9.5 ps to -0.3 ps on a scan
