@@ -284,10 +284,11 @@ proc sink_roots { input name x y kinds master } {
 }
 
 # A branch root that drives only the tree builder's root buffer leaves the tree, and the root drives the builder's
-# buffer directly. Returns the net that now starts the tree.
+# buffer directly. Returns the net that now starts the tree. A branch whose one load is a sink keeps its root, since
+# the builder puts no buffer below a lone register (one spine register in a pair stopped the engine's tree in r15).
 proc remove_branch_root { net } {
   set loads [lmap iterm [$net getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
-  if { [llength $loads] != 1 } {
+  if { [llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]] } {
     return $net
   }
   set branch [[net_driver $net] getInst]
