@@ -8,7 +8,7 @@ CHECK_THREADS ?= 3
 check_stage = $(if $(CHECK_STAGE),--stage $(CHECK_STAGE))
 
 .PHONY: own-checks own-checks-demo check-chains check-scan-shift check-reset-x check-latency check-timing \
-  prove-reset-bypass check-port-budgets check-utilization
+  prove-reset-bypass check-port-budgets check-utilization timing-excerpts
 
 # Every check runs, and the target fails if any of them failed.
 own-checks:
@@ -32,7 +32,16 @@ check-latency:
 	scripts/check_latency.sh
 
 check-timing:
-	$(PYTHON) scripts/check_timing.py $(check_stage) --threads $(CHECK_THREADS)
+	@mkdir -p $(BUILD_DIR)/checks
+	set -o pipefail; $(PYTHON) scripts/check_timing.py $(check_stage) --threads $(CHECK_THREADS) \
+	  | tee $(BUILD_DIR)/checks/check_timing.log
+
+# Short excerpts of the flat timing, SRAM margins and port budgets for the run record, after check-timing and
+# check-port-budgets
+timing-excerpts:
+	$(PYTHON) scripts/timing_excerpts.py --check-log $(BUILD_DIR)/checks/check_timing.log \
+	  --timing $(BUILD_DIR)/checks/timing --budgets $(BUILD_DIR)/tfe_partition/port_budgets.csv --run "$(RUN)" \
+	  --output runs/$(RUN)_timing_excerpts.txt
 
 # Partition utilization as the specification defines it
 check-utilization:
