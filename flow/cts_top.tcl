@@ -169,7 +169,10 @@ for { set pair 0 } { $pair < 4 } { incr pair } {
     continue
   }
   hang_macro_clocks [lindex $roots 0] [dict get $pair_kinds $pair srams]
-  puts "pair $pair: driver copies on long tree wires: [copy_long_wire_drivers [tree_nets $roots] $::env(CTS_MAX_WIRE)]"
+  # The roots keep their loads, since a copy of a root would sit ahead of the delay line that the kind gets below
+  # (a lone spine register in r15 moved to such a copy, and its kind then read no arrival).
+  set nets [tree_nets $roots]
+  puts "pair $pair: driver copies on long tree wires: [copy_long_wire_drivers [lrange $nets [llength $roots] end] $::env(CTS_MAX_WIRE)]"
 }
 detailed_placement
 estimate_parasitics -placement
