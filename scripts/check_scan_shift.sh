@@ -85,7 +85,7 @@ fi
 scripts/macro_models.sh "$work/models" || fail "macro models could not be written"
 
 # Clock gate variants that the netlists use, all with the function of the wrapper's cell
-for cell in $(grep -ohE '\bICGx[0-9p]+_ASAP7_75t_(L|R|SL)\b' "$work/tfe_partition.v" "$work/tfe_engine.v" | sort -u); do
+for cell in $(grep -ohE '\bICGx[0-9p]+[A-Z]*_ASAP7_75t_(L|R|SL)\b' "$work/tfe_partition.v" "$work/tfe_engine.v" | sort -u); do
   [ $cell = ICGx1_ASAP7_75t_R ] && continue
   sed "s/ICGx1_ASAP7_75t_R/$cell/" "$work/models/ICGx1_ASAP7_75t_R.v" > "$work/models/$cell.v"
 done
