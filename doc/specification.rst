@@ -424,39 +424,49 @@ power only.
 Clocking
 --------
 
-``clk`` enters at the spine's south end and runs as a designed trunk to the centre of the spine (about 295 um up),
-then splits north and south to points at about 145 and 445 um, and again to the four pair taps at the pairs'
-mid-height (70, 220, 370 and 520 um). Every tap is thus about 520 um of wire from the port. Each tap drives the two
-partition clock pins of its pair, which sit at mirrored positions at mid-height on the spine edge, so both
-partitions of a pair see the same wire.
+``clk`` enters at the spine's south end. A trunk of BUFx16f buffers on M6 and M7 runs from a buffer at the port up
+the spine's centre line to its middle, splits north and south, and splits again to the four pair taps at the pairs'
+mid-height. Spans are at most 150 um, so every tap is the same number of stages and about the same length of wire
+from the port. Each tap drives the two partition clock pins of its pair, which face each other across the spine at
+the same height, so both partitions of a pair see the same wire.
+
+Inside a partition the clock pin drives one root buffer, and three trees hang from it: the free-running registers
+(with the SRAM clock pins at the registers' level), the clock gates with up to 16 registers, and the clock gates
+with more, each of which gets a buffer per group of 16 registers. Each tree is built from its own root, and a tree
+that comes out early gets a delay buffer at its root so that the three arrive together. A load more than 50 um from
+its tree buffer gets a copy of that buffer placed beside it, which keeps the number of stages equal. The spine's own
+registers and gates hang off the tap of the nearest pair in the same way, with a short delay line above each tree
+so that they arrive with that pair's partition registers. There is no delay line below a branch point, so a spine
+register and a partition register share the trunk down to the tap, and the on-chip variation of the trunk cancels
+in the paths between them.
+
+The budget below is at SS with the 5% timing derate, from the ``clk`` port to the clock pins.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 20 30
+   :widths: 42 16 42
 
-   * - Part
+   * - Segment
      - Budget (ps)
      - Note
-   * - Trunk, port to pair tap
-     - 250
-     -
-   * - Partition, clock pin to every flop and SRAM clock pin
-     - 250
-     - Same abstract in all eight placements
-   * - Total insertion
-     - 500
-     - Against a cap of 600
-   * - Margin for OCV and placement
+   * - Port and trunk to a partition clock pin
+     - 280
+     - Four matched taps, within 10 ps of each other
+   * - Partition clock pin to its registers and SRAMs
+     - 270
+     - Mean about 250 ps, spread within 70 ps in the one abstract
+   * - Spine registers, gates and SRAMs
+     - 550
+     - Tap plus the partition's mean insertion, within one delay buffer (30 ps)
+   * - Insertion to any sink
+     - 550
+     - Against a cap of 600, leaving 50 ps
+   * - Skew over all eight placements and the spine
      - 100
-     -
-   * - Skew over all eight placements
-     - at most 100
-     -
+     - 10 between taps, 70 inside a partition, 20 between spine and partitions
 
-The spine's own registers hang off the taps, delayed to match the partition's internal insertion. A top flop and a
-partition flop that talk across the spine then see the same clock arrival, so hold across the spine closes under OCV
-without a wall of hold buffers. The feed and egress neighbours are built to the same insertion. ``apb_clk`` has a
-small tree of its own at the south end.
+The feed and egress neighbours must be built to the insertion of the engine's registers on their port group, which
+the integration notes give for each group (Port timing). ``apb_clk`` has a small tree of its own at the south end.
 
 Power
 -----

@@ -7,47 +7,51 @@ each of 2,048 instruments and a first-pending list per client, and drains up to 
 egress port, so a slow client sees fewer updates but never a stale one. The engine carries memory BIST on all 106
 SRAMs and full scan in 100 chains.
 
-![Routed partition, spine edge east, outer edge west](runs/r13_partition_route.png)
+![Routed engine: spine in the middle, four pairs of partitions, feed and test pins at the south end](runs/r15_engine_route.png)
 
-**Status: the partition is signed off; the engine is not.** Both levels are routed to GDS (r13) and have been
-through `signoff run` in every mode. The partition's run is SIGNOFF PASS, with its figures in `runs/signoff.csv`.
-The engine's second run on r13, with the bump model of f6ae81d, misses one check: setup at SS, by 10.3 ps at
-six endpoints into partition 6's `egress_ready`. Every open item stands in `signoff/pending`, and is
-summarised under Status.
+**Release 1.0. Neither level is signed off.** Both levels are routed to GDS in r15 and have been through `signoff
+run` in every mode. The partition's verdict is SIGNOFF OPEN: every check passes but the deck, which finds two V1
+spacing markers between abutting clock gates. The engine's verdict is SIGNOFF FAIL on that rule (six markers), hold
+at FF on its feed inputs (-8.6 ps), the clock slew limit at TT on part of the spine's tree, and the levels check,
+which follows the partition's open verdict. Every open item stands in `signoff/pending`, and `doc/release_notes.rst`
+lists them with the misses of the project's own checks.
 
 **RTL freeze** is declared at commit 45cd351: the RTL under `rtl/` has not changed since, and after freeze an RTL
-change needs a reason from a report, a review or a failing test. At freeze the placed partition holds 4,009 um2 of
-cells and 10,955 um2 of SRAM (`make floorplan-check` on the rebuilt partition of r11), 53.0% of its core of
-198.828 x 142.020 um. At the plan's 52% the core is 28,777 um2: with the partition's height kept at 144.180 um
-(the four pairs stack along the spine), the partition outline is 204.768 x 144.180 um (core 202.608 x 142.020 um),
-and the die, 2 x (1.08 + 8.1 + 204.768) + 60 um wide at the site grid, is 487.944 x 595.080 um (0.290 mm2),
-against 480.384 x 595.080 um in r08 to r11.
+change needs a reason from a report, a review or a failing test.
+
+**Outline.** Utilization is defined in the specification (section Floorplan) as the synthesized cells, each flop
+counted as its scan twin, plus the SRAM macros, over the core. The floorplan script sizes the partition's core from
+it at 52%, which gives a core of 198.828 x 142.020 um and an outline of 200.988 x 144.180 um (28,978 um2, within the
+area goal of 29,530 um2). The engine is 2 x (1.08 + 8.1 + 200.988) + 60 um wide at the site grid, 480.384 x 595.080 um
+(285,868 um2, within 290,400 um2). `scripts/check_utilization.py` reads 51.8% on the r15 partition. The outline
+of 204.768 x 144.180 um that the README gave at freeze came from the placed cell area of r11 (53.0% placed), not from
+this definition, and is not built; the locked area goals keep its size as the bound.
 
 ## Targets
 
-Figures name the run (see `runs/runs.rst`) or the check and the commit they come from. Figures from routed or
-placed databases rest on typical-only SRAM views with a 10% derate, so they are estimates.
+Figures name the run (see `runs/runs.rst`) and the check that gave them. Figures from routed databases rest on
+typical-only SRAM views with a 10% derate, so they are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, partition routed, SS | 943 ps | setup +13.8 ps | signoff, r13 |
-| Hold, partition routed, FF | 0 ps | +7.3 ps | signoff, r13 |
-| Core clock, engine routed, SS | 943 ps | setup -10.3 ps (6 endpoints into u_part6); flat -39.5 ps (missed) | signoff r13; scripts/check_timing.py, r13 |
-| Hold, engine, every mode | 0 ps | +10.6 ps at FF; flat +2.9 ps (shift, FF) | signoff r13; scripts/check_timing.py, r13 |
-| Feed throughput | 2.0 cycles per message | 2.0 | bench workload, signoff r13 |
-| Drain peak | 1 update per cycle per partition | 1.0 | bench drain_peak, signoff r13 |
-| BIST run, all 106 macros | 24,000 cycles | 20,636 (START to done) | bench bist, signoff r13 |
-| Latency, feed beat to slot write in u_part7 | 11 cycles | 8 | scripts/check_latency.sh, r13 |
-| Functional SRAM-path setup slack, SS | 47 ps | +111.1 ps into partition macros, +76.2 ps into the directory | scripts/check_timing.py, r13 |
-| Utilization per partition | 52% at RTL freeze | 51.9% synthesized, 56.8% routed | scripts/check_timing.py and signoff, r13 |
-| Scan chains within 10% | 12 per partition, 4 at the top | 429 to 449 flops (4.7%) | scripts/check_chains.py, r13 |
-| SLVT share | 32% | 4.0% of all cells (partition 4.0%, spine 3.1%) | scripts/check_timing.py, r13 |
-| Clock insertion and skew | 600 ps, 100 ps | SS 742.5 ps and 125.5 ps (missed); FF 515.5 ps and 87.0 ps | scripts/check_timing.py, r13 |
-| Port skew, engine | 47 ps at SS | 46.6 ps | signoff clocks, r13 |
-| Coverage | 90% lines and branches | 97.7% and 97.7% partition; 98.8% and 98.3% top | signoff coverage, r13; 074b515 |
-| Mutants | 85% all, 70% control | partition 93.3% and 95.0%, engine 90.0% and 90.0% (sign-off's samples) | signoff mutants, r13 |
-| IR drop | 0.75% partition, 2.25% top | partition 0.49%; top 1.64% on VSS and 1.24% on VDD (2.59% on VSS with the earlier bump rows) | signoff, r13 |
-| DRC and LVS | clean | clean at both levels | signoff, r13 |
+| Core clock, partition routed, SS | 943 ps | setup +0.2 ps | signoff, r15 |
+| Hold, partition routed, FF | 0 ps | +2.0 ps | signoff, r15 |
+| Core clock, engine routed, SS | 943 ps | setup +2.5 ps; flat -18.5 ps (missed) | signoff r15; scripts/check_timing.py, r15 |
+| Hold, engine, every mode | 0 ps | hold -8.6 ps at FF on the feed inputs (missed); flat +1.1 ps (func, FF) | signoff r15; scripts/check_timing.py, r15 |
+| Feed throughput | 2.0 cycles per message | 2.0 | bench workload, signoff r15 |
+| Drain peak | 1 update per cycle per partition | 1.0 | bench drain_peak, signoff r15 |
+| BIST run, all 106 macros | 24,000 cycles | 20,632 (START to done) | bench bist, signoff r15 |
+| Latency, feed beat to slot write in u_part7 | 11 cycles | 8 | scripts/check_latency.sh, r15 |
+| Functional SRAM-path setup slack, SS | 47 ps | +89.1 ps into partition macros, +98.4 ps into the directory | scripts/check_timing.py, r15 |
+| Utilization per partition | 52% at RTL freeze | 51.8% as the specification defines it, 54.8% routed | scripts/check_utilization.py and signoff, r15 |
+| Scan chains within 10% | 12 per partition, 4 at the top | 429 to 449 flops (4.7%) | scripts/check_chains.py, r15 |
+| SLVT share | 32% | 3.1% of all cells (partition 3.2%, spine 2.2%) | scripts/check_timing.py, r15 |
+| Clock insertion and skew | 600 ps, 100 ps | SS 559.3 ps and 98.3 ps; FF 433.2 ps and 104.6 ps (skew missed) | scripts/check_timing.py, r15 |
+| Port skew, engine | 47 ps at SS | 35.4 ps | signoff clocks, r15 |
+| Coverage | 90% lines and branches | 98.1% and 98.0% partition; 99.0% and 98.5% top | signoff coverage, r15 |
+| Mutants | 85% all, 70% control | partition 96.7% and 95.0%, engine 93.3% and 90.0% (sign-off's samples) | signoff mutants, r15 |
+| IR drop | 0.75% partition, 2.25% top | partition 0.63%; top 1.64% (11.5 mV) | signoff, r15 |
+| DRC and LVS | clean | partition 2 DRC markers (V1.S.2), LVS clean; engine 6 DRC markers (V1.S.2), LVS clean | signoff, r15 |
 
 ## Building and testing
 
@@ -66,9 +70,12 @@ run --early` at both levels, and `scripts/check_floorplan.py`. Other targets:
 |---|---|
 | `make partition-place`, `make top-place` | one level through placement (`flow/flow.mk` lists every stage) |
 | `make model` | the Murphi models of the tick and pop ordering |
-| `make own-checks` | the project's own checks: chains, scan shift, reset X, latency, timing and SRAM margin |
+| `make own-checks` | the project's own checks: chains, scan shift, reset X, latency, timing, insertion and skew, SRAM margin, utilization, port budgets and the BIST injection |
 | `make check-clients` | lint and a short run at CLIENTS = 12 and 20 |
 | `make signoff` | every level to GDS, the sign-off command and the own checks |
+| `make handoff`, `make handoff-check` | the hand-off set under `build/handoff` with its manifest, and its check |
+| `make chain-map`, `make bist-map` | the chain map and the BIST map in `doc/`, from the routed databases |
+| `make timing-excerpts RUN=rNN` | short timing excerpts for `runs/`, after `make check-timing` and `make check-port-budgets` |
 
 ## Repository
 
@@ -87,27 +94,37 @@ run --early` at both levels, and `scripts/check_floorplan.py`. Other targets:
 
 ## Status
 
-Figures come from r13 (commit 674aec7 for the layout, f6ae81d for the bump model; see `runs/runs.rst`).
+Figures come from r15 (see `runs/runs.rst`), built at 8 threads from a clean checkout; the engine's layout comes from
+commit a88a372, and the partition's from 8c90861 with the later changes of its scripts leaving its result as it was.
 
-Closed: the specification and interface description, the Murphi models of the tick and pop ordering, the full
-RTL at 16 clients (12 to 20 elaborate and pass the bench's smoke run), the testbench with its runs, coverage in CI,
-constraints for every mode at both levels, the partition's sign-off (SIGNOFF PASS in every mode, r13), and at the
-engine every sign-off check but slack: bench, equivalence, gate-level simulation, crossings, constraints, clocks
-and port skew, electrical, power, IR drop, DRC, LVS, routing, levels and mutants (r13). The project's own
-checks ran on r13 (`make own-checks`): chains, scan shift, reset X, latency, SRAM-path margin, SLVT share,
-utilization and the reset-bypass proof pass; clock insertion and flat setup miss.
+Closed in r15: the specification and interface description, the Murphi models, the full RTL at 16 clients, the
+testbench with its runs, coverage and mutants in CI, constraints for every mode at both levels, and at the partition
+every sign-off check but the deck: bench, equivalence, gate-level simulation, crossings, constraints, clocks and port
+skew, electrical, setup and hold in every mode, power, IR drop, LVS, routing and mutants. At the engine, setup at SS,
+bench, equivalence, gate-level simulation, crossings, constraints, port skew, electrical, power, IR drop, LVS,
+routing, mutants and the area goals pass. The designed clock tree brings insertion from 742.5 ps (r13) to 559.3 ps
+at SS and skew from 125.5 ps to 98.3 ps, and hold buffers in the partition from 9,582 to 2,403.
 
-Open, with their figures in `signoff/pending`:
+The project's own checks on r15 (`make own-checks`): chains, scan shift (after the clock gate model fix of 1ba4777),
+reset X, latency, SRAM-path margin, SLVT share, utilization, the reset-bypass proof, the BIST injection and clock
+insertion at SS and FF pass. Clock skew at FF (104.6 ps), flat setup at SS in func and bist (-18.5 ps) and 25 of the
+42 port-budget entries miss.
 
-- engine setup at SS, -10.3 ps at six endpoints from `egress_ready[6]` into partition 6, -39.5 ps in flat timing
-- clock insertion: 742.5 ps at SS at the spine's `hash1_rows[17]` against 600 ps, skew 125.5 ps against 100 ps;
-  the partition's own tree takes a mean of 320 ps (up to 349 ps) from its pin against a budget of about 250 ps.
-  Two attempts to shorten it (SLVT buffers in r08, an own balancing of the tree in r09) and the engine's lead
-  buffers (r11) are recorded in `runs/runs.rst`
-- surviving mutants that pass the sign-off's rates but still want a better test: `bist_local` stuck at 0 in an
-  SRAM port (both levels), `tick_type == TYPE_UPDATE` stuck at 1 in the tick stage, a partition's reset stuck
-  inactive at `u_config.subscribed`, a bit of the register files' march mask, an SRAM write enable stuck at 1,
-  `is_flush` stuck at 1 in the configuration sequencer, and `apb_rst_n` stuck low at the APB slave's data load.
+Open, with their figures in `signoff/pending` and `doc/release_notes.rst`:
+
+- deck: V1.S.2 markers between abutting ICGx8DC clock gates, 2 in the partition's sampled windows and 6 in the
+  engine's; the gate cell wants padding at placement
+- engine hold at FF, -8.6 ps at 51 endpoints from the feed inputs, and clock slew at TT, 84.5 ps against 60 ps at 37
+  of the spine's clock pins
+- flat setup at SS, -18.5 ps from `egress_ready[6]` into partition 6: the partition's timing model leaves out the
+  timing derate inside the partition and the port delays' reference register differs between the hierarchical and
+  the flat netlist (r14 splits 51.6 ps into 29.0 and 22.6 ps); neither is corrected
+- clock skew at FF, 104.6 ps, from the spine's delay lines of BUFx4 (L) against the partitions' SLVT trees
+- port budgets: the hand-set budgets do not hold in the eight placements (`make check-port-budgets`, 25 of 42
+  entries), and the partition is not yet rebuilt to budgets derived from them
+- r15 kept the partition's stages across three fixes of the engine's tree, so a build of the final commit from
+  an empty folder has not been run
 
 CLIENTS stays 16: the partition maps to 23,775 cells at 16 clients (the estimate is 24,000). Generic synthesis
-gives 21,965 cells at 12 clients, 26,556 at 16 and 33,842 at 20, so 16 is the nearest setting. The top holds 7,258 cells against an estimate of 15,000; it is not padded.
+gives 21,965 cells at 12 clients, 26,556 at 16 and 33,842 at 20, so 16 is the nearest setting. The top holds 7,258
+cells against an estimate of 15,000; it is not padded.
