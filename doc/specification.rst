@@ -466,7 +466,8 @@ The budget below is at SS with the 5% timing derate, from the ``clk`` port to th
      - 10 between taps, 70 inside a partition, 20 between spine and partitions
 
 The feed and egress neighbours must be built to the insertion of the engine's registers on their port group, which
-the integration notes give for each group (Port timing). ``apb_clk`` has a small tree of its own at the south end.
+the integration notes give for each group (section Clocks and insertion). ``apb_clk`` has a small tree of its own at
+the south end.
 
 Power
 -----

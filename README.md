@@ -13,7 +13,7 @@ SRAMs and full scan in 100 chains.
 run` in every mode. The partition's verdict is SIGNOFF OPEN: every check passes but the deck, which finds two V1
 spacing markers between abutting clock gates. The engine's verdict is SIGNOFF FAIL on that rule (six markers), hold
 at FF on its feed inputs (-8.6 ps), the clock slew limit at TT on part of the spine's tree, and the levels check,
-which follows the partition's open verdict. Every open item stands in `signoff/pending`, and `doc/release_notes.rst`
+which follows the partition's open verdict. Every open item stands in `signoff/pending`, and the release notes in `doc/`
 lists them with the misses of the project's own checks.
 
 **RTL freeze** is declared at commit 45cd351: the RTL under `rtl/` has not changed since, and after freeze an RTL
@@ -110,7 +110,7 @@ reset X, latency, SRAM-path margin, SLVT share, utilization, the reset-bypass pr
 insertion at SS and FF pass. Clock skew at FF (104.6 ps), flat setup at SS in func and bist (-18.5 ps) and 25 of the
 42 port-budget entries miss.
 
-Open, with their figures in `signoff/pending` and `doc/release_notes.rst`:
+Open, with their figures in `signoff/pending` and the release notes:
 
 - deck: V1.S.2 markers between abutting ICGx8DC clock gates, 2 in the partition's sampled windows and 6 in the
   engine's; the gate cell wants padding at placement
