@@ -149,6 +149,56 @@ Clocks are ideal until a run says otherwise. Areas are standard-cell area withou
      - 0
      - clean
      - 285,867 die
+   * - r14
+     - partition, 0dcd2dd
+     - GDS, signoff
+     - 28,926 placed (5,159)
+     - -17.9
+     - not read
+     - -4.0 (FF)
+     - 0
+     - not read
+     - 4,347
+   * - r14
+     - engine, 0dcd2dd
+     - GDS, own checks
+     - 7,258 synth (1,795)
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - 285,867 die
+   * - r14b
+     - partition, f538791
+     - GDS, signoff
+     - 28,687 placed (5,159)
+     - +6.1
+     - 0
+     - -0.3 (FF)
+     - 0
+     - clean
+     - 4,334
+   * - r15
+     - partition, 8c90861
+     - GDS, signoff
+     - 29,130 placed (5,159)
+     - +0.2
+     - 0
+     - +2.0 (FF)
+     - 0
+     - 2 markers
+     - 4,367
+   * - r15
+     - engine, a88a372
+     - GDS, signoff
+     - 10,737 placed (1,795)
+     - +2.5
+     - 0
+     - -8.6 (FF)
+     - 0
+     - 6 markers
+     - 285,867 die
 
 Hold before the clock tree is only indicative: the tree and hold repair come in the next stage.
 
@@ -510,3 +560,208 @@ into and +189.6 ps out of the partition's macros, +76.2 ps and +412.8 ps at the 
 partition utilization 51.9% at synthesis; reset-bypass proof passes. Clock insertion at SS 742.5 ps at
 hash1_rows[17] with 125.5 ps of skew (FF 515.5 ps and 87.0 ps), and flat setup at SS -39.5 ps in func and bist,
 miss; flat hold passes everywhere (shift +2.9 ps at FF).
+
+r14: the clock tree designed as a whole
+---------------------------------------
+
+The tree of r13 let the tree builder balance the free registers against a late clock-gate tree with about 150 ps of
+delay buffers at the root, and the engine's trunk reached the taps at 325 ps. From 0dcd2dd every clock sink leaves
+the partition's pin net and joins one of three trees from a root buffer at the pin: free registers (with the SRAM
+clock pins hung at the registers' level), gates with up to 16 registers, and gates with more, which get one buffer
+per 16 registers. A tree that comes out early gets a delay buffer at its root, and scan chains are reordered along the
+tree's leaves. The engine's trunk starts with a buffer at the port and runs in spans of at most 150 um on M6 and M7
+to four matched taps.
+
+A first pass of the partition (r14a, in the message of 0dcd2dd) read a mean insertion of 256.5 ps at SS, but a gate
+100 um from its tree buffer saw a clock slew of 444 ps, so long tree wires got a repeater halfway. Built from the
+committed files on a new machine at 8 threads (r14), the partition's view carries a mean insertion of 230.9 ps, and
+its sign-off run missed three checks::
+
+   electrical  slew/FF: _25236_/B 0.3204 ns (at most 0.32), a 64-load net routed longer than its global route
+   slack       setup/SS -17.9 ps, tick_read_bank[0] to pick_index[6]; hold/FF -4.0 ps, client_ready[13]
+   clocks      port_skew/SS 61.8 ps (at most 47.2 ps), tick_write_payload[33] at 300.4 ps, mean 238.7 ps
+
+The three come from one cause. Each repeater put a stage more in front of its group, and on the routed partition
+the 620 registers below a repeater arrived at a mean of 283.1 ps and at most 329.0 ps, against 254.1 to 259.0 ps for
+the rest of the tree. The setup path launched from a leaf behind a repeater (251.9 ps) and was captured 38 ps
+earlier. In r14b a long wire gets a copy of its driver beside the driver, fed from the driver's input, so that the
+far group keeps its stage count (f538791). The tree estimate went from 226.0 to 319.6 ps to 225.2 to 295.0 ps, and
+after the tree all three kinds sat at a mean of 260 to 264 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Partition
+     - r13
+     - r14
+     - r14b
+   * - Insertion at SS, mean (sign-off clock latency)
+     - 320.3 ps
+     - 238.7 ps
+     - 237.2 ps
+   * - Internal skew at SS (sign-off)
+     - not read
+     - 105.1 ps
+     - 67.7 ps
+   * - Port skew at SS
+     - within 47.2 ps
+     - 61.8 ps
+     - 32.8 ps
+   * - Setup at SS, hold at FF (sign-off)
+     - +13.8 ps, +7.3 ps
+     - -17.9 ps, -4.0 ps
+     - +6.1 ps, -0.3 ps
+   * - Hold buffers
+     - 9,582 (698.5 um2)
+     - 2,224 (162.1 um2)
+     - 1,960 (142.9 um2)
+   * - Hold buffers ending on a scan input
+     - 7,311
+     - 483
+     - 482
+   * - Placed cells, cell area
+     - 37,105, 4,947.6 um2
+     - 28,926, 4,346.9 um2
+     - 28,687, 4,334.4 um2
+   * - Routed utilization (sign-off)
+     - 56.8%
+     - 54.7%
+     - 54.6%
+
+Hold buffers are counted on the routed database by what each drives, through any later hold buffer: a flop's scan
+input, its D pin, an SRAM pin or other logic. Most of the r13 buffers sat on scan hops between far branches of the
+tree. With the chains reordered along the leaves and no delay at the root, 482 remain on scan inputs. The hold
+margin is 10 ps at the tree, and the 8 ps of hold uncertainty stays in the constraints.
+
+The r14b partition's sign-off run in every mode passes every check but one hold endpoint::
+
+   slack   hold/FF -0.3 ps, tick_read_index[3] to u_drain.g_sequence[6].value[15]/SI (1 of 12,067 endpoints)
+
+Its only cell on the path, a hold buffer, is already the slowest flavour, so the swap ECO could not reach it, and at
+global route the same endpoint had read +9.5 ps. Global route now repairs hold to 15 ps (8c90861).
+
+The engine was built on the r14 partition to read its trunk and boundary (the own checks, ``make check-timing`` and
+``make check-port-budgets``). The taps came out at 247.7 to 271.5 ps at SS, insertion at 591.6 ps against 600 ps,
+but skew at 143.1 ps: the partition's own sinks spread from 203.3 to 320.1 ps and the spine's earliest register,
+``g_station[2].u_station.tick_index[5]``, sat at 448.5 ps. Flat setup at SS read -43.8 ps into
+``u_part7``'s ``egress_data[84]`` register, and the partition's SRAM inputs kept 30.7 ps of setup slack against
+47 ps.
+
+The flat miss reads +7.8 ps through the partition's view on the same path (``egress_ready[7]`` into ``u_part7``), so
+the two disagree by 51.6 ps, as r13's did by 29 ps. The path splits into three parts::
+
+   part                                      view      flat
+   input delay reference (engine's mean)    490.0     519.0   at_mean_arrival picks another register
+   top path, port to partition pin          108.6     108.5   three hold buffers and the port buffer
+   inside u_part7, pin to capture           103.8     126.4   setup arc of the view; data 330.3 - clock 223.2 + 19.3
+
+The reference is the register whose arrival lies nearest the mean. The hierarchical engine has only the spine's
+registers to choose from, while the flat netlist also has the partitions' 41,272, which come later, and so the flat
+reference is 29.0 ps later. Inside the partition the view's arc of 103.8 ps equals the path without the 5% timing
+derate (330.3 / 1.05 - 223.2 / 0.95 + 19.3 = 99.0 ps, and the rest is slew), so the timing model leaves the derate out
+and is optimistic by 22.6 ps here. Neither part is corrected yet; the hierarchical sign-off therefore reads boundary
+paths up to about 50 ps better than flat timing, and ``make check-timing`` (flat) is the binding figure.
+
+r15: release build of both levels
+---------------------------------
+
+r15 was started from a clean checkout of 8c90861 with an empty build folder, at 8 threads, and ran the steps of
+``make signoff`` by hand (``make views``, both sign-off runs side by side with ``--record``, ``make own-checks``),
+then ``make bist-map``, ``make chain-map``, ``make handoff`` and ``make handoff-check``. The engine's tree stage
+stopped twice on the way, and each fix was committed and the run resumed with the stages already built kept:
+
+- b0b19df: the spine's delay lines count 24 ps a buffer. The partition's tree had already run with 30 ps, and its
+  delay lines come out the same with 24 ps (one buffer on the registers and one on the gates, from gaps of 26.1 and
+  30.7 ps).
+- 36df7c3: a lone spine register of the north pair (``g_station[3].u_station.tick_payload[41]``) stopped the
+  engine's tree, since its branch root was taken away and the delay line was handed its data net.
+- a88a372: the same register then moved to a copy of its root, and its kind read no arrival and got a line of 20
+  buffers, which the scan reorder later removed as dangling and stopped on the trunk's dont-touch net. Kind roots
+  are no longer copied.
+
+The partition's stages were kept across the three (their dates touched, since 36df7c3 changed a script that its tree
+stage reads but not its result: every root that the change concerns drives a builder's buffer). So r15 is one
+build, but not a build of the final commit from nothing. Global route repaired hold to 15 ps (8c90861) and left
++9.0 ps at FF after its last slew repair; routing ended with no marker at both levels.
+
+The partition's tree is the same as r14b's. ``r15_partition_tree.png`` and ``r15_engine_tree.png`` draw each tree
+over its floorplan, a segment from each clock driver to each load, coloured by the driver's depth below the clock
+pin, and ``r15_partition_route.png`` and ``r15_engine_route.png`` are the routed layouts.
+
+Clock insertion and skew (``make check-timing``, routed databases with the flow's extraction):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - r13
+     - r14 (engine on the r14 partition)
+     - r15
+   * - Taps (partition clock pins) at SS
+     - 325 ps (trunk to the taps)
+     - 247.7 to 271.5 ps
+     - 254.6 to 278.3 ps
+   * - Partition pin to its sinks at SS
+     - mean 320.3 ps, up to 349.3 ps
+     - 203.3 to 320.1 ps
+     - 206.4 to 281.0 ps, mean 229.9 ps
+   * - Insertion at SS (limit 600 ps)
+     - 742.5 ps
+     - 591.6 ps
+     - 559.3 ps
+   * - Skew at SS (limit 100 ps)
+     - 125.5 ps
+     - 143.1 ps
+     - 98.3 ps
+   * - Insertion and skew at FF
+     - 515.5 ps, 87.0 ps
+     - 436.8 ps, 124.6 ps
+     - 433.2 ps, 104.6 ps (missed)
+
+At SS the skew now comes from the partition's own spread (74.6 ps) and the taps (23.7 ps between the south and
+north pairs); the spine's registers sit inside the partitions' window. At FF the spine's delay lines of BUFx4 (L)
+shrink less than the partitions' SLVT trees, and the earliest spine register,
+``g_station[1].u_station.tick_payload[54]``, sits 4.6 ps too early.
+
+Other own checks on r15: SRAM-path setup at SS +89.1 ps into and +183.8 ps out of the partition's macros, +98.4 ps
+and +398.8 ps at the directory; SLVT 3.1% of all cells; flat setup at SS -18.5 ps in func and bist, from
+``egress_ready[6]`` into ``u_part6``'s ``egress_data[67]`` register (the split of r14 applies); flat hold +1.1 ps at
+FF, shift hold +10.0 ps at FF. ``runs/r15_timing_excerpts.txt`` has the worst paths of each mode and corner, the
+SRAM lines and each placement's tightest pin against the port budgets.
+
+Hold buffers in the partition: 2,403 (175.2 um2), of which 776 end on a scan input, against r14b's 1,960 at 10 ps
+at global route and r13's 9,582.
+
+Sign-off in every mode (``--record``, both levels side by side, ``-j 5`` and ``-j 10``, about 35 minutes)::
+
+   tfe_partition  SIGNOFF OPEN, 27 passed; open: drc
+                  drc  rule/V1.S.2: 2 at (105.79, 39.25) and (15.98, 61.39), deck on 63 of 315 windows
+                  setup +0.2 ps at SS, hold +2.0 ps at FF, port skew 32.5 ps, IR drop 0.63%, 116.4 mW
+   tfe_engine     SIGNOFF FAIL, 25 passed; failed: drc, slack, clocks, levels
+                  drc     rule/V1.S.2: 6, e.g. (114.97, 40.40) in u_part0, deck on 588 of 2940 windows
+                  slack   hold/func/FF -8.6 ps, feed_data[19] to beat_locate[3]; 51 of 4780 endpoints
+                  clocks  slew/TT 84.5 ps (at most 60), hash1_rows[40]/CLK; 37 of 1797 pins
+                  levels  the partition's report is not PASS
+                  setup +2.5 ps at SS, port skew 35.4 ps, IR drop 1.64%, 950.4 mW
+
+Both V1.S.2 places in the partition lie between two abutting ICGx8DC clock gates, the gate cell that the tree stage
+swaps in since 0dcd2dd; r13, with the ICGx1 gates, had none, and r14b's run found none in its sampled windows. The
+router does not model this rule. Padding the gate cell at placement would keep them apart, and is not built.
+
+The feed's hold miss follows the delay lines of b0b19df: the spine's pair-0 trees now arrive at 497.5 to 501.2 ps at
+the tree stage, 14 to 18 ps after the partitions' registers, while the feed inputs keep a minimum delay of 0 ps
+against the engine's reference register. The flow repairs hold with all corners in one session, where the
+reference is one register for all of them, and read +11.4 ps at FF at global route. The slew miss is on the
+spine's gated tree, whose leaf buffers drive up to 16 registers over the spine's width.
+
+``make own-checks``: chains (100, 429 to 449 flops), reset X, latency (8 cycles), the reset-bypass proof,
+utilization (51.84% as the specification defines it), the BIST injection (9 runs) and clock insertion pass; clock
+skew at FF, flat setup at SS and the port budgets (17 of 42 entries fit) miss. The scan shift check did not compile
+at first, since its clock gate models covered only the plain ICGx names; with 1ba4777 it passes at both levels, and
+the chain map (``make chain-map``) agrees with it. ``make bist-map``, ``make handoff`` and ``make handoff-check``
+(28 items) pass. ``signoff run --release`` at both levels: the partition's reads SIGNOFF FAIL, 28 passed, failed drc (the release
+bar takes no pending row). The engine's first run was stopped by the machine's memory limit after six checks, while
+the own checks ran beside it; it was started again alone at a88a372's databases and had not ended when this record
+was written, so its verdict is not recorded. Its outcome cannot be a pass while the engine's ordinary run fails.
