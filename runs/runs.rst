@@ -762,6 +762,6 @@ skew at FF, flat setup at SS and the port budgets (17 of 42 entries fit) miss. T
 at first, since its clock gate models covered only the plain ICGx names; with 1ba4777 it passes at both levels, and
 the chain map (``make chain-map``) agrees with it. ``make bist-map``, ``make handoff`` and ``make handoff-check``
 (28 items) pass. ``signoff run --release`` at both levels: the partition's reads SIGNOFF FAIL, 28 passed, failed drc (the release
-bar takes no pending row). The engine's first run was stopped by the machine's memory limit after six checks, while
+bar takes no pending row). The engine's first run was stopped by the machine's memory limit after eight checks had passed, while
 the own checks ran beside it; it was started again alone at a88a372's databases and had not ended when this record
 was written, so its verdict is not recorded. Its outcome cannot be a pass while the engine's ordinary run fails.
