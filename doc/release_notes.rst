@@ -48,10 +48,8 @@ Neither level is signed off. ``signoff run`` in every mode on the r15 databases 
      - drc (6 markers of V1.S.2), slack (hold at FF -8.6 ps), clocks (slew at TT), levels; 25 checks pass,
        setup +2.5 ps at SS
 
-``signoff run --release`` takes no pending row. On r15 the partition's reads SIGNOFF FAIL (28 passed, failed drc).
-The engine's first release run was stopped by the machine's memory limit while other checks ran beside it, and its
-second run had not ended when these notes were written, so no engine release verdict is recorded. It cannot pass
-while the engine's ordinary run fails.
+``signoff run --release`` takes no pending row. On r15 the partition's reads SIGNOFF FAIL (28 passed, failed drc),
+and the engine's SIGNOFF FAIL (26 passed, failed drc, slack, clocks and levels).
 
 Pending rows
 ------------

@@ -763,5 +763,5 @@ at first, since its clock gate models covered only the plain ICGx names; with 1b
 the chain map (``make chain-map``) agrees with it. ``make bist-map``, ``make handoff`` and ``make handoff-check``
 (28 items) pass. ``signoff run --release`` at both levels: the partition's reads SIGNOFF FAIL, 28 passed, failed drc (the release
 bar takes no pending row). The engine's first run was stopped by the machine's memory limit after eight checks had passed, while
-the own checks ran beside it; it was started again alone at a88a372's databases and had not ended when this record
-was written, so its verdict is not recorded. Its outcome cannot be a pass while the engine's ordinary run fails.
+the own checks ran beside it. Run again alone (``-j 12``, 30 minutes), it reads SIGNOFF FAIL, 26 passed, failed drc,
+slack, clocks and levels, the same misses as the ordinary run.
