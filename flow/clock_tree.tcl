@@ -164,16 +164,39 @@ proc delay_line { name pin count master } {
   $pin connect $input
 }
 
+# Half perimeter of the registers below a clock gate, in um
+proc gate_span_um { gate } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs {}
+  set ys {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if { ![llength $xs] } {
+    return 0.0
+  }
+  return [expr { ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys]
+                  - [tcl::mathfunc::min {*}$ys]) / double($dbu) }]
+}
+
 # Gated branches of more than max_fanout registers
 # A clock gate drives up to max_fanout registers itself. Larger branches get one buffer for each group of about
 # that many registers, grouped by position, so every gated register sits one gate and at most one buffer below the
 # gate's clock pin.
-proc split_gated_branch { gate max_fanout master } {
+# With max_span, a branch also gets a buffer for each max_span um of its registers' half perimeter.
+proc split_gated_branch { gate max_fanout master { max_span 0 } } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set net [[$gate findITerm GCLK] getNet]
   set sinks [lmap iterm [$net getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
   set groups [expr { int(ceil([llength $sinks] / double($max_fanout))) }]
+  if { $max_span > 0 } {
+    set groups [expr { max($groups, int(ceil([gate_span_um $gate] / double($max_span)))) }]
+  }
   if { $groups < 2 } {
     return 0
   }

@@ -92,7 +92,9 @@ for { set pair 0 } { $pair < 4 } { incr pair } {
 # Spine sinks by pair
 # Each register, clock gate and directory SRAM joins the tap nearest in height. As in the partition, registers,
 # gates and gates with split branches get trees of their own from the tap, and the SRAMs hang on the registers'
-# tree.
+# tree. A gate whose registers spread wider than CTS_TOP_GATE_SPAN um is split too, since the spine's clock nets
+# climb to M6 and M7 at every sink: a hash row's gate with 16 registers over 56 um read 84.5 ps of clock slew at TT
+# in r15, against 60 ps.
 set gate_master [[ord::get_db] findMaster $::env(CTS_GATE_CELL)]
 set spine_sinks [dict create]
 foreach iterm $sinks {
@@ -125,14 +127,15 @@ for { set pair 0 } { $pair < 4 } { incr pair } {
       foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
         incr loads [$load isInputSignal]
       }
-      dict lappend kinds [expr { $loads > $::env(CTS_GATE_FANOUT) ? "split_gates" : "gates" }] $iterm
+      set wide [expr { $loads >= 4 && [gate_span_um $inst] > $::env(CTS_TOP_GATE_SPAN) }]
+      dict lappend kinds [expr { $loads > $::env(CTS_GATE_FANOUT) || $wide ? "split_gates" : "gates" }] $iterm
       $inst swapMaster $gate_master
     } else {
       dict lappend kinds registers $iterm
     }
   }
   foreach iterm [dict get $kinds split_gates] {
-    split_gated_branch [$iterm getInst] $::env(CTS_GATE_FANOUT) $::env(CTS_GATED_BUFFER)
+    split_gated_branch [$iterm getInst] $::env(CTS_GATE_FANOUT) $::env(CTS_GATED_BUFFER) $::env(CTS_TOP_GATE_SPAN)
   }
   set roots [sink_roots [lindex $taps $pair] spine_$pair $centre_x [lindex $tap_y $pair] $kinds $::env(CTS_ROOT_BUFFER)]
   dict set pair_kinds $pair $kinds

@@ -1,10 +1,12 @@
 # Detailed route along the global guides
 source $::env(FLOW_DIR)/views.tcl
+source $::env(FLOW_DIR)/via_keepout.tcl
 read_db $::env(INPUT_DB)
 set reports $::env(REPORT_DIR)
 set top_layer $::env(ROUTING_TOP_LAYER)
 set_routing_layers -signal M2-$top_layer -clock $::env(CLOCK_BOTTOM_LAYER)-$top_layer
 
+set keepouts [add_gate_via_keepouts]
 detailed_route \
   -output_drc $reports/5_2_route_drc.rpt \
   -output_maze $reports/5_2_route_maze.log \
@@ -23,4 +25,5 @@ if { $violations > 0 } {
   utl::error FLW 8 "$violations routing violations remain, see $reports/5_2_route_drc.rpt"
 }
 
+remove_gate_via_keepouts $keepouts
 write_db $::env(OUTPUT_DB)

@@ -51,8 +51,9 @@ proc other_master { master direction } {
   return NULL
 }
 
+# Slack in the SDC's unit, ps
 proc worst_slack_ps { pin side } {
-  return [expr { 1e12 * [get_property $pin slack_$side] }]
+  return [get_property $pin slack_$side]
 }
 
 # Swaps along each missing path
@@ -69,7 +70,7 @@ set swaps [dict create setup 0 hold 0]
 foreach {check side other direction margin other_margin} [list setup max min faster $setup_margin $hold_margin \
                                                             hold min max slower $hold_margin $setup_margin] {
   for { set round 1 } { $round <= 10 } { incr round } {
-    set ends [find_timing_paths -path_delay $side -group_path_count 200 -slack_max [expr { $margin * 1e-12 }]]
+    set ends [find_timing_paths -path_delay $side -group_path_count 200 -slack_max $margin]
     puts "$check round $round: [llength $ends] endpoints under $margin ps of $check slack"
     if { ![llength $ends] } {
       break

@@ -63,6 +63,7 @@ CTS_MACRO_BUFFER := BUFx16f_ASAP7_75t_SL
 CTS_GATE_CELL := ICGx8DC_ASAP7_75t_SL
 CTS_GATED_BUFFER := BUFx8_ASAP7_75t_SL
 CTS_GATE_FANOUT := 16
+CTS_TOP_GATE_SPAN := 25
 CTS_MAX_WIRE := 50
 CLOCK_DELAY_BUFFER := BUFx4_ASAP7_75t_L
 # A BUFx4 in a delay line takes 23 to 26 ps at SS after the first (r14 engine), so the spine's lines of five came
@@ -76,7 +77,7 @@ HOLD_MARGIN := 10
 GRT_HOLD_MARGIN := 15
 # A 64-load net routed 0.4 ps over the slew limit at FF in r14 with 25% of margin at global route.
 GRT_SLEW_MARGIN := 30
-export CTS_MAX_WIRE PORT_BUFFER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_BUFFER CTS_GATE_CELL CTS_GATED_BUFFER CTS_GATE_FANOUT
+export CTS_TOP_GATE_SPAN CTS_MAX_WIRE PORT_BUFFER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_BUFFER CTS_GATE_CELL CTS_GATED_BUFFER CTS_GATE_FANOUT
 export SETUP_MARGIN HOLD_MARGIN GRT_HOLD_MARGIN GRT_SLEW_MARGIN CLOCK_DELAY_BUFFER CLOCK_DELAY_BUFFER_PS
 
 # Routing and finishing settings
@@ -119,7 +120,7 @@ top_env = FLOW_DIR=$(FLOW_DIR) CLOCK_WIRE_LAYER=M6 CLOCK_BOTTOM_LAYER=M6 DESIGN=
 
 .PHONY: partition-synth partition-floorplan partition-place partition-abstract partition-ci
 .PHONY: partition-tree top-tree partition-cts partition-grt partition-route partition-eco partition-final partition-reports
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-reports views flow-check-demo
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-reports views flow-check-demo
 
 # Picture of a level's clock tree over its floorplan
 clock_picture = QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r $(FLOW_DIR)/clock_picture.py \
@@ -204,7 +205,7 @@ $(PART_DIR)/5_1_grt.odb: $(PART_DIR)/4_cts.odb $(FLOW_DIR)/global_route.tcl
 	$(call logged,$(part_env) CORNERS="$(REPAIR_CORNERS)" INPUT_DB=$< OUTPUT_DB=$@ \
 	  $(openroad_tcl) $(FLOW_DIR)/global_route.tcl,$(@D)/logs/5_1_grt.log)
 
-$(PART_DIR)/5_2_route.odb: $(PART_DIR)/5_1_grt.odb $(FLOW_DIR)/detail_route.tcl
+$(PART_DIR)/5_2_route.odb: $(PART_DIR)/5_1_grt.odb $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/via_keepout.tcl
 	$(call logged,$(part_env) INPUT_DB=$< OUTPUT_DB=$@ \
 	  $(openroad_tcl) $(FLOW_DIR)/detail_route.tcl,$(@D)/logs/5_2_route.log)
 
@@ -351,11 +352,36 @@ $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_cts.odb $(FLOW_DIR)/global_route.tcl
 	$(call logged,$(top_repair_env) INPUT_DB=$< OUTPUT_DB=$@ \
 	  $(openroad_tcl) $(FLOW_DIR)/global_route.tcl,$(@D)/logs/5_1_grt.log)
 
-$(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb $(FLOW_DIR)/detail_route.tcl
+$(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/via_keepout.tcl
 	$(call logged,$(top_env) INPUT_DB=$< OUTPUT_DB=$@ \
 	  $(openroad_tcl) $(FLOW_DIR)/detail_route.tcl,$(@D)/logs/5_2_route.log)
 
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_2_route.odb $(FLOW_DIR)/final.tcl
+# Hold ECO
+# The routed engine is timed in one session for each mode and corner, as sign-off times it, and every hold miss
+# under the margin gets delay buffers ahead of its pin. A BUFx2 in RVT takes about 12 ps at FF and up to 30 ps at
+# SS (r15), so the ECO counts 10 ps of hold and 30 ps of setup for each. The margin covers the router's changes
+# to nearby wires.
+ECO_MODES := func bist shift
+TOP_ECO_HOLD_MARGIN := 5
+eco_corner_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)),$(FAST_LIBS),$(TYPICAL_LIBS)))
+top_eco_env = $(top_env) INPUT_DB=$(TOP_DIR)/5_2_route.odb OUTPUT_DB=$(TOP_DIR)/5_3_eco.odb \
+  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=10 ECO_BUFFER=BUFx2_ASAP7_75t_R ECO_BUFFER_PS=10 \
+  ECO_BUFFER_SETUP_PS=30
+eco_session = $(call logged,$(top_eco_env) ECO_STEP=$(1) ECO_MODE=$(2) ECO_CORNER=$(3) \
+  SDC=constraints/tfe_engine_$(2).sdc CORNER_LIBS="$(call eco_corner_libs,$(3))" \
+  CORNER_BLOCK_LIBS=$(PART_DIR)/tfe_partition_$(3).lib $(openroad_tcl) $(FLOW_DIR)/eco_hold.tcl,$(TOP_DIR)/logs/5_3_eco_$(1)_$(2)_$(3).log)
+top-eco: $(TOP_DIR)/5_3_eco.odb
+
+$(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_2_route.odb $(FLOW_DIR)/eco_hold.tcl $(FLOW_DIR)/via_keepout.tcl
+	rm -f $(TOP_DIR)/5_3_eco.hold $(TOP_DIR)/5_3_eco.room
+	$(call logged,$(top_eco_env) ECO_STEP=extract $(openroad_tcl) $(FLOW_DIR)/eco_hold.tcl,$(TOP_DIR)/logs/5_3_eco_extract.log)
+	$(foreach m,$(ECO_MODES),$(foreach c,slow fast typical,$(call eco_session,find,$(m),$(c));))
+	touch $(TOP_DIR)/5_3_eco.hold
+	$(foreach m,$(ECO_MODES),$(call eco_session,room,$(m),slow);)
+	$(call logged,$(top_eco_env) ECO_STEP=apply $(openroad_tcl) $(FLOW_DIR)/eco_hold.tcl,$(TOP_DIR)/logs/5_3_eco_apply.log)
+	grep -h "hold endpoints" $(TOP_DIR)/logs/5_3_eco_find_*.log; cat $(TOP_DIR)/reports/5_3_eco_hold.rpt
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_3_eco.odb $(FLOW_DIR)/final.tcl
 	$(call logged,$(top_env) INPUT_DB=$< OUTPUT_DB=$@ \
 	  $(openroad_tcl) $(FLOW_DIR)/final.tcl,$(@D)/logs/6_final.log)
 

@@ -1,0 +1,186 @@
+# Hold ECO on the routed database by delay buffers
+# Sign-off picks the reference register of the port delays for each corner alone, while the repair stages hold
+# three corners in one session and pick one register for all of them. At the top the two differed by 20 ps at FF
+# in r15 (+11.4 ps at global route, -8.6 ps in sign-off on the feed inputs). So the misses are found here the way
+# sign-off finds them, in one session for each mode and corner on extracted wires, and each endpoint gets delay
+# buffers ahead of its pin where the SS setup slack of every mode leaves room.
+#
+# ECO_STEP selects the session: extract, find (one mode and corner), room (one mode at SS) or apply.
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/views.tcl
+set stem [file rootname $::env(OUTPUT_DB)]
+set spef $stem.routed.spef
+set step $::env(ECO_STEP)
+
+# Extraction, once for all sessions
+if { $step eq "extract" } {
+  read_db $::env(INPUT_DB)
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  exit
+}
+
+proc load_timing { } {
+  read_db $::env(INPUT_DB)
+  set_flow_parasitics
+  read_spef $::spef
+  read_constraints $::env(SDC)
+  set_block_constants
+}
+
+proc read_lines { path } {
+  if { ![file exists $path] } {
+    return {}
+  }
+  set file [open $path]
+  set lines [split [string trim [read $file]] "\n"]
+  close $file
+  return [lmap line $lines { expr { $line eq "" ? [continue] : $line } }]
+}
+
+# Hold misses of one mode and corner
+# Endpoints under ECO_HOLD_MARGIN ps of hold slack, one line each: mode, corner, pin, slack in ps.
+if { $step eq "find" } {
+  load_timing
+  set file [open $stem.hold a]
+  set count 0
+  # Times are in the SDC's unit, ps.
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
+                      -slack_max $::env(ECO_HOLD_MARGIN)] {
+    set pin [get_full_name [get_property $path_end endpoint]]
+    set slack [get_property $path_end slack]
+    puts $file [list $::env(ECO_MODE) $::env(ECO_CORNER) $pin [format %.1f $slack]]
+    incr count
+  }
+  close $file
+  puts "hold endpoints under $::env(ECO_HOLD_MARGIN) ps in $::env(ECO_MODE) at $::env(ECO_CORNER): $count"
+  exit
+}
+
+# Setup room at SS of each endpoint found, in one mode
+if { $step eq "room" } {
+  load_timing
+  set file [open $stem.room a]
+  set pins [lsort -unique [lmap line [read_lines $stem.hold] { lindex $line 2 }]]
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if { $pin eq "" } {
+      utl::error FLW 12 "hold endpoint $name is no pin of the design"
+    }
+    set slack [get_property $pin slack_max]
+    set slack [expr { [string is double -strict $slack] ? $slack : 1e6 }]
+    puts $file [list $::env(ECO_MODE) $name [format %.1f $slack]]
+  }
+  close $file
+  exit
+}
+
+# Delay buffers
+# An endpoint needs its worst miss plus the margin, at ECO_BUFFER_PS for each buffer at FF. It takes them only if
+# the least SS setup slack over the modes keeps ECO_SETUP_MARGIN after ECO_BUFFER_SETUP_PS for each buffer.
+if { $step ne "apply" } {
+  utl::error FLW 13 "unknown ECO_STEP $step"
+}
+source $::env(FLOW_DIR)/via_keepout.tcl
+source $::env(FLOW_DIR)/clock_tree.tcl
+set reports $::env(REPORT_DIR)
+set margin $::env(ECO_HOLD_MARGIN)
+set needs [dict create]
+foreach line [read_lines $stem.hold] {
+  lassign $line mode corner pin slack
+  set need [expr { $margin - $slack }]
+  if { ![dict exists $needs $pin] || $need > [dict get $needs $pin] } {
+    dict set needs $pin $need
+  }
+}
+set rooms [dict create]
+foreach line [read_lines $stem.room] {
+  lassign $line mode pin slack
+  if { ![dict exists $rooms $pin] || $slack < [dict get $rooms $pin] } {
+    dict set rooms $pin $slack
+  }
+}
+
+read_db $::env(INPUT_DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set top_layer $::env(ROUTING_TOP_LAYER)
+set_routing_layers -signal M2-$top_layer -clock $::env(CLOCK_BOTTOM_LAYER)-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer $::env(ROUTING_ADJUSTMENT)
+global_route -start_incremental
+
+set report [open $reports/5_3_eco_hold.rpt w]
+set old_insts [$block getInsts]
+set touched {}
+set inserted 0
+dict for {pin need} $needs {
+  if { ![dict exists $rooms $pin] } {
+    utl::error FLW 14 "no setup room measured for $pin"
+  }
+  set room [dict get $rooms $pin]
+  set count [expr { max(1, int(ceil($need / $::env(ECO_BUFFER_PS)))) }]
+  if { $room - $count * $::env(ECO_BUFFER_SETUP_PS) < $::env(ECO_SETUP_MARGIN) } {
+    puts $report [format "left   %-60s needs %5.1f ps, setup room %7.1f ps" $pin $need $room]
+    continue
+  }
+  # An output port is an endpoint too.
+  set term [$block findITerm $pin]
+  if { $term ne "NULL" } {
+    lassign [$term getAvgXY] found x y
+    set load [get_pins $pin]
+  } else {
+    set term [$block findBTerm $pin]
+    if { $term eq "NULL" } {
+      utl::error FLW 15 "hold endpoint $pin is neither an instance pin nor a port"
+    }
+    lassign [centre_um [$term getBBox]] x y
+    set x [expr { $x * $dbu }]
+    set y [expr { $y * $dbu }]
+    set load [get_ports $pin]
+  }
+  set location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
+  lappend touched [$term getNet]
+  for { set k 0 } { $k < $count } { incr k } {
+    insert_buffer -buffer_cell $::env(ECO_BUFFER) -net [get_nets [[$term getNet] getName]] -load_pins $load \
+      -location $location -buffer_name eco_hold_ -net_name eco_hold_net_
+    lappend touched [$term getNet]
+    incr inserted
+  }
+  puts $report [format "buffer %-60s needs %5.1f ps, setup room %7.1f ps, %d buffers" $pin $need $room $count]
+}
+close $report
+puts "hold ECO: $inserted delay buffers"
+
+# Only the new buffers move in legalization.
+foreach inst $old_insts {
+  if { [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst $old_insts {
+  if { [$inst getPlacementStatus] eq "LOCKED" } {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# Rerouting of the touched nets
+foreach net [lsort -unique $touched] {
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt
+set keepouts [add_gate_via_keepouts]
+detailed_route \
+  -output_drc $reports/5_3_route_drc.rpt \
+  -droute_end_iter 64 \
+  -verbose 1
+set violations [regexp -all -line {^\s*violation type} [exec cat $reports/5_3_route_drc.rpt]]
+puts "detailed route violations after the ECO: $violations"
+if { $violations > 0 } {
+  utl::error FLW 16 "$violations routing violations remain, see $reports/5_3_route_drc.rpt"
+}
+remove_gate_via_keepouts $keepouts
+write_db $::env(OUTPUT_DB)
