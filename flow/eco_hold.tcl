@@ -124,19 +124,19 @@ dict for {pin need} $needs {
     continue
   }
   # An output port is an endpoint too.
-  set term [$block findITerm $pin]
-  if { $term ne "NULL" } {
+  set load [get_pins -quiet $pin]
+  if { $load ne "" } {
+    set term [sta::sta_to_db_pin $load]
     lassign [$term getAvgXY] found x y
-    set load [get_pins $pin]
   } else {
-    set term [$block findBTerm $pin]
-    if { $term eq "NULL" } {
+    set load [get_ports -quiet $pin]
+    if { $load eq "" } {
       utl::error FLW 15 "hold endpoint $pin is neither an instance pin nor a port"
     }
+    set term [sta::sta_to_db_port $load]
     lassign [centre_um [$term getBBox]] x y
     set x [expr { $x * $dbu }]
     set y [expr { $y * $dbu }]
-    set load [get_ports $pin]
   }
   set location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
   lappend touched [$term getNet]
