@@ -76,8 +76,8 @@ if { $step eq "room" } {
 }
 
 # Delay buffers
-# An endpoint needs its worst miss plus the margin, at ECO_BUFFER_PS for each buffer at FF. It takes them only if
-# the least SS setup slack over the modes keeps ECO_SETUP_MARGIN after ECO_BUFFER_SETUP_PS for each buffer.
+# An endpoint needs its worst miss plus the margin, at ECO_BUFFER_PS for each buffer at FF. The least SS setup
+# slack over the modes must keep ECO_SETUP_MARGIN after ECO_BUFFER_SETUP_PS for each buffer.
 if { $step ne "apply" } {
   utl::error FLW 13 "unknown ECO_STEP $step"
 }
@@ -118,11 +118,15 @@ dict for {pin need} $needs {
     utl::error FLW 14 "no setup room measured for $pin"
   }
   set room [dict get $rooms $pin]
+  # Where the room is short, as many buffers go in as it allows: the buffer estimate is low by a few ps, and the
+  # margin is not all needed (r16: egress_ready into u_part0 missed by 8.2 ps with room for one buffer, not two).
   set count [expr { max(1, int(ceil($need / $::env(ECO_BUFFER_PS)))) }]
-  if { $room - $count * $::env(ECO_BUFFER_SETUP_PS) < $::env(ECO_SETUP_MARGIN) } {
+  set allowed [expr { int(floor(($room - $::env(ECO_SETUP_MARGIN)) / $::env(ECO_BUFFER_SETUP_PS))) }]
+  if { $allowed < 1 } {
     puts $report [format "left   %-60s needs %5.1f ps, setup room %7.1f ps" $pin $need $room]
     continue
   }
+  set count [expr { min($count, $allowed) }]
   # An output port is an endpoint too.
   set load [get_pins -quiet $pin]
   if { $load ne "" } {
