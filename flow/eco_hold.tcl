@@ -117,7 +117,7 @@ dict for {pin need} $needs {
   if { ![dict exists $rooms $pin] } {
     utl::error FLW 14 "no setup room measured for $pin"
   }
-  set room [dict get $rooms $pin]
+  set room [expr { min([dict get $rooms $pin], 1e5) }]
   # Where the room is short, as many buffers go in as it allows: the buffer estimate is low by a few ps, and the
   # margin is not all needed (r16: egress_ready into u_part0 missed by 8.2 ps with room for one buffer, not two).
   set count [expr { max(1, int(ceil($need / $::env(ECO_BUFFER_PS)))) }]

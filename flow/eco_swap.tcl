@@ -64,7 +64,7 @@ proc worst_slack_ps { pin side } {
 # stopped the session in r14).
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set setup_margin $::env(ECO_SETUP_MARGIN)
-set log [open $reports/5_3_eco_swaps.rpt w]
+set log [open $reports/[file tail $stem]_swaps.rpt w]
 set swaps_file [open $swap_list w]
 set swaps [dict create setup 0 hold 0]
 foreach {check side other direction margin other_margin} [list setup max min faster $setup_margin $hold_margin \

@@ -370,7 +370,7 @@ top_eco_env = $(top_env) INPUT_DB=$(TOP_DIR)/5_2_route.odb OUTPUT_DB=$(TOP_DIR)/
 eco_session = $(call logged,$(top_eco_env) ECO_STEP=$(1) ECO_MODE=$(2) ECO_CORNER=$(3) \
   SDC=constraints/tfe_engine_$(2).sdc CORNER_LIBS="$(call eco_corner_libs,$(3))" \
   CORNER_BLOCK_LIBS=$(PART_DIR)/tfe_partition_$(3).lib $(openroad_tcl) $(FLOW_DIR)/eco_hold.tcl,$(TOP_DIR)/logs/5_3_eco_$(1)_$(2)_$(3).log)
-top-eco: $(TOP_DIR)/5_3_eco.odb
+top-eco: $(TOP_DIR)/5_4_swap.odb
 
 $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_2_route.odb $(FLOW_DIR)/eco_hold.tcl $(FLOW_DIR)/via_keepout.tcl
 	rm -f $(TOP_DIR)/5_3_eco.hold $(TOP_DIR)/5_3_eco.room
@@ -381,7 +381,18 @@ $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_2_route.odb $(FLOW_DIR)/eco_hold.tcl $(FLOW
 	$(call logged,$(top_eco_env) ECO_STEP=apply $(openroad_tcl) $(FLOW_DIR)/eco_hold.tcl,$(TOP_DIR)/logs/5_3_eco_apply.log)
 	grep -h "hold endpoints" $(TOP_DIR)/logs/5_3_eco_find_*.log; cat $(TOP_DIR)/reports/5_3_eco_hold.rpt
 
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_3_eco.odb $(FLOW_DIR)/final.tcl
+# Threshold swaps after the hold ECO, as in the partition
+# Spine paths between the south and north pairs see the trunk's routed imbalance: r16 read -32.9 ps at SS after
+# detailed route, from u_core_reset in pair 0 to cfg_overflow_clear in pair 2, against +7.1 ps at global route.
+$(TOP_DIR)/5_4_swap.odb: $(TOP_DIR)/5_3_eco.odb $(FLOW_DIR)/eco_swap.tcl
+	$(call logged,$(top_repair_env) INPUT_DB=$< OUTPUT_DB=$@ SWAP_LIST=$(@D)/5_4_swap.swaps \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  $(openroad_tcl) $(FLOW_DIR)/eco_swap.tcl,$(@D)/logs/5_4_swap.log)
+	$(call logged,$(top_env) INPUT_DB=$< OUTPUT_DB=$@ SWAP_LIST=$(@D)/5_4_swap.swaps APPLY_SWAPS=1 \
+	  $(openroad_tcl) $(FLOW_DIR)/eco_swap.tcl,$(@D)/logs/5_4_swap_apply.log)
+	cat $(@D)/reports/5_4_swap_swaps.rpt
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_4_swap.odb $(FLOW_DIR)/final.tcl
 	$(call logged,$(top_env) INPUT_DB=$< OUTPUT_DB=$@ \
 	  $(openroad_tcl) $(FLOW_DIR)/final.tcl,$(@D)/logs/6_final.log)
 
