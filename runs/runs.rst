@@ -199,6 +199,36 @@ Clocks are ideal until a run says otherwise. Areas are standard-cell area withou
      - 0
      - 6 markers
      - 285,867 die
+   * - r16
+     - partition, 1b67b84
+     - GDS, signoff
+     - 29,130 routed (5,159)
+     - +6.1
+     - 0
+     - +2.0 (FF)
+     - 0
+     - clean
+     - 4,367
+   * - r16
+     - engine, 6cb1a8a
+     - GDS, signoff
+     - not read (1,795)
+     - -31.5
+     - -72.4
+     - +0.9 (FF)
+     - 0
+     - clean
+     - 285,867 die
+   * - r17
+     - engine, b6192d7
+     - GDS, signoff
+     - 11,086 routed (1,795)
+     - +5.9
+     - 0
+     - +0.9 (FF)
+     - 0
+     - clean
+     - 285,867 die
 
 Hold before the clock tree is only indicative: the tree and hold repair come in the next stage.
 
@@ -765,3 +795,120 @@ the chain map (``make chain-map``) agrees with it. ``make bist-map``, ``make han
 bar takes no pending row). The engine's first run was stopped by the machine's memory limit after eight checks had passed, while
 the own checks ran beside it. Run again alone (``-j 12``, 30 minutes), it reads SIGNOFF FAIL, 26 passed, failed drc,
 slack, clocks and levels, the same misses as the ordinary run.
+
+r16: keep-outs at the clock gates, split spine gates, the top's hold ECO
+-----------------------------------------------------------------------
+
+r16 started from a clean checkout of 1b67b84 with an empty build folder, at 8 threads, and pulled 6cb1a8a (the
+ECO's endpoint lookup) before the engine reached its ECO. The partition came out the same as r15 up to global route
+(same slack and hold figures at every corner, since the flow repeats exactly at a fixed thread count) and then
+differed in three ways:
+
+- The V1.S.2 markers of r15 were not between abutting gates. Each was the router's own V1 on an M1 part of a clock
+  gate's CLK pin, 10 or 4 nm beside and 18 nm above the cell's own V1 (about 20.6 nm corner to corner, against
+  23 nm). The rule is not in the technology LEF. A scan of every V1 in r15's GDS found 3 such pairs in the partition
+  (2 of them in sign-off's windows) and 25 in the engine (24 in the partitions, 1 in the spine). ``detail_route.tcl``
+  now keeps the router 23 nm away from every V1 of a clock gate while it runs (3,553 keep-outs in the partition),
+  so these pins are reached on M2. The same scan finds 0 pairs in r16 at both levels.
+- The swap ECO read slack in ps and multiplied it by 1e12, so its margins of 8 ps (hold) and 5 ps (setup) were 0 in
+  r14 and r15. With the margins in force it made 12 swaps for setup and 5 for hold, and setup at SS rose from +0.2
+  to +6.1 ps.
+- At the top, clock gates whose registers spread wider than 25 um get a buffer per group (``CTS_TOP_GATE_SPAN``),
+  since the spine's clock nets climb to M6 and M7 at every sink and a hash row's gate with 16 registers over 56 um
+  read 84.5 ps of clock slew at TT in r15.
+
+The engine's routed database then goes through a hold ECO (``flow/eco_hold.tcl``) that times it as sign-off does,
+one session for each mode and corner with the flow's extraction, and puts delay buffers (BUFx2, RVT) ahead of every
+endpoint under 5 ps of hold slack where the SS setup slack of all three modes leaves room. On r15's routed engine
+the flow's own one-corner report at FF read -8.6 ps and 86.3 ps of total, exactly sign-off's figures, while the
+three-corner repair had read +11.4 ps.
+
+Sign-off (``--record``)::
+
+   tfe_partition  SIGNOFF PASS, 28 passed
+                  setup +6.1 ps at SS, hold +2.0 ps at FF, port skew 32.5 ps, clock slew 38.7 ps at TT,
+                  IR drop 0.63%, 116.4 mW, drc 0 markers (63 of 315 windows)
+   tfe_engine     SIGNOFF FAIL, 28 passed; failed: slack          (r16, first ECO)
+                  setup/func/SS -31.5 ps, u_core_reset.stage2 to cfg_overflow_clear[6]; 9 endpoints
+                  hold +0.9 ps at FF (was -8.6 ps), clock slew 50.8 ps at TT (was 84.5 ps), drc 0, levels pass
+
+``signoff run --release`` on the partition: SIGNOFF PASS, 29 passed.
+
+The engine's hold ECO put 217 buffers on 159 endpoints and left two, ``u_part0/egress_ready`` and
+``u_part1/egress_ready`` (-8.2 ps and -7.8 ps at FF in shift mode in the flow's session), because two buffers would
+not fit in their 62.6 ps of setup room. Sign-off's shift mode did not show them. The setup miss came from routing,
+not from the ECO: the routed engine read -32.9 ps at SS before the ECO, against +7.1 ps at global route. The path
+runs from a register of pair 0 to one of pair 2, and the routed trunk's south branch arrives about 40 ps later than
+the north branch (the branch input's wire took 40.6 ps with a slew of 129 ps, against 23.8 ps on the north side),
+where the tree stage's estimate had the taps within 2.3 ps.
+
+r17: the engine's hold ECO and threshold swaps again
+----------------------------------------------------
+
+r17 rebuilt the engine from its hold ECO on, at b6192d7, on r16's partition and on r16's engine up to detailed
+route (the stages before the ECO are the same files at both commits). Two changes:
+
+- The hold ECO gives an endpoint as many buffers as its setup room allows, so ``u_part0/egress_ready`` and
+  ``u_part1/egress_ready`` got one buffer each (219 buffers on 161 endpoints).
+- A threshold-swap stage follows the ECO at the top, as in the partition (``5_4_swap.odb``). It made 28 swaps for
+  setup and none for hold, and took the flow's SS report from -31.5 ps to +5.9 ps.
+
+Sign-off in every mode (``--record``)::
+
+   tfe_engine     SIGNOFF PASS, 29 passed
+                  setup +5.9 ps at SS (u_directory.syndrome[1] to tick_index[0]), hold +0.9 ps at FF and
+                  +18.8 ps at TT (feed inputs), clock slew 50.8 ps at TT, port skew 17.6 ps, IR drop 1.64%,
+                  950.5 mW, drc 0 markers (588 of 2940 windows), levels: the partition's run says PASS
+
+The scan of every V1 in the engine's GDS (r16, the same trunk and cells as r17 but for the ECO) finds no pair under
+23 nm, against 25 in r15.
+
+``make own-checks`` on r16's partition and r17's engine:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Check
+     - Limit
+     - r15
+     - r17
+   * - Clock insertion at SS and FF
+     - 600 ps
+     - 559.3 ps, 433.2 ps
+     - 587.8 ps, 456.2 ps
+   * - Clock skew at SS
+     - 100 ps
+     - 98.3 ps
+     - 112.4 ps (missed)
+   * - Clock skew at FF
+     - 100 ps
+     - 104.6 ps (missed)
+     - 107.8 ps (missed)
+   * - Taps at SS, south pairs and north pairs
+     - (none)
+     - 275.0 to 278.3 ps, 254.6 to 259.5 ps
+     - 297.5 to 304.0 ps, 269.0 to 271.2 ps
+   * - Flat setup at SS, func and bist
+     - 0 ps
+     - -18.5 ps
+     - -0.9 ps (missed), ``egress_ready`` into ``u_part4``'s ``egress_data[67]``
+   * - Flat hold at FF, func and shift
+     - 0 ps
+     - +1.1 ps, +10.0 ps
+     - +2.0 ps, +1.2 ps
+   * - SRAM-path setup at SS, partition and directory
+     - 47 ps
+     - +89.1 ps, +98.4 ps
+     - +89.1 ps, +90.2 ps
+   * - SLVT share
+     - 32%
+     - 3.1%
+     - 3.2%
+
+The skew regressed because the trunk's two branches came apart in routing. The tree stage estimated the four taps
+within 3.6 ps (251.8 to 255.4 ps), but the routed south pairs reach their partitions 26 to 35 ps after the north
+pairs, against about 20 ps in r15. The spine's gated trees now hold 100 leaf buffers on M6 and M7 against 46 in r15,
+and the trunk shares those layers, which is the likely cause; it was not confirmed from the routed wires. The
+partition's own spread (206.4 to 281.3 ps at SS) is unchanged, so the skew target needs either both branches
+balanced on the routed wires or a partition tree with less spread. Neither was built.
