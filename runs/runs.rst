@@ -797,7 +797,7 @@ the own checks ran beside it. Run again alone (``-j 12``, 30 minutes), it reads 
 slack, clocks and levels, the same misses as the ordinary run.
 
 r16: keep-outs at the clock gates, split spine gates, the top's hold ECO
------------------------------------------------------------------------
+------------------------------------------------------------------------
 
 r16 started from a clean checkout of 1b67b84 with an empty build folder, at 8 threads, and pulled 6cb1a8a (the
 ECO's endpoint lookup) before the engine reached its ECO. The partition came out the same as r15 up to global route
@@ -912,3 +912,23 @@ pairs, against about 20 ps in r15. The spine's gated trees now hold 100 leaf buf
 and the trunk shares those layers, which is the likely cause; it was not confirmed from the routed wires. The
 partition's own spread (206.4 to 281.3 ps at SS) is unchanged, so the skew target needs either both branches
 balanced on the routed wires or a partition tree with less spread. Neither was built.
+
+``signoff run --release`` (no pending row taken): the partition reads SIGNOFF PASS with 29 checks (r16's
+databases) and the engine SIGNOFF PASS with 30 checks (r17's, ``-j 6``, about 55 minutes beside other runs).
+``make handoff`` and ``make handoff-check`` on r17: 28 items pass. ``make chain-map`` and ``make bist-map``
+regenerated both maps from the r16 partition and the r17 engine.
+
+r18: the final flow from an empty build folder
+----------------------------------------------
+
+r18 built both levels from a clean checkout of b6192d7 (the flow of r17) with an empty build folder at 8 threads
+(``make views``, 86 minutes beside r17's release run and CI). The partition came out bit for bit as r16's: its DEF,
+netlist, LEF and Liberty views at every corner are identical. The engine's stages are identical through the scan
+reorder after the tree (``4_2_scan.odb``), but the repair after the tree (``4_cts``) wrote a different database in
+r18, although its inputs, its summary report and the thread count were the same, and from global route on the two
+builds differ (global route at SS read +13.7 ps in r18 and +7.1 ps in r16). The timing repair at 8 threads is
+therefore not repeatable at the top in this version of the tools, and r18's engine is not r17's. Its hold ECO put 136
+buffers on 124 endpoints and the swaps made 20, and the flow's one-corner reports read setup +5.6 ps at SS and hold
++2.6 ps at FF in func (r17: +5.9 ps and +0.9 ps).
+
+Sign-off runs on r18's databases were started once it ended; their verdicts are not part of this record.

@@ -7,14 +7,14 @@ each of 2,048 instruments and a first-pending list per client, and drains up to 
 egress port, so a slow client sees fewer updates but never a stale one. The engine carries memory BIST on all 106
 SRAMs and full scan in 100 chains.
 
-![Routed engine: spine in the middle, four pairs of partitions, feed and test pins at the south end](runs/r15_engine_route.png)
+![Routed engine: spine in the middle, four pairs of partitions, feed and test pins at the south end](runs/r17_engine_route.png)
 
-**Release 1.0. Neither level is signed off.** Both levels are routed to GDS in r15 and have been through `signoff
-run` in every mode. The partition's verdict is SIGNOFF OPEN: every check passes but the deck, which finds two V1
-spacing markers between abutting clock gates. The engine's verdict is SIGNOFF FAIL on that rule (six markers), hold
-at FF on its feed inputs (-8.6 ps), the clock slew limit at TT on part of the spine's tree, and the levels check,
-which follows the partition's open verdict. Every open item stands in `signoff/pending`, and the release notes in `doc/`
-lists them with the misses of the project's own checks.
+**Release 1.0. Both levels are signed off.** `signoff run` in every mode reads SIGNOFF PASS at `tfe_partition`
+(r16, 28 checks) and at `tfe_engine` (r17, 29 checks, the levels check among them), and `signoff run --release`
+reads SIGNOFF PASS at both levels (29 checks at the partition, 30 at the engine). The project's own checks still
+miss three targets: clock skew (112.4 ps at SS and 107.8 ps at FF against 100 ps), flat setup at SS (-0.9 ps) and
+the port budgets (15 of 42 entries fit). They stand in `signoff/pending`, and the release notes in `doc/` give
+each one's best figure and cause.
 
 **RTL freeze** is declared at commit 45cd351: the RTL under `rtl/` has not changed since, and after freeze an RTL
 change needs a reason from a report, a review or a failing test.
@@ -23,7 +23,7 @@ change needs a reason from a report, a review or a failing test.
 counted as its scan twin, plus the SRAM macros, over the core. The floorplan script sizes the partition's core from
 it at 52%, which gives a core of 198.828 x 142.020 um and an outline of 200.988 x 144.180 um (28,978 um2, within the
 area goal of 29,530 um2). The engine is 2 x (1.08 + 8.1 + 200.988) + 60 um wide at the site grid, 480.384 x 595.080 um
-(285,868 um2, within 290,400 um2). `scripts/check_utilization.py` reads 51.8% on the r15 partition. The outline
+(285,868 um2, within 290,400 um2). `scripts/check_utilization.py` reads 51.8% on the r16 partition. The outline
 of 204.768 x 144.180 um that the README gave at freeze came from the placed cell area of r11 (53.0% placed), not from
 this definition, and is not built; the locked area goals keep its size as the bound.
 
@@ -34,24 +34,25 @@ typical-only SRAM views with a 10% derate, so they are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, partition routed, SS | 943 ps | setup +0.2 ps | signoff, r15 |
-| Hold, partition routed, FF | 0 ps | +2.0 ps | signoff, r15 |
-| Core clock, engine routed, SS | 943 ps | setup +2.5 ps; flat -18.5 ps (missed) | signoff r15; scripts/check_timing.py, r15 |
-| Hold, engine, every mode | 0 ps | hold -8.6 ps at FF on the feed inputs (missed); flat +1.1 ps (func, FF) | signoff r15; scripts/check_timing.py, r15 |
-| Feed throughput | 2.0 cycles per message | 2.0 | bench workload, signoff r15 |
-| Drain peak | 1 update per cycle per partition | 1.0 | bench drain_peak, signoff r15 |
-| BIST run, all 106 macros | 24,000 cycles | 20,632 (START to done) | bench bist, signoff r15 |
-| Latency, feed beat to slot write in u_part7 | 11 cycles | 8 | scripts/check_latency.sh, r15 |
-| Functional SRAM-path setup slack, SS | 47 ps | +89.1 ps into partition macros, +98.4 ps into the directory | scripts/check_timing.py, r15 |
-| Utilization per partition | 52% at RTL freeze | 51.8% as the specification defines it, 54.8% routed | scripts/check_utilization.py and signoff, r15 |
-| Scan chains within 10% | 12 per partition, 4 at the top | 429 to 449 flops (4.7%) | scripts/check_chains.py, r15 |
-| SLVT share | 32% | 3.1% of all cells (partition 3.2%, spine 2.2%) | scripts/check_timing.py, r15 |
-| Clock insertion and skew | 600 ps, 100 ps | SS 559.3 ps and 98.3 ps; FF 433.2 ps and 104.6 ps (skew missed) | scripts/check_timing.py, r15 |
-| Port skew, engine | 47 ps at SS | 35.4 ps | signoff clocks, r15 |
-| Coverage | 90% lines and branches | 98.1% and 98.0% partition; 99.0% and 98.5% top | signoff coverage, r15 |
-| Mutants | 85% all, 70% control | partition 96.7% and 95.0%, engine 93.3% and 90.0% (sign-off's samples) | signoff mutants, r15 |
-| IR drop | 0.75% partition, 2.25% top | partition 0.63%; top 1.64% (11.5 mV) | signoff, r15 |
-| DRC and LVS | clean | partition 2 DRC markers (V1.S.2), LVS clean; engine 6 DRC markers (V1.S.2), LVS clean | signoff, r15 |
+| Core clock, partition routed, SS | 943 ps | setup +6.1 ps | signoff, r16 |
+| Hold, partition routed, FF | 0 ps | +2.0 ps | signoff, r16 |
+| Core clock, engine routed, SS | 943 ps | setup +5.9 ps; flat -0.9 ps (missed) | signoff r17; scripts/check_timing.py, r17 |
+| Hold, engine, every mode | 0 ps | +0.9 ps at FF on the feed inputs; flat +2.0 ps (func, FF), +1.2 ps (shift, FF) | signoff r17; scripts/check_timing.py, r17 |
+| Feed throughput | 2.0 cycles per message | 2.0 | bench workload, signoff r17 |
+| Drain peak | 1 update per cycle per partition | 1.0 | bench drain_peak, signoff r17 |
+| BIST run, all 106 macros | 24,000 cycles | 20,632 (START to done) | bench bist, signoff r17 |
+| Latency, feed beat to slot write in u_part7 | 11 cycles | 8 | scripts/check_latency.sh, r17 |
+| Functional SRAM-path setup slack, SS | 47 ps | +89.1 ps into partition macros, +90.2 ps into the directory | scripts/check_timing.py, r17 |
+| Utilization per partition | 52% at RTL freeze | 51.8% as the specification defines it, 54.3% routed | scripts/check_utilization.py, r16 |
+| Scan chains within 10% | 12 per partition, 4 at the top | 429 to 449 flops (4.7%) | scripts/check_chains.py, r17 |
+| SLVT share | 32% | 3.2% of all cells (partition 3.2%, spine 3.0%) | scripts/check_timing.py, r17 |
+| Clock insertion and skew | 600 ps, 100 ps | SS 587.8 ps and 112.4 ps; FF 456.2 ps and 107.8 ps (skew missed) | scripts/check_timing.py, r17 |
+| Clock slew at TT | 60 ps | partition 38.7 ps, engine 50.8 ps | signoff clocks, r16 and r17 |
+| Port skew, engine | 47 ps at SS | 17.6 ps | signoff clocks, r17 |
+| Coverage | 90% lines and branches | 98.1% and 98.0% partition; 99.0% and 98.5% top | signoff coverage, r16 and r17 |
+| Mutants | 85% all, 70% control | partition 96.7% and 95.0%, engine 93.3% and 90.0% (sign-off's samples) | signoff mutants, r16 and r17 |
+| IR drop | 0.75% partition, 2.25% top | partition 0.63%; top 1.64% (11.5 mV) | signoff, r16 and r17 |
+| DRC and LVS | clean | clean at both levels (the deck's sampled windows) | signoff, r16 and r17 |
 
 ## Building and testing
 
@@ -94,36 +95,34 @@ run --early` at both levels, and `scripts/check_floorplan.py`. Other targets:
 
 ## Status
 
-Figures come from r15 (see `runs/runs.rst`), built at 8 threads from a clean checkout; the engine's layout comes from
-commit a88a372, and the partition's from 8c90861 with the later changes of its scripts leaving its result as it was.
+Figures come from r16 and r17 (see `runs/runs.rst`), built at 8 threads. r16 started from a clean checkout with an
+empty build folder and built both levels; its partition is the released one. r17 rebuilt the engine from its hold
+ECO on, at commit b6192d7, on r16's stages before it. A build of that flow from an empty folder (r18) reproduced
+the partition bit for bit. The engine's repair after the tree did not repeat at 8 threads, so r18's engine differs
+from r17's (the run record gives its figures).
 
-Closed in r15: the specification and interface description, the Murphi models, the full RTL at 16 clients, the
-testbench with its runs, coverage and mutants in CI, constraints for every mode at both levels, and at the partition
-every sign-off check but the deck: bench, equivalence, gate-level simulation, crossings, constraints, clocks and port
-skew, electrical, setup and hold in every mode, power, IR drop, LVS, routing and mutants. At the engine, setup at SS,
-bench, equivalence, gate-level simulation, crossings, constraints, port skew, electrical, power, IR drop, LVS,
-routing, mutants and the area goals pass. The designed clock tree brings insertion from 742.5 ps (r13) to 559.3 ps
-at SS and skew from 125.5 ps to 98.3 ps, and hold buffers in the partition from 9,582 to 2,403.
+Closed: the specification and interface description, the Murphi models, the full RTL at 16 clients, the testbench
+with its runs, coverage and mutants in CI, constraints for every mode at both levels, and every check of `signoff
+run` at both levels in every mode: bench, equivalence, gate-level simulation, crossings, constraints, clocks and port
+skew, clock slew, electrical, setup and hold, power, IR drop, the deck, LVS, routing, mutants, the area goals and, at
+the engine, the levels check. The closing steps of r16 and r17 were V1 keep-outs at the clock gates while routing
+(the deck's corner rule for V1 is not in the technology LEF), split spine gates for the clock slew, a hold ECO at the
+engine that times every mode and corner as sign-off does, and threshold swaps after it.
 
-The project's own checks on r15 (`make own-checks`): chains, scan shift (after the clock gate model fix of 1ba4777),
-reset X, latency, SRAM-path margin, SLVT share, utilization, the reset-bypass proof, the BIST injection and clock
-insertion at SS and FF pass. Clock skew at FF (104.6 ps), flat setup at SS in func and bist (-18.5 ps) and 25 of the
-42 port-budget entries miss.
+The project's own checks on r16 and r17 (`make own-checks`): chains, scan shift, reset X, latency, SRAM-path margin,
+SLVT share, utilization, the reset-bypass proof, the BIST injection, clock insertion at SS and FF, and flat hold and
+shift timing pass. Clock skew, flat setup at SS and the port budgets miss.
 
 Open, with their figures in `signoff/pending` and the release notes:
 
-- deck: V1.S.2 markers between abutting ICGx8DC clock gates, 2 in the partition's sampled windows and 6 in the
-  engine's; the gate cell wants padding at placement
-- engine hold at FF, -8.6 ps at 51 endpoints from the feed inputs, and clock slew at TT, 84.5 ps against 60 ps at 37
-  of the spine's clock pins
-- flat setup at SS, -18.5 ps from `egress_ready[6]` into partition 6: the partition's timing model leaves out the
-  timing derate inside the partition and the port delays' reference register differs between the hierarchical and
-  the flat netlist (r14 splits 51.6 ps into 29.0 and 22.6 ps); neither is corrected
-- clock skew at FF, 104.6 ps, from the spine's delay lines of BUFx4 (L) against the partitions' SLVT trees
-- port budgets: the hand-set budgets do not hold in the eight placements (`make check-port-budgets`, 25 of 42
+- clock skew, 112.4 ps at SS and 107.8 ps at FF against 100 ps: the partition's own spread is 74.9 ps, and the
+  routed trunk brings the south pairs 26 to 35 ps after the north pairs, where the tree stage had them within 4 ps
+  (r15 read 98.3 ps at SS and 104.6 ps at FF)
+- flat setup at SS, -0.9 ps from `egress_ready` into partition 4 (r15: -18.5 ps): the partition's timing model
+  leaves out the timing derate inside the partition and the port delays' reference register differs between the
+  hierarchical and the flat netlist (r14 splits 51.6 ps into 29.0 and 22.6 ps); neither is corrected
+- port budgets: the hand-set budgets do not hold in the eight placements (`make check-port-budgets`, 27 of 42
   entries), and the partition is not yet rebuilt to budgets derived from them
-- r15 kept the partition's stages across three fixes of the engine's tree, so a build of the final commit from
-  an empty folder has not been run
 
 CLIENTS stays 16: the partition maps to 23,775 cells at 16 clients (the estimate is 24,000). Generic synthesis
 gives 21,965 cells at 12 clients, 26,556 at 16 and 33,842 at 20, so 16 is the nearest setting. The top holds 7,258
