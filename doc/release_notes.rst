@@ -101,8 +101,9 @@ Each target below was attempted and missed, with its best figure and what limits
      - 51.6 ps apart on the worst boundary path (r14)
      - Explained (29.0 ps reference register, 22.6 ps derate missing from the view), not corrected
    * - Reproduction of the figures from an empty build folder at the final commit
-     - r18: the partition is reproduced bit for bit; the engine is not, since its repair after the tree does
-       not repeat at 8 threads
+     - r18: the partition is reproduced bit for bit and signs off; the engine is not reproduced exactly, since
+       its repair after the tree does not repeat at 8 threads, and passes every sign-off check (setup +5.6 ps,
+       hold +2.6 ps), levels and power in a second run
      - r17 rebuilt only the engine's last stages on r16. r18 rebuilt everything at b6192d7, and its engine differs
        from r17's from the repair after the tree on
 

@@ -931,4 +931,13 @@ therefore not repeatable at the top in this version of the tools, and r18's engi
 buffers on 124 endpoints and the swaps made 20, and the flow's one-corner reports read setup +5.6 ps at SS and hold
 +2.6 ps at FF in func (r17: +5.9 ps and +0.9 ps).
 
-Sign-off runs on r18's databases were started once it ended; their verdicts are not part of this record.
+Sign-off on r18's databases, both levels side by side (``-j 4`` and ``-j 10``, without ``--record``)::
+
+   tfe_partition  SIGNOFF PASS, 29 passed (the same figures as r16)
+   tfe_engine     SIGNOFF FAIL, 28 passed; failed: levels, record
+                  setup +5.6 ps at SS, hold +2.6 ps at FF, drc 0, clocks pass
+
+The engine's two failures came from running the levels side by side: its levels and power checks ran before the
+partition's run had judged the new GDS, so levels found no run and power counted no partition (19.5 mW, which the
+record check then failed against 950.4 mW). ``signoff run --only levels,power`` afterwards, with its own folder,
+passed both (950.5 mW). r18's engine therefore passes every check, but not in one run.

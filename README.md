@@ -99,7 +99,8 @@ Figures come from r16 and r17 (see `runs/runs.rst`), built at 8 threads. r16 sta
 empty build folder and built both levels; its partition is the released one. r17 rebuilt the engine from its hold
 ECO on, at commit b6192d7, on r16's stages before it. A build of that flow from an empty folder (r18) reproduced
 the partition bit for bit. The engine's repair after the tree did not repeat at 8 threads, so r18's engine differs
-from r17's (the run record gives its figures).
+from r17's, and its sign-off passes every check, levels and power in a second run (the run record gives its
+figures).
 
 Closed: the specification and interface description, the Murphi models, the full RTL at 16 clients, the testbench
 with its runs, coverage and mutants in CI, constraints for every mode at both levels, and every check of `signoff
