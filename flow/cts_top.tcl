@@ -61,13 +61,22 @@ foreach iterm $sinks {
 # distance and the same number of stages from the port. Spans of 75 um took 41 ps a stage at SS in r13, most of it
 # the buffer's own delay, so the spans are twice as long. The first buffer sits at the port, whose driver would
 # otherwise bring a 200 ps slew to the first span's end.
+# The rising trunk runs CLOCK_TRUNK_OFFSET um west of the centre line, which the south branch runs back down. On one
+# line the router laid them side by side, and their coupling, which the timer counts as grounded capacitance, made
+# the south branch's wires slower than the north's: in r17 the south taps arrived 26 to 35 ps after the north ones
+# at SS, where the tree stage had them within 3.6 ps (the north half has no rising trunk beside it). South of the
+# directory SRAMs' top edge the spine's channel between them is 12 um wide, which bounds the offset. The rising
+# spans then join their buffers straight, and the centre's net runs from its stub down the centre line. The branch
+# buffers sit the offset nearer the centre, so the centre's net, stub included, is no longer than in r17: the tree
+# builder's wire repair takes a span about 5 um longer as too long.
 set trunk_master $::env(CLOCK_TRUNK_BUFFER)
 set span $::env(CLOCK_TRUNK_SPAN)
-set net [place_clock_buffer trunk_0 $trunk_master $port_x [expr { $port_y + 3.0 }] $clock_net]
+set rise_x [expr { $centre_x - $::env(CLOCK_TRUNK_OFFSET) }]
+set net [place_clock_buffer trunk_0 $trunk_master $rise_x [expr { $port_y + 3.0 }] $clock_net]
 set stages [expr { int(ceil(($centre_y - $port_y) / $span)) }]
 for { set stage 1 } { $stage <= $stages } { incr stage } {
   set y [expr { $port_y + ($centre_y - $port_y) * $stage / $stages }]
-  set net [place_clock_buffer trunk_$stage $trunk_master $centre_x $y $net]
+  set net [place_clock_buffer trunk_$stage $trunk_master $rise_x $y $net]
 }
 set centre $net
 set branches [dict create]
@@ -78,7 +87,8 @@ foreach {side y} [list south $south_y north $north_y] {
     set input [place_clock_buffer ${side}_repeater_$stage $trunk_master $centre_x \
                  [expr { $centre_y + ($y - $centre_y) * $stage / ($repeaters + 1) }] $input]
   }
-  dict set branches $side [place_clock_buffer ${side}_branch $trunk_master $centre_x $y $input]
+  set branch_y [expr { $y + ($y < $centre_y ? 1 : -1) * $::env(CLOCK_TRUNK_OFFSET) }]
+  dict set branches $side [place_clock_buffer ${side}_branch $trunk_master $centre_x $branch_y $input]
 }
 set taps {}
 for { set pair 0 } { $pair < 4 } { incr pair } {
@@ -87,6 +97,20 @@ for { set pair 0 } { $pair < 4 } { incr pair } {
   [dict get $partition_pins [expr { 2 * $pair }]] connect $tap
   [dict get $partition_pins [expr { 2 * $pair + 1 }]] connect $tap
   lappend taps $tap
+}
+
+# The trunk is final as placed, so the tree builder's wire repair and the later repairs leave it alone. Set only
+# after the tree in r17, it got no repeater there by chance; with the rising trunk offset, the builder put a
+# BUFx12f into a rising span and another at the centre, which made the north taps 25 ps later than the south.
+# The tap nets follow once the spine's trees and delay lines hang on them, since the database connects nothing to a
+# net that is not to be touched.
+proc trunk_nets { pattern } {
+  return [lmap net [[ord::get_db_block] getNets] {
+    expr { [regexp "^clknet_($pattern)\$" [$net getName]] ? $net : [continue] }
+  }]
+}
+foreach net [concat [list $clock_net] [trunk_nets {trunk_\d+|(south|north)_(repeater_\d+|branch)}]] {
+  set_dont_touch [get_nets [$net getName]]
 }
 
 # Spine sinks by pair
@@ -227,11 +251,7 @@ for { set pair 0 } { $pair < 4 } { incr pair } {
 close $report
 puts [exec cat $reports/4_1_tree_trunk.rpt]
 
-# The trunk is final as placed, so the repairs leave it alone.
-set trunk_nets [concat [list $clock_net] [lmap net [$block getNets] {
-  expr { [regexp {^clknet_(trunk_\d+|(south|north)_(repeater_\d+|branch)|tap_\d)$} [$net getName]] ? $net : [continue] }
-}]]
-foreach net $trunk_nets {
+foreach net [trunk_nets {tap_\d}] {
   set_dont_touch [get_nets [$net getName]]
 }
 
