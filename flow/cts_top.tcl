@@ -109,6 +109,17 @@ proc trunk_nets { pattern } {
     expr { [regexp "^clknet_($pattern)\$" [$net getName]] ? $net : [continue] }
   }]
 }
+
+# Spacing rule on the trunk
+# With the rising trunk moved aside, the r19 routing laid signal wires beside the south branch in the directory
+# SRAMs' channel: 19.4 fF of its 32.6 fF was coupling to two data nets, against 0.5 fF on the north branch, and the
+# south taps still came 28 ps after the north ones at SS. Wider spacing keeps neighbours a track or more away; five
+# times the spacing on M6 and M7 overflowed global routing on M7 (123 gcell overflows), three times is set.
+# The width stays, since the kit allows no double width on M6 and M7 (their width table jumps from 32 to 160 nm).
+create_ndr -name clock_trunk -spacing $::env(CLOCK_TRUNK_SPACING)
+foreach net [concat [list $clock_net] [trunk_nets {trunk_\d+|(south|north)_(repeater_\d+|branch)|tap_\d}]] {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
 foreach net [concat [list $clock_net] [trunk_nets {trunk_\d+|(south|north)_(repeater_\d+|branch)}]] {
   set_dont_touch [get_nets [$net getName]]
 }

@@ -328,12 +328,14 @@ top-reports: $(foreach s,3_place 6_final,$(foreach c,slow fast,$(TOP_DIR)/report
 CLOCK_TRUNK_BUFFER := BUFx16f_ASAP7_75t_SL
 CLOCK_TRUNK_SPAN := 150
 CLOCK_TRUNK_OFFSET := 4
+# Spacing of the trunk's non-default rule: a multiple of each layer's minimum spacing
+CLOCK_TRUNK_SPACING := M2:M5 *2 M6:M7 *3
 top_repair_env = $(top_env) CORNERS="$(REPAIR_CORNERS)"
 
 $(TOP_DIR)/4_1_tree.odb: $(TOP_DIR)/3_place.odb $(FLOW_DIR)/cts_top.tcl $(FLOW_DIR)/clock_tree.tcl \
     $(PART_DIR)/tfe_partition_insertion.txt $(PART_DIR)/tfe_partition_slow.lib
 	$(call logged,$(top_env) INPUT_DB=$< OUTPUT_DB=$@ BLOCK_INSERTION=$(PART_DIR)/tfe_partition_insertion.txt \
-	  CLOCK_TRUNK_BUFFER=$(CLOCK_TRUNK_BUFFER) CLOCK_TRUNK_SPAN=$(CLOCK_TRUNK_SPAN) CLOCK_TRUNK_OFFSET=$(CLOCK_TRUNK_OFFSET) \
+	  CLOCK_TRUNK_BUFFER=$(CLOCK_TRUNK_BUFFER) CLOCK_TRUNK_SPAN=$(CLOCK_TRUNK_SPAN) CLOCK_TRUNK_OFFSET=$(CLOCK_TRUNK_OFFSET) CLOCK_TRUNK_SPACING="$(CLOCK_TRUNK_SPACING)" \
 	  $(openroad_tcl) $(FLOW_DIR)/cts_top.tcl,$(@D)/logs/4_1_tree.log)
 	cat $(@D)/reports/4_1_tree_trunk.rpt
 	$(call clock_picture,$(@D))
