@@ -5,7 +5,11 @@
 # sign-off finds them, in one session for each mode and corner on extracted wires, and each endpoint gets delay
 # buffers ahead of its pin where the SS setup slack of every mode leaves room.
 #
-# ECO_STEP selects the session: extract, find (one mode and corner), room (one mode at SS) or apply.
+# ECO_STEP selects the session: extract, find (one mode and corner), room (one mode at SS), slew or apply.
+#
+# The same round mends cell input pins whose slew at SS exceeds ECO_SLEW_LIMIT ps on the extracted wires: each such
+# net gets an ECO_SLEW_BUFFER at its driver, which then drives the net's loads. In r20 a partition's scan output
+# drove 29 fF over 133 um to a repair buffer, whose input read 369.9 ps against sign-off's 320 ps.
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/views.tcl
 set stem [file rootname $::env(OUTPUT_DB)]
@@ -54,6 +58,35 @@ if { $step eq "find" } {
   }
   close $file
   puts "hold endpoints under $::env(ECO_HOLD_MARGIN) ps in $::env(ECO_MODE) at $::env(ECO_CORNER): $count"
+  exit
+}
+
+# Slew misses at cell input pins, at SS
+# Pins of the partitions and ports are left out: the partition's timing view has no slew limit on its pins, and
+# a buffer at such a pin would only move the long wire's slew onto a cell.
+if { $step eq "slew" } {
+  load_timing
+  set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
+  report_check_types -max_slew -violators -digits 1 > $stem.slew.rpt
+  set text [exec cat $stem.slew.rpt]
+  set file [open $stem.slew w]
+  set count 0
+  foreach line [split $text "\n"] {
+    if { ![string match "*VIOLATED*" $line] } {
+      continue
+    }
+    if { ![regexp {^(\S+)\s+[-\d.]+\s+([\d.]+)\s+-[\d.]+ \(VIOLATED\)$} [string trim $line] -> name slew] } {
+      utl::error FLW 17 "unparsed slew line: $line"
+    }
+    set pin [get_pins -quiet $name]
+    if { $pin eq "" || [get_property [get_cells -of_objects $pin] ref_name] eq "tfe_partition" } {
+      continue
+    }
+    puts $file [list $name $slew]
+    incr count
+  }
+  close $file
+  puts "cell pins over $::env(ECO_SLEW_LIMIT) ps of slew at SS: $count"
   exit
 }
 
@@ -152,8 +185,36 @@ dict for {pin need} $needs {
   }
   puts $report [format "buffer %-60s needs %5.1f ps, setup room %7.1f ps, %d buffers" $pin $need $room $count]
 }
+
+# Slew buffers at the drivers
+set slew_buffers 0
+foreach line [read_lines $stem.slew] {
+  lassign $line name slew
+  set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+  set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+  set location ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      lassign [$iterm getAvgXY] found x y
+      set location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if { [$bterm getIoType] eq "INPUT" } {
+      set location [centre_um [$bterm getBBox]]
+    }
+  }
+  if { $location eq "" || ![llength $loads] } {
+    utl::error FLW 18 "slew net [$net getName] has no cell or port driver, or no loads"
+  }
+  insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -net [get_nets [$net getName]] -load_pins $loads \
+    -location $location -buffer_name eco_slew_ -net_name eco_slew_net_
+  lappend touched $net
+  incr slew_buffers
+  puts $report [format "slew   %-60s %6.1f ps, %s at the driver of %s" $name $slew $::env(ECO_SLEW_BUFFER) [$net getName]]
+}
 close $report
-puts "hold ECO: $inserted delay buffers"
+puts "hold ECO: $inserted delay buffers; slew: $slew_buffers buffers"
 
 # Only the new buffers move in legalization.
 foreach inst $old_insts {

@@ -369,20 +369,23 @@ TOP_ECO_HOLD_MARGIN := 5
 eco_corner_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)),$(FAST_LIBS),$(TYPICAL_LIBS)))
 top_eco_env = $(top_env) INPUT_DB=$(TOP_DIR)/5_2_route.odb OUTPUT_DB=$(TOP_DIR)/5_3_eco.odb \
   ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=10 ECO_BUFFER=BUFx2_ASAP7_75t_R ECO_BUFFER_PS=10 \
-  ECO_BUFFER_SETUP_PS=30
+  ECO_BUFFER_SETUP_PS=30 ECO_SLEW_LIMIT=290 ECO_SLEW_BUFFER=BUFx4_ASAP7_75t_L
 eco_session = $(call logged,$(top_eco_env) ECO_STEP=$(1) ECO_MODE=$(2) ECO_CORNER=$(3) \
   SDC=constraints/tfe_engine_$(2).sdc CORNER_LIBS="$(call eco_corner_libs,$(3))" \
   CORNER_BLOCK_LIBS=$(PART_DIR)/tfe_partition_$(3).lib $(openroad_tcl) $(FLOW_DIR)/eco_hold.tcl,$(TOP_DIR)/logs/5_3_eco_$(1)_$(2)_$(3).log)
 top-eco: $(TOP_DIR)/5_4_swap.odb
 
 $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_2_route.odb $(FLOW_DIR)/eco_hold.tcl $(FLOW_DIR)/via_keepout.tcl
-	rm -f $(TOP_DIR)/5_3_eco.hold $(TOP_DIR)/5_3_eco.room
+	rm -f $(TOP_DIR)/5_3_eco.hold $(TOP_DIR)/5_3_eco.room $(TOP_DIR)/5_3_eco.slew
 	$(call logged,$(top_eco_env) ECO_STEP=extract $(openroad_tcl) $(FLOW_DIR)/eco_hold.tcl,$(TOP_DIR)/logs/5_3_eco_extract.log)
 	$(foreach m,$(ECO_MODES),$(foreach c,slow fast typical,$(call eco_session,find,$(m),$(c));))
 	touch $(TOP_DIR)/5_3_eco.hold
 	$(foreach m,$(ECO_MODES),$(call eco_session,room,$(m),slow);)
+	$(call eco_session,slew,func,slow)
+	test -f $(TOP_DIR)/5_3_eco.slew
 	$(call logged,$(top_eco_env) ECO_STEP=apply $(openroad_tcl) $(FLOW_DIR)/eco_hold.tcl,$(TOP_DIR)/logs/5_3_eco_apply.log)
-	grep -h "hold endpoints" $(TOP_DIR)/logs/5_3_eco_find_*.log; cat $(TOP_DIR)/reports/5_3_eco_hold.rpt
+	grep -h "hold endpoints" $(TOP_DIR)/logs/5_3_eco_find_*.log; grep -h "slew at SS" $(TOP_DIR)/logs/5_3_eco_slew_*.log
+	cat $(TOP_DIR)/reports/5_3_eco_hold.rpt
 
 # Threshold swaps after the hold ECO, as in the partition
 # Spine paths between the south and north pairs see the trunk's routed imbalance: r16 read -32.9 ps at SS after
