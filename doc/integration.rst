@@ -16,7 +16,7 @@ Outline and orientation
    :widths: 20 42 38
 
    * - Item
-     - r13 to r17
+     - r13 to r21
      - Note
    * - Die
      - 480.384 x 595.080 um
@@ -38,7 +38,7 @@ Outline and orientation
      - Spine's south end, pins facing a 12 um channel between them
 
 The sign-off limits hold the engine to the outline recomputed at RTL freeze, 487.944 x 595.080 um with partitions of
-204.768 x 144.180 um, as its area goal. r16 and r17 are built on the outline that the specification's definition of
+204.768 x 144.180 um, as its area goal. r16 to r21 are built on the outline that the specification's definition of
 utilization gives, 480.384 x 595.080 um with partitions of 200.988 x 144.180 um, within both goals.
 
 As delivered (R0) the south edge carries every feed, APB, clock, reset and test pin, the west and east edges carry the
@@ -106,7 +106,7 @@ Partition n drives slice n of every egress port, south to north:
      - ``egress_valid``, ``egress_ready``
      - ``egress_data``
      - ``client_ready``
-     - Centre of the pins, y (r13 to r17)
+     - Centre of the pins, y (r13 to r21)
    * - 0
      - ``u_part0``
      - west
@@ -194,8 +194,8 @@ The external delays in the engine's constraints count from the mean clock arriva
 from the ``clk`` pin. A neighbour's budget therefore holds only if its port registers are clocked at the same
 insertion as the engine's registers on that port group, measured from the point where the chip's tree drives the
 engine's ``clk`` pin. The feed handler is built to the feed group and each egress block to the slices it serves.
-Sign-off keeps every port register within 47 ps (5% of the period) of the mean at SS, 17.6 ps in r17.
-The table gives r17's figures from the routed engine with its extraction. A feed or APB figure is the clock arrival
+Sign-off keeps every port register within 47 ps (5% of the period) of the mean at SS, 23.1 ps in r21.
+The table gives r21's figures from the routed engine with its extraction. A feed or APB figure is the clock arrival
 at the registers that the group's inputs reach. An egress figure is the partition's clock pin in that placement plus
 the partition's mean register arrival at that corner (229.9 ps at SS from its timing view, 167.6 ps at FF from its
 sign-off run).
@@ -208,41 +208,42 @@ sign-off run).
      - Insertion at SS
      - Insertion at FF
    * - Feed, spine's south end
-     - 552.9 ps (549.9 to 559.3)
-     - 389.8 ps (387.5 to 393.7)
+     - 498.7 ps (495.9 to 504.7)
+     - 342.6 ps (340.7 to 346.4)
    * - APB, spine's south end (``apb_clk``)
-     - 153.8 ps (151.9 to 157.3)
-     - 93.3 ps (91.7 to 95.9)
+     - 154.0 ps (152.1 to 158.8)
+     - 93.2 ps (91.5 to 96.9)
    * - Egress slice 0, west
-     - 533.9 ps
-     - 405.2 ps
+     - 480.1 ps
+     - 357.7 ps
    * - Egress slice 1, east
-     - 533.3 ps
-     - 404.7 ps
+     - 479.8 ps
+     - 357.5 ps
    * - Egress slice 2, west
-     - 527.8 ps
-     - 399.9 ps
+     - 479.2 ps
+     - 356.8 ps
    * - Egress slice 3, east
-     - 527.4 ps
-     - 399.6 ps
+     - 478.3 ps
+     - 356.0 ps
    * - Egress slice 4, west
-     - 498.9 ps
-     - 374.7 ps
+     - 463.5 ps
+     - 343.2 ps
    * - Egress slice 5, east
-     - 500.6 ps
-     - 376.4 ps
+     - 464.7 ps
+     - 344.4 ps
    * - Egress slice 6, west
-     - 499.8 ps
-     - 374.9 ps
+     - 466.0 ps
+     - 344.9 ps
    * - Egress slice 7, east
-     - 501.1 ps
-     - 376.2 ps
+     - 466.4 ps
+     - 345.4 ps
 
-The specification planned 500 ps of insertion (250 ps of trunk and 250 ps inside the partition). In r17 every
-flop and SRAM clock pin sits between 475.4 and 587.8 ps after the ``clk`` pin at SS (112.4 ps of skew), and between
-348.4 and 456.2 ps at FF (107.8 ps). Both miss the specification's 100 ps of skew, because the routed trunk brings
-the south pairs 26 to 35 ps after the north pairs. In r15 the skew was 98.3 ps at SS and 104.6 ps at FF, and in r13
-the latest sink was 742.5 ps at SS.
+The specification planned 500 ps of insertion (250 ps of trunk and 250 ps inside the partition). In r21 every
+flop and SRAM clock pin sits between 440.0 and 535.1 ps after the ``clk`` pin at SS (95.0 ps of skew), and between
+316.8 and 408.7 ps at FF (91.9 ps), within the specification's 600 ps and 100 ps. The trunk's two branches reach
+their partitions 12 to 17 ps apart at SS (south 248.4 to 250.2 ps, north 233.6 to 236.5 ps); the partition's own
+spread of 74.9 ps at SS is the larger part of the skew. In r17 the skew was 112.4 ps at SS and 107.8 ps at FF, with
+the south pairs 26 to 35 ps late, and in r13 the latest sink was 742.5 ps at SS.
 
 Port timing
 -----------
@@ -305,27 +306,29 @@ which the hand-off set carries.
    * - Spine edge inputs (tick, configuration, BIST, ``rst_n``, ``scan_in``)
      - 424 ps
      - 491 ps
-     - Setup 717.5 ps (``u_part6/rst_n``), 538.5 ps for the rest (``u_part6/cfg_index[3]``); hold -36.8 ps (``u_part0/scan_in[4]``). Misses
+     - Setup 681.5 ps (``u_part6/rst_n``), 578.9 ps for the rest (``u_part6/cfg_index[3]``); hold -32.8 ps (``u_part0/scan_in[8]``). Misses
    * - Spine edge outputs (configuration results, ``cfg_overflow_count``, BIST, ``scan_out``)
      - 377 ps
      - 538 ps
-     - Setup 783.8 ps (``u_part0/bist_fail[5]``), 694.1 ps for configuration results; hold +49.5 ps. Misses setup
+     - Setup 717.0 ps (``u_part7/cfg_overflow_count[6]``), 694.2 ps for BIST results (``u_part0/bist_fail[5]``); hold +53.1 ps. Misses setup
    * - Outer edge, ``egress_*`` and ``client_ready``, both directions
      - 472 ps
      - 443 ps
-     - Inputs setup 575.9 ps (``u_part1/client_ready[2]``) and hold -36.0 ps (``u_part0/egress_ready``), which miss; outputs 454.7 ps and +34.9 ps, which fit
+     - Inputs setup 551.3 ps (``u_part0/client_ready[1]``) and hold -40.7 ps (``u_part1/client_ready[0]``), which miss; outputs 451.2 ps and +46.1 ps, which fit
    * - Every pin in ``shift``
      - 2.5 ns (50% of 5 ns)
      - 2,472 ps
-     - Inputs setup 3,127.2 ps (``u_part6/scan_in[5]``) and hold -49.9 ps (``u_part0/scan_in[4]``); outputs setup 3,036.5 ps (``u_part7/scan_out[9]``). Misses
+     - Inputs setup 3,306.1 ps (``u_part6/scan_in[6]``) and hold -49.3 ps (``u_part1/client_ready[0]``); outputs setup 3,071.8 ps (``u_part6/scan_out[8]``). Misses
 
 The outer-edge budget is the engine's 424 ps plus about 48 ps for the buffer strip.
 
-The last column is r17's ``make check-port-budgets``: 15 of 42 entries fit and 27 do not. The budgets were set by
-hand before the engine was laid out, and the engine's paths take what its timing leaves them. Most of the setup
+The last column is r21's ``make check-port-budgets``: 15 of 42 entries fit and 27 do not (the same count as r17).
+The budgets were set by hand before the engine was laid out, and the engine's paths take what its timing leaves
+them. Most of the setup
 excess is spine logic that only has to meet the engine's own timing, such as the OR of all fail bits into
 ``partition_fail_any`` behind ``bist_fail`` and the reset fan-out from the south end behind ``rst_n``, and the
-negative hold figures are the top's hold buffers counted against the partition's internal hold slack. The engine
+negative hold figures compare the late clock at a partition's pin with early data, without the removal of the
+common trunk's pessimism that the engine's own hold check applies. The engine
 meets timing through the partition's real timing views, so the misses do not break the engine, but the set is not
 yet one that every placement fits. Rebuilding the partition to budgets derived from these figures, or constraining
 the engine to the budgets, is open.
@@ -592,7 +595,7 @@ measured in the injection bench that the BIST map (section Programming sequence)
      - 2,050
 
 The steps add up to about 22,600 cycles. In the injection bench ``bist_done`` was seen 20,659 cycles after the START
-write and the engine was back in service after 22,739. The engine bench of r17 reads 20,632 cycles from START to the
+write and the engine was back in service after 22,739. The engine bench of r21 reads 20,632 cycles from START to the
 poll that sees ``bist_done``, against the specification's 24,000. The fail registers can be read as soon as
 ``bist_done`` is 1 and hold their values until the next START.
 
@@ -631,12 +634,12 @@ Scan
 
 Scan uses 100 chains, each between its own ``scan_in[n]`` and ``scan_out[n]``. Chains 12p to 12p+11 lie in
 partition p and enter it at its own ``scan_in[0]`` to ``[11]``, and chains 96 to 99 lie at the top. No chain leaves
-its partition. All 100 shift together, so their lengths must be within 10% of each other. In r17 the partition chains
+its partition. All 100 shift together, so their lengths must be within 10% of each other. In r21 the partition chains
 hold 429 or 430 flops and the top chains 448 or 449, 4.7% apart.
 
 In scan test ``test_mode`` is 1, ``scan_en`` is 1 while shifting, and both clocks run at 5 ns (200 MHz) in phase from
 one tester edge. Every clock gate is transparent while ``scan_en`` is 1, since its test enable is tied to it. The top's
-chains also carry the APB-domain flops, and a lockup latch (DLLx1) sits wherever a chain changes clock. In r17 that is
+chains also carry the APB-domain flops, and a lockup latch (DLLx1) sits wherever a chain changes clock. In r21 that is
 chain 96 only, which passes from ``clk`` to ``apb_clk`` and back through two latches. Scan chains begin and end on
 the core clock's registers (the stitching puts the smaller domain after the first core register), so every scan
 input and output meets ``clk``.
@@ -644,7 +647,7 @@ input and output meets ``clk``.
 The chain map (``doc/chain_map.csv``) gives for each chain its ports, level, partition instance and the partition's
 own scan ports, its length, first and last flop, lockup latches and clock domains. It is generated from the routed
 databases of both levels by ``make chain-map`` and replaces the committed one only once it agrees with the scan shift
-simulation of the same databases. The committed map is that of r17 (its partition is r16's).
+simulation of the same databases. The committed map is that of r21 (its partition is r16's).
 
 Only the shift mode is constrained for test. A capture cycle with ``test_mode`` at 1 is not timed as a mode of its
 own.
@@ -664,7 +667,7 @@ supply connection. Inside, the mesh drops onto the partitions' M7 straps and the
      - Source
    * - ``func``
      - 950 mW
-     - Sign-off power with the bench's sustained workload, r17. A partition alone reads 116.4 mW (r16)
+     - Sign-off power with the bench's sustained workload, r21. A partition alone reads 116.4 mW (r16)
    * - ``bist``
      - Not measured
      - The sign-off's power check runs the ``func`` workload only. The macros' share under BIST is the 474 mW
@@ -683,7 +686,7 @@ specification gives 0.75% to the partition and 2.25% to the top.
 
    * - Level
      - Limit
-     - Worst rail, r16 (partition) and r17 (top)
+     - Worst rail, r16 (partition) and r21 (top)
    * - Partition
      - 0.75%
      - 0.63% (4.4 mV)
@@ -802,8 +805,9 @@ level and the flow's chain report, but without the manifest or the port budgets.
 Open items
 ----------
 
-Both levels are signed off: the partition in r16 and the engine in r17, each SIGNOFF PASS in every mode. The
-project's own checks miss clock skew (112.4 ps at SS, 107.8 ps at FF against 100 ps) and flat setup at SS (-0.9 ps on
-``egress_ready[4]`` into partition 4), which a feed and egress design should leave margin for, and the partition's
-port budgets do not hold in every placement. The status section of the README and ``signoff/pending`` give the
-current list with its figures, the release notes add the misses of the project's own checks, and the run record gives each run's lines and figures.
+Both levels are signed off: the partition in r16 and the engine in r21, each SIGNOFF PASS in every mode. The
+project's own checks pass but for the partition's port budgets, which do not hold in every placement. Clock skew
+(95.0 ps at SS, 91.9 ps at FF) and flat timing (+4.6 ps of setup at SS) pass with little margin, which a feed and
+egress design should allow for. The status section of the README and ``signoff/pending`` give the current list with
+its figures, the release notes add the misses of the project's own checks, and the run record gives each run's lines
+and figures.

@@ -1,11 +1,16 @@
-Sumbing-TFE release 1.0
+Sumbing-TFE release 1.1
 =======================
 
-Release 1.0 hands the ``tfe_engine`` hard block to chip integration: the engine with eight mirrored
+Release 1.1 hands the ``tfe_engine`` hard block to chip integration: the engine with eight mirrored
 ``tfe_partition`` instances of 16 clients each, at 943 ps in ASAP7 (SS, 0.63 V, 100 C). The partition comes from run
-r16, a build at 8 threads from a clean checkout with an empty build folder. The engine comes from r17, which rebuilt
-its hold ECO and the stages after it at commit b6192d7 on r16's earlier stages. The run record says which commit made
-each stage.
+r16, a build at 8 threads from a clean checkout with an empty build folder, unchanged since release 1.0. The engine
+comes from r21: its clock tree and the stages after it were rebuilt at 9dfa3ec (r20) and its hold ECO and the stages
+after it at 3300822, on r16's earlier stages. The run record says which commit made each stage.
+
+Changes since release 1.0: the engine's clock trunk runs its rising spans 4 um beside the branches that come back
+down and carries a spacing rule, so the two branches reach their partitions 12 to 17 ps apart at SS instead of 26 to
+35 ps; clock skew (95.0 ps at SS, 91.9 ps at FF) and flat timing in every mode now pass. The hold ECO also mends cell
+input pins over 290 ps of slew at SS.
 
 Contents
 --------
@@ -24,9 +29,9 @@ Contents
        both levels, SDC per mode of both levels, the partition's port budgets as SDC and table, the chain and BIST
        maps, and a manifest with sha256 sums
      - ``make signoff`` then ``make handoff`` (``build/handoff``), checked by ``make handoff-check`` (28 items pass
-       on r17)
+       on r21)
    * - Chain map and BIST map
-     - ``doc/chain_map.csv`` and ``doc/bist_map.rst``, generated from the r16 partition and the r17 engine
+     - ``doc/chain_map.csv`` and ``doc/bist_map.rst``, generated from the r16 partition and the r21 engine
    * - Run record, layout pictures and timing excerpts
      - ``runs/``
 
@@ -46,13 +51,13 @@ Both levels are signed off. ``signoff run`` in every mode gave:
      - SIGNOFF PASS
      - 28 checks pass. Setup +6.1 ps at SS, hold +2.0 ps at FF, clock slew 38.7 ps at TT, IR drop 0.63%,
        116.4 mW
-   * - ``tfe_engine`` (r17)
+   * - ``tfe_engine`` (r21)
      - SIGNOFF PASS
-     - 29 checks pass, levels among them. Setup +5.9 ps at SS, hold +0.9 ps at FF, clock slew 50.8 ps at TT,
-       port skew 17.6 ps, IR drop 1.64%, 950.5 mW
+     - 29 checks pass, levels among them. Setup +5.9 ps at SS, hold +2.3 ps at FF, clock slew 52.5 ps at TT,
+       port skew 23.1 ps, IR drop 1.64% (11.5 mV), 950.5 mW
 
 ``signoff run --release``, which takes no pending row, reads SIGNOFF PASS at both levels: 29 checks at the
-partition (r16) and 30 at the engine (r17).
+partition (r16) and 30 at the engine (r21).
 
 Pending rows
 ------------
@@ -65,12 +70,8 @@ Pending rows
 
    * - Row
      - Figure and cause
-   * - ``own:clock_insertion``
-     - Skew 112.4 ps at SS and 107.8 ps at FF against 100 ps. Insertion passes (587.8 ps at SS, 456.2 ps at FF)
-   * - ``own:flat_timing``
-     - Flat setup at SS -0.9 ps in func and bist, ``egress_ready[4]`` into ``u_part4``
    * - ``own:port_budgets``
-     - 27 of 42 budget entries do not hold in the eight placements
+     - 27 of 42 budget entries do not hold in the eight placements (r21)
 
 Listed misses
 -------------
@@ -84,28 +85,19 @@ Each target below was attempted and missed, with its best figure and what limits
    * - Target
      - Best figure
      - What limits it
-   * - Clock skew at most 100 ps
-     - SS 98.3 ps (r15) and 112.4 ps (r17); FF 104.6 ps (r15) and 107.8 ps (r17)
-     - The partition's own sinks spread over 74.9 ps at SS. On top of that the routed trunk brings the south pairs
-       26 to 35 ps after the north pairs in r17 (about 20 ps in r15), where the tree stage had the four taps within
-       4 ps. Three designs of the tree were built (r14a, r14, r14b and r15), and r17 added split spine gates
-   * - Flat setup at SS
-     - -0.9 ps (r17), -18.5 ps (r15), -39.5 ps (r13)
-     - Outer-edge input into the partition. Hierarchical sign-off reads the same class of path with margin, since
-       the partition's view leaves out the derate and the port delays' reference register differs (r14 splits the
-       difference)
    * - One set of port budgets for all placements
-     - 17 of 42 entries fit (r15), 15 in r17
-     - The budgets were set by hand before the engine existed, and the partition was not rebuilt to derived ones
+     - 17 of 42 entries fit (r15), 15 in r17 and r21
+     - The budgets were set by hand before the engine existed, and the partition was not rebuilt to derived ones.
+       The setup excess is spine logic that only has to meet the engine's timing; the hold figures leave out the
+       common trunk's pessimism removal
    * - Hierarchical against flat within a few ps
      - 51.6 ps apart on the worst boundary path (r14)
      - Explained (29.0 ps reference register, 22.6 ps derate missing from the view), not corrected
    * - Reproduction of the figures from an empty build folder at the final commit
-     - r18: the partition is reproduced bit for bit and signs off; the engine is not reproduced exactly, since
-       its repair after the tree does not repeat at 8 threads, and passes every sign-off check (setup +5.6 ps,
-       hold +2.6 ps), levels and power in a second run
-     - r17 rebuilt only the engine's last stages on r16. r18 rebuilt everything at b6192d7, and its engine differs
-       from r17's from the repair after the tree on
+     - r18 (flow of release 1.0): the partition is reproduced bit for bit and signs off; the engine is not
+       reproduced exactly, since its repair after the tree does not repeat at 8 threads
+     - r21's engine was built in steps (r19, r20, r21) on r16's stages and was not rebuilt from an empty folder at
+       3300822; from the same inputs the engine's repair after the tree gives a different database at 8 threads
 
 Known weaknesses
 ----------------
@@ -115,12 +107,14 @@ Known weaknesses
 - The partition's timing model leaves out the 5% timing derate inside the partition, and the engine's reference
   register for its port delays differs between the hierarchical and the flat netlist. Hierarchical sign-off can
   therefore read boundary paths up to about 50 ps better than flat timing (r14, the run record explains the split),
-  and the flat figure of ``make check-timing`` is the one that binds.
-- The engine's hold at FF is +0.9 ps and its setup at SS +5.9 ps. The hold ECO repairs to 5 ps in the flow's own
-  extraction, and the router's changes to nearby wires took part of that margin.
-- In the flow's shift-mode session at FF, ``u_part0/egress_ready`` and ``u_part1/egress_ready`` read -8.2 and
-  -7.8 ps of hold before the ECO, which sign-off's shift mode did not report. Each got the one buffer that its setup
-  room allows.
+  and the flat figure of ``make check-timing`` is the one that binds (+4.6 ps at SS in r21).
+- The engine's hold at FF is +2.3 ps and its setup at SS +5.9 ps. The hold ECO repairs to 5 ps in the flow's own
+  extraction, and the router's changes to nearby wires take part of that margin.
+- Long top nets end at pins whose slew sign-off does not judge: at SS in r21, 67 partition input pins read over
+  300 ps, up to 2,171 ps at ``u_part6/scan_in[6]`` and 602 ps at ``u_part6/cfg_index[3]``, and 10 of the engine's
+  ``scan_out`` ports up to 1,189 ps. The partition's timing view and the ports carry no slew limit, so neither the
+  top's repair nor the ECO's slew step sees them. Flat timing passes with them, but the first cells inside the
+  partition are timed past their tables' range.
 - The deck checks a sample of windows of each layout (63 of the partition's 315, 588 of the engine's 2,940). A
   window outside the sample is not checked by sign-off.
 - The engine has no LEF or Liberty model of its own. The SRAM macros have no layout in the kit, so their cells are

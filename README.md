@@ -7,14 +7,14 @@ each of 2,048 instruments and a first-pending list per client, and drains up to 
 egress port, so a slow client sees fewer updates but never a stale one. The engine carries memory BIST on all 106
 SRAMs and full scan in 100 chains.
 
-![Routed engine: spine in the middle, four pairs of partitions, feed and test pins at the south end](runs/r17_engine_route.png)
+![Routed engine: spine in the middle, four pairs of partitions, feed and test pins at the south end](runs/r21_engine_route.png)
 
-**Release 1.0. Both levels are signed off.** `signoff run` in every mode reads SIGNOFF PASS at `tfe_partition`
-(r16, 28 checks) and at `tfe_engine` (r17, 29 checks, the levels check among them), and `signoff run --release`
-reads SIGNOFF PASS at both levels (29 checks at the partition, 30 at the engine). The project's own checks still
-miss three targets: clock skew (112.4 ps at SS and 107.8 ps at FF against 100 ps), flat setup at SS (-0.9 ps) and
-the port budgets (15 of 42 entries fit). They stand in `signoff/pending`, and the release notes in `doc/` give
-each one's best figure and cause.
+**Release 1.1. Both levels are signed off.** `signoff run` in every mode reads SIGNOFF PASS at `tfe_partition`
+(r16, 28 checks) and at `tfe_engine` (r21, 29 checks, the levels check among them), and `signoff run --release`
+reads SIGNOFF PASS at both levels (29 checks at the partition, r16; 30 at the engine, r21). The project's own checks
+pass but for one target: the port budgets (15 of 42 entries fit), which stands in `signoff/pending`; the release
+notes in `doc/` give its best figure and cause. Clock skew (95.0 ps at SS, 91.9 ps at FF) and flat timing in every
+mode pass since r20.
 
 **RTL freeze** is declared at commit 45cd351: the RTL under `rtl/` has not changed since, and after freeze an RTL
 change needs a reason from a report, a review or a failing test.
@@ -36,23 +36,23 @@ typical-only SRAM views with a 10% derate, so they are estimates.
 |---|---|---|---|
 | Core clock, partition routed, SS | 943 ps | setup +6.1 ps | signoff, r16 |
 | Hold, partition routed, FF | 0 ps | +2.0 ps | signoff, r16 |
-| Core clock, engine routed, SS | 943 ps | setup +5.9 ps; flat -0.9 ps (missed) | signoff r17; scripts/check_timing.py, r17 |
-| Hold, engine, every mode | 0 ps | +0.9 ps at FF on the feed inputs; flat +2.0 ps (func, FF), +1.2 ps (shift, FF) | signoff r17; scripts/check_timing.py, r17 |
-| Feed throughput | 2.0 cycles per message | 2.0 | bench workload, signoff r17 |
-| Drain peak | 1 update per cycle per partition | 1.0 | bench drain_peak, signoff r17 |
-| BIST run, all 106 macros | 24,000 cycles | 20,632 (START to done) | bench bist, signoff r17 |
-| Latency, feed beat to slot write in u_part7 | 11 cycles | 8 | scripts/check_latency.sh, r17 |
-| Functional SRAM-path setup slack, SS | 47 ps | +89.1 ps into partition macros, +90.2 ps into the directory | scripts/check_timing.py, r17 |
+| Core clock, engine routed, SS | 943 ps | setup +5.9 ps; flat +4.6 ps | signoff r21; scripts/check_timing.py, r21 |
+| Hold, engine, every mode | 0 ps | +2.3 ps at FF; flat +2.0 ps (func, FF), +9.7 ps (shift, FF) | signoff r21; scripts/check_timing.py, r21 |
+| Feed throughput | 2.0 cycles per message | 2.0 | bench workload, signoff r21 |
+| Drain peak | 1 update per cycle per partition | 1.0 | bench drain_peak, signoff r21 |
+| BIST run, all 106 macros | 24,000 cycles | 20,632 (START to done) | bench bist, signoff r21 |
+| Latency, feed beat to slot write in u_part7 | 11 cycles | 8 | scripts/check_latency.sh, r21 |
+| Functional SRAM-path setup slack, SS | 47 ps | +89.1 ps into partition macros, +105.5 ps into the directory | scripts/check_timing.py, r21 |
 | Utilization per partition | 52% at RTL freeze | 51.8% as the specification defines it, 54.3% routed | scripts/check_utilization.py, r16 |
-| Scan chains within 10% | 12 per partition, 4 at the top | 429 to 449 flops (4.7%) | scripts/check_chains.py, r17 |
-| SLVT share | 32% | 3.2% of all cells (partition 3.2%, spine 3.0%) | scripts/check_timing.py, r17 |
-| Clock insertion and skew | 600 ps, 100 ps | SS 587.8 ps and 112.4 ps; FF 456.2 ps and 107.8 ps (skew missed) | scripts/check_timing.py, r17 |
-| Clock slew at TT | 60 ps | partition 38.7 ps, engine 50.8 ps | signoff clocks, r16 and r17 |
-| Port skew, engine | 47 ps at SS | 17.6 ps | signoff clocks, r17 |
-| Coverage | 90% lines and branches | 98.1% and 98.0% partition; 99.0% and 98.5% top | signoff coverage, r16 and r17 |
-| Mutants | 85% all, 70% control | partition 96.7% and 95.0%, engine 93.3% and 90.0% (sign-off's samples) | signoff mutants, r16 and r17 |
-| IR drop | 0.75% partition, 2.25% top | partition 0.63%; top 1.64% (11.5 mV) | signoff, r16 and r17 |
-| DRC and LVS | clean | clean at both levels (the deck's sampled windows) | signoff, r16 and r17 |
+| Scan chains within 10% | 12 per partition, 4 at the top | 429 to 449 flops (4.7%) | scripts/check_chains.py, r21 |
+| SLVT share | 32% | 3.2% of all cells (partition 3.2%, spine 3.0%) | scripts/check_timing.py, r21 |
+| Clock insertion and skew | 600 ps, 100 ps | SS 535.1 ps and 95.0 ps; FF 408.7 ps and 91.9 ps | scripts/check_timing.py, r21 |
+| Clock slew at TT | 60 ps | partition 38.7 ps, engine 52.5 ps | signoff clocks, r16 and r21 |
+| Port skew, engine | 47 ps at SS | 23.1 ps | signoff clocks, r21 |
+| Coverage | 90% lines and branches | 98.1% and 98.0% partition; 99.0% and 98.5% top | signoff coverage, r16 and r21 |
+| Mutants | 85% all, 70% control | partition 96.7% and 95.0%, engine 93.3% and 90.0% (sign-off's samples) | signoff mutants, r16 and r21 |
+| IR drop | 0.75% partition, 2.25% top | partition 0.63%; top 1.64% (11.5 mV) | signoff, r16 and r21 |
+| DRC and LVS | clean | clean at both levels (the deck's sampled windows) | signoff, r16 and r21 |
 
 ## Building and testing
 
@@ -95,35 +95,43 @@ run --early` at both levels, and `scripts/check_floorplan.py`. Other targets:
 
 ## Status
 
-Figures come from r16 and r17 (see `runs/runs.rst`), built at 8 threads. r16 started from a clean checkout with an
-empty build folder and built both levels; its partition is the released one. r17 rebuilt the engine from its hold
-ECO on, at commit b6192d7, on r16's stages before it. A build of that flow from an empty folder (r18) reproduced
-the partition bit for bit. The engine's repair after the tree did not repeat at 8 threads, so r18's engine differs
-from r17's, and its sign-off passes every check, levels and power in a second run (the run record gives its
-figures).
+Figures come from r16 and r21 (see `runs/runs.rst`), built at 8 threads. r16 started from a clean checkout with an
+empty build folder and built both levels; its partition is the released one. The engine of r21 was built in steps on
+r16's stages: r19 rebuilt it from the clock tree on at 6e6f517, r20 from the clock tree on at 9dfa3ec, and r21 from
+the hold ECO on at 3300822, each on the unchanged files of the stages before. A build of the r17 flow from an empty
+folder (r18) reproduced the partition bit for bit, but the engine's repair after the tree did not repeat at 8
+threads; r21's flow was not rebuilt from an empty folder, so its engine figures are those of the stepwise build.
 
 Closed: the specification and interface description, the Murphi models, the full RTL at 16 clients, the testbench
 with its runs, coverage and mutants in CI, constraints for every mode at both levels, and every check of `signoff
 run` at both levels in every mode: bench, equivalence, gate-level simulation, crossings, constraints, clocks and port
 skew, clock slew, electrical, setup and hold, power, IR drop, the deck, LVS, routing, mutants, the area goals and, at
-the engine, the levels check. The closing steps of r16 and r17 were V1 keep-outs at the clock gates while routing
-(the deck's corner rule for V1 is not in the technology LEF), split spine gates for the clock slew, a hold ECO at the
-engine that times every mode and corner as sign-off does, and threshold swaps after it.
+the engine, the levels check. The closing steps were V1 keep-outs at the clock gates while routing (the deck's corner
+rule for V1 is not in the technology LEF), split spine gates for the clock slew, a hold ECO at the engine that times
+every mode and corner as sign-off does and mends slew misses at cell pins, threshold swaps after it, and for the
+skew a trunk whose rising spans run 4 um beside the branches that come back down, with a spacing rule on its wires.
 
-The project's own checks on r16 and r17 (`make own-checks`): chains, scan shift, reset X, latency, SRAM-path margin,
-SLVT share, utilization, the reset-bypass proof, the BIST injection, clock insertion at SS and FF, and flat hold and
-shift timing pass. Clock skew, flat setup at SS and the port budgets miss.
+The project's own checks on r16 and r21 (`make own-checks`): chains, scan shift, reset X, latency, SRAM-path margin,
+SLVT share, utilization, the reset-bypass proof, the BIST injection, clock insertion and skew at SS and FF, and flat
+timing in every mode pass. The port budgets miss.
 
-Open, with their figures in `signoff/pending` and the release notes:
+Open, with its figures in `signoff/pending` and the release notes:
 
-- clock skew, 112.4 ps at SS and 107.8 ps at FF against 100 ps: the partition's own spread is 74.9 ps, and the
-  routed trunk brings the south pairs 26 to 35 ps after the north pairs, where the tree stage had them within 4 ps
-  (r15 read 98.3 ps at SS and 104.6 ps at FF)
-- flat setup at SS, -0.9 ps from `egress_ready` into partition 4 (r15: -18.5 ps): the partition's timing model
-  leaves out the timing derate inside the partition and the port delays' reference register differs between the
-  hierarchical and the flat netlist (r14 splits 51.6 ps into 29.0 and 22.6 ps); neither is corrected
 - port budgets: the hand-set budgets do not hold in the eight placements (`make check-port-budgets`, 27 of 42
-  entries), and the partition is not yet rebuilt to budgets derived from them
+  entries in r21), and the partition is not rebuilt to budgets derived from them. The setup excess is spine logic
+  that only has to meet the engine's timing (694.2 ps after `bist_fail` for the OR of all fail bits, 681.5 ps of
+  reset fan-out before `rst_n`), and the hold figures of -13.8 to -40.7 ps compare the late clock at a partition's
+  pin with early data, without the common trunk's pessimism removed, which the engine's own hold check does remove.
+
+Known weaknesses, found by probes and not repaired:
+
+- long top nets end at pins whose slew sign-off does not judge: at SS in r21, 67 partition input pins read over
+  300 ps, up to 2,171 ps at `u_part6/scan_in[6]` and 602 ps at `u_part6/cfg_index[3]`, and 10 of the engine's
+  `scan_out` ports up to 1,189 ps. The partition's timing view and the ports carry no slew limit, so the top's
+  repair leaves them; flat timing passes with them, with the partitions' first cells timed past their tables.
+- the partition's timing view leaves out the timing derate inside the partition (r14 splits 51.6 ps between
+  hierarchical and flat timing into 29.0 ps of reference register and 22.6 ps of derate); flat timing now passes, but
+  the view is not corrected.
 
 CLIENTS stays 16: the partition maps to 23,775 cells at 16 clients (the estimate is 24,000). Generic synthesis
 gives 21,965 cells at 12 clients, 26,556 at 16 and 33,842 at 20, so 16 is the nearest setting. The top holds 7,258
