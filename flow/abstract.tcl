@@ -15,6 +15,36 @@ if { $::env(SPEF) ne "" } {
 read_constraints $::env(SDC)
 write_timing_model -library_name tfe_partition $::env(LIB)
 
+# Each input pin but the clock gets the slew limit of the kit's cells (VIEW_INPUT_SLEW_PS, in the view's ps), which
+# the model leaves out: without it the top's repair leaves long wires into the partitions unbuffered.
+proc add_input_slew_limit { path limit } {
+  set file [open $path]
+  set lines [split [read $file] "\n"]
+  close $file
+  set out {}
+  set pin ""
+  set count 0
+  foreach line $lines {
+    lappend out $line
+    if { [regexp {^\s*bus\(} $line] } {
+      set pin ""
+    } elseif { [regexp {^\s*pin\("?([^")]+)"?\)\s*\{} $line -> name] } {
+      set pin $name
+    } elseif { [regexp {^(\s*)direction : input;} $line -> indent] && $pin ne "" && $pin ne "clk" } {
+      lappend out "${indent}max_transition : $limit;"
+      incr count
+    }
+  }
+  if { $count == 0 } {
+    utl::error FLW 19 "$path: no input pin found for the slew limit"
+  }
+  set file [open $path w]
+  puts -nonewline $file [join $out "\n"]
+  close $file
+  puts "view: slew limit of $limit ps on $count input pins"
+}
+add_input_slew_limit $::env(LIB) $::env(VIEW_INPUT_SLEW_PS)
+
 # Insertion delay of the partition's registers at this corner, which the top's spine trees are balanced to
 if { [info exists ::env(INSERTION)] && $::env(INSERTION) ne "" } {
   set file [open $::env(INSERTION) w]

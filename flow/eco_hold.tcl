@@ -62,8 +62,9 @@ if { $step eq "find" } {
 }
 
 # Slew misses at cell input pins, at SS
-# Pins of the partitions and ports are left out: the partition's timing view has no slew limit on its pins, and
-# a buffer at such a pin would only move the long wire's slew onto a cell.
+# Pins of the partitions and ports are left out, since a buffer at the driver of a long wire into such a pin would
+# only move the wire's slew onto a cell; the repair before routing buffers those wires against the views' input
+# slew limit. The session counts the partition pins over the limit, for the log.
 if { $step eq "slew" } {
   load_timing
   set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
@@ -71,6 +72,7 @@ if { $step eq "slew" } {
   set text [exec cat $stem.slew.rpt]
   set file [open $stem.slew w]
   set count 0
+  set partition_pins 0
   foreach line [split $text "\n"] {
     if { ![string match "*VIOLATED*" $line] } {
       continue
@@ -79,7 +81,12 @@ if { $step eq "slew" } {
       utl::error FLW 17 "unparsed slew line: $line"
     }
     set pin [get_pins -quiet $name]
-    if { $pin eq "" || [get_property [get_cells -of_objects $pin] ref_name] eq "tfe_partition" } {
+    if { $pin eq "" } {
+      continue
+    }
+    if { [get_property [get_cells -of_objects $pin] ref_name] eq "tfe_partition" } {
+      incr partition_pins
+      puts "partition pin over the limit, not mended: $name $slew ps"
       continue
     }
     puts $file [list $name $slew]
@@ -87,6 +94,7 @@ if { $step eq "slew" } {
   }
   close $file
   puts "cell pins over $::env(ECO_SLEW_LIMIT) ps of slew at SS: $count"
+  puts "partition pins over $::env(ECO_SLEW_LIMIT) ps of slew at SS: $partition_pins"
   exit
 }
 

@@ -252,8 +252,10 @@ $(PART_DIR)/reports/6_final_%_summary.rpt: $(PART_DIR)/6_final.odb $(FLOW_DIR)/r
 # the routed database with its extracted parasitics; PART_ABSTRACT_STAGE=3_place gives placement-level views
 # for an early top.
 PART_ABSTRACT_STAGE ?= 6_final
+# The kit cells' own input slew limit at SS, which the views give every input pin
+VIEW_INPUT_SLEW_PS := 320
 abstract_source = $(PART_DIR)/$(PART_ABSTRACT_STAGE).odb
-abstract_env = $(part_env) TFE_TIMING_VIEWS=1 INPUT_DB=$(abstract_source) \
+abstract_env = $(part_env) TFE_TIMING_VIEWS=1 INPUT_DB=$(abstract_source) VIEW_INPUT_SLEW_PS=$(VIEW_INPUT_SLEW_PS) \
   SPEF=$(if $(filter 6_final,$(PART_ABSTRACT_STAGE)),$(PART_DIR)/6_final.spef,) \
   CLOCK_TREE_BUILT=$(if $(filter 3_place,$(PART_ABSTRACT_STAGE)),0,1)
 
