@@ -56,12 +56,16 @@ def read_budgets(path):
 
 
 def budget_of(budgets, port, direction, mode):
+    # Every entry that matches counts, as sign-off counts them: a named entry after "*" can only tighten it, that is
+    # widen what the partition must accept, so the lowest minimum and the highest maximum stand. The entry named is
+    # the last one that matches.
+    found = None
     for name, side, modes, unit, low, high in budgets:
         if side == direction and mode in modes and fnmatch.fnmatchcase(port, name):
             if unit == "pct":
-                return name, MODES[mode] * low / 100.0, MODES[mode] * high / 100.0
-            return name, low, high
-    return None
+                low, high = MODES[mode] * low / 100.0, MODES[mode] * high / 100.0
+            found = (name, low, high) if found is None else (name, min(found[1], low), max(found[2], high))
+    return found
 
 
 def cell_libraries(corner):
@@ -138,6 +142,20 @@ foreach inst [get_cells -filter "ref_name == tfe_partition"] {{
     puts "PIN $name $port [get_property $pin direction] [ps $arrival_max] [ps $arrival_min] [ps [get_property $pin slack_max]] [ps [get_property $pin slack_min]]"
   }}
 }}
+# The same slacks without the removal of the clock's common pessimism: the difference at an input pin is the credit
+# that the engine's own check gives the common part of the launch and capture clock paths.
+sta::set_crpr_enabled 0
+sta::arrivals_invalid
+foreach inst [get_cells -filter "ref_name == tfe_partition"] {{
+  set name [get_full_name $inst]
+  foreach pin [get_pins -of_objects $inst] {{
+    set port [get_property $pin lib_pin_name]
+    if {{ $port eq "clk" }} {{
+      continue
+    }}
+    puts "PLAIN $name $port [ps [get_property $pin slack_max]] [ps [get_property $pin slack_min]]"
+  }}
+}}
 """
 
 
@@ -181,13 +199,20 @@ def engine_session(mode, corner):
         return None
     clocks = {}
     pins = []
+    plain = {}
     for line in log.splitlines():
         fields = line.split()
         if fields[:1] == ["CLOCK"] and len(fields) == 4:
-            clocks[fields[1]] = number(fields[2])
+            clocks[fields[1]] = (number(fields[2]), number(fields[3]))
         elif fields[:1] == ["PIN"] and len(fields) == 8:
             pins.append((fields[1], fields[2], fields[3], *map(number, fields[4:])))
-    return clocks, pins
+        elif fields[:1] == ["PLAIN"] and len(fields) == 5:
+            plain[(fields[1], fields[2])] = (number(fields[3]), number(fields[4]))
+        elif fields[:1] in (["CLOCK"], ["PIN"], ["PLAIN"]):
+            return f"unparsed line: {line}"
+    if len(plain) != len(pins):
+        return f"{len(pins)} pins but {len(plain)} slacks without pessimism removal"
+    return clocks, pins, plain
 
 
 # Plain copies of the kit's views are made once, ahead of the sessions that share them.
@@ -200,24 +225,36 @@ insertion = {corner: job.result() for corner, job in insertion_jobs.items()}
 
 # Each placement's figure, relative to that placement's own mean register arrival (its clock pin plus the
 # partition's insertion at the corner), in the terms of the partition's constraints: for an input its arrival
-# after the edge, for an output the time taken outside before the next edge (setup) or the hold it must give
+# after the edge, for an output the time taken outside before the next edge (setup) or the hold it must give.
+# An input's figure counts from the clock at the pin as the engine's own check sees it: the early arrival plus the
+# common pessimism removed for setup, the late arrival less it for hold. An output's figure comes from the required
+# time at the pin, which carries the removal already.
 budgets = read_budgets(args.config)
 rows = []
 for (mode, corner), job in engine_jobs.items():
     outcome = job.result()
-    if outcome is None or insertion[corner] is None:
-        results.fail(f"{mode} {corner} session", f"no figures, see {work}")
+    if outcome is None or isinstance(outcome, str) or insertion[corner] is None:
+        results.fail(f"{mode} {corner} session", outcome if isinstance(outcome, str) else f"no figures, see {work}")
         continue
-    clocks, pins = outcome
+    clocks, pins, plain = outcome
     if len(clocks) != 8:
         results.fail(f"{mode} {corner} placements", f"{len(clocks)} partition clock pins read, 8 expected")
         continue
     period = MODES[mode]
     side = SIDES[corner]
     for instance, port, direction, arrival_max, arrival_min, slack_max, slack_min in pins:
-        reference = clocks[instance] + insertion[corner]
+        clock_late, clock_early = clocks[instance]
+        reference = clock_late + insertion[corner]
         if direction == "input":
-            figure = arrival_max - reference if side == "max" else arrival_min - reference
+            # An input is captured inside on the pin's early clock for setup and its late clock for hold, less the
+            # common pessimism that the engine's check removes (zero where either slack is missing).
+            plain_max, plain_min = plain[(instance, port)]
+            credit_max = slack_max - plain_max if not math.isnan(slack_max - plain_max) else 0.0
+            credit_min = slack_min - plain_min if not math.isnan(slack_min - plain_min) else 0.0
+            if side == "max":
+                figure = arrival_max - (clock_early + credit_max + insertion[corner])
+            else:
+                figure = arrival_min - (clock_late - credit_min + insertion[corner])
         elif side == "max":
             figure = period + reference - (arrival_max + slack_max)
         else:
