@@ -322,7 +322,13 @@ which the hand-off set carries.
 
 The outer-edge budget is the engine's 424 ps plus about 48 ps for the buffer strip.
 
-The last column is r21's ``make check-port-budgets``: 15 of 42 entries fit and 27 do not (the same count as r17).
+The last column is r21's ``make check-port-budgets``. r23's gives the same count, 15 of 42, with an input's figure
+now counted against the clock at the partition's pin as the engine's own check sees it: inputs ``rst_n`` 657.5 ps,
+``cfg_index[9]`` 586.8 ps and ``bist_start`` 482.1 ps against 424 ps, ``client_ready[5]`` 553.9 ps and
+``egress_ready`` 525.3 ps against 472 ps; outputs ``bist_fail[5]`` 789.7 ps, ``cfg_init_done`` 658.1 ps against
+377 ps and ``egress_data[74]`` 481.1 ps against 472 ps; input hold down to -39.3 ps; in shift 3,065.8 ps in and
+3,058.5 ps out against 2,500 ps. A partition built to budgets derived from r21's figures did not close (r22 in the
+run record), so the budgets above are still the ones that the partition is built and signed off to.
 The budgets were set by hand before the engine was laid out, and the engine's paths take what its timing leaves
 them. Most of the setup
 excess is spine logic that only has to meet the engine's own timing, such as the OR of all fail bits into

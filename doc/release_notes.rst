@@ -12,6 +12,18 @@ down and carries a spacing rule, so the two branches reach their partitions 12 t
 35 ps; clock skew (95.0 ps at SS, 91.9 ps at FF) and flat timing in every mode now pass. The hold ECO also mends cell
 input pins over 290 ps of slew at SS.
 
+Since release 1.1
+-----------------
+
+Release 1.1 stays the hand-off. The newest build, r23 (f743d9e), rebuilt both levels from an empty build folder on a
+new machine. Its partition is r16 again (the same sign-off figures to the last digit). Its engine was built with
+partition views that give every input pin the kit cells' 320 ps slew limit, so that the engine's repair buffers long
+wires into the partitions: no partition pin reads over 300 ps of slew at SS (67 in r21). The engine's sign-off on
+r23: SIGNOFF PASS, 29 checks, setup +6.5 ps at SS, hold +13.9 ps, 950.5 mW. Its clock skew misses (101.1 ps at SS, 108.2 ps at FF against 100 ps), so r23 is not
+released. ``make check-port-budgets`` now removes the common clock pessimism from an input's figure as the engine's
+own check does; 15 of 42 entries fit in r23, as in r21. An attempt to build the partition to budgets derived from
+r21's figures did not close (r22); the run record gives its five configurations and their causes.
+
 Contents
 --------
 
@@ -71,7 +83,9 @@ Pending rows
    * - Row
      - Figure and cause
    * - ``own:port_budgets``
-     - 27 of 42 budget entries do not hold in the eight placements (r21)
+     - 27 of 42 budget entries do not hold in the eight placements (r21, and r23)
+   * - ``own:clock_skew``
+     - r23 only: 101.1 ps at SS and 108.2 ps at FF against 100 ps; the released r21 engine reads 95.0 and 91.9 ps
 
 Listed misses
 -------------
@@ -86,10 +100,13 @@ Each target below was attempted and missed, with its best figure and what limits
      - Best figure
      - What limits it
    * - One set of port budgets for all placements
-     - 17 of 42 entries fit (r15), 15 in r17 and r21
-     - The budgets were set by hand before the engine existed, and the partition was not rebuilt to derived ones.
-       The setup excess is spine logic that only has to meet the engine's timing; the hold figures leave out the
-       common trunk's pessimism removal
+     - 17 of 42 entries fit (r15), 15 in r17, r21 and r23
+     - The budgets were set by hand before the engine existed. A partition built to budgets derived from r21's
+       figures did not close (r22: the reset bypass timed in the functional period by the flow, hold buffers on the
+       root of ``egress_ready``'s load tree, the flow's multi-corner reference register 22.0 ps later at FF than
+       sign-off's, a stalled hold repair). The setup excess is spine logic that only has to meet the engine's
+       timing; the outer edge's hold figures come from the engine's own input budget against the partitions' later
+       registers
    * - Hierarchical against flat within a few ps
      - 51.6 ps apart on the worst boundary path (r14)
      - Explained (29.0 ps reference register, 22.6 ps derate missing from the view), not corrected
@@ -112,9 +129,10 @@ Known weaknesses
   extraction, and the router's changes to nearby wires take part of that margin.
 - Long top nets end at pins whose slew sign-off does not judge: at SS in r21, 67 partition input pins read over
   300 ps, up to 2,171 ps at ``u_part6/scan_in[6]`` and 602 ps at ``u_part6/cfg_index[3]``, and 10 of the engine's
-  ``scan_out`` ports up to 1,189 ps. The partition's timing view and the ports carry no slew limit, so neither the
-  top's repair nor the ECO's slew step sees them. Flat timing passes with them, but the first cells inside the
-  partition are timed past their tables' range.
+  ``scan_out`` ports up to 1,189 ps. The released views and the ports carry no slew limit, so neither the top's
+  repair nor the ECO's slew step sees them. Flat timing passes with them, but the first cells inside the partition
+  are timed past their tables' range. Since r23 the views carry the limit and no partition pin is over 300 ps; 7
+  ``scan_out`` ports still are, up to 1,213.6 ps.
 - The deck checks a sample of windows of each layout (63 of the partition's 315, 588 of the engine's 2,940). A
   window outside the sample is not checked by sign-off.
 - The engine has no LEF or Liberty model of its own. The SRAM macros have no layout in the kit, so their cells are

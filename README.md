@@ -7,14 +7,15 @@ each of 2,048 instruments and a first-pending list per client, and drains up to 
 egress port, so a slow client sees fewer updates but never a stale one. The engine carries memory BIST on all 106
 SRAMs and full scan in 100 chains.
 
-![Routed engine: spine in the middle, four pairs of partitions, feed and test pins at the south end](runs/r21_engine_route.png)
+![Routed engine (r23): spine in the middle, four pairs of partitions, feed and test pins at the south end](runs/r23_engine_route.png)
 
-**Release 1.1. Both levels are signed off.** `signoff run` in every mode reads SIGNOFF PASS at `tfe_partition`
-(r16, 28 checks) and at `tfe_engine` (r21, 29 checks, the levels check among them), and `signoff run --release`
-reads SIGNOFF PASS at both levels (29 checks at the partition, r16; 30 at the engine, r21). The project's own checks
-pass but for one target: the port budgets (15 of 42 entries fit), which stands in `signoff/pending`; the release
-notes in `doc/` give its best figure and cause. Clock skew (95.0 ps at SS, 91.9 ps at FF) and flat timing in every
-mode pass since r20.
+**Release 1.1 is the signed-off hand-off** (the partition of r16, the engine of r21): `signoff run` in every mode
+reads SIGNOFF PASS at `tfe_partition` (r16, 28 checks) and at `tfe_engine` (r21, 29 checks), and `signoff run
+--release` reads SIGNOFF PASS at both levels. **The newest build, r23,** was made from an empty build folder at
+f743d9e on a new machine: the partition came out as r16 and signs off again; the engine, whose partition views now
+carry an input slew limit, signs off too (SIGNOFF PASS, 29 checks: setup +6.5 ps at SS, hold +13.9 ps). On r23 the project's own checks pass but for two targets in
+`signoff/pending`: the port budgets (15 of 42 entries fit) and the clock skew (101.1 ps at SS, 108.2 ps at FF, which
+r21 met at 95.0 and 91.9 ps). A partition built to port budgets derived from the placements did not close (r22).
 
 **RTL freeze** is declared at commit 45cd351: the RTL under `rtl/` has not changed since, and after freeze an RTL
 change needs a reason from a report, a review or a failing test.
@@ -34,19 +35,19 @@ typical-only SRAM views with a 10% derate, so they are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, partition routed, SS | 943 ps | setup +6.1 ps | signoff, r16 |
-| Hold, partition routed, FF | 0 ps | +2.0 ps | signoff, r16 |
-| Core clock, engine routed, SS | 943 ps | setup +5.9 ps; flat +4.6 ps | signoff r21; scripts/check_timing.py, r21 |
-| Hold, engine, every mode | 0 ps | +2.3 ps at FF; flat +2.0 ps (func, FF), +9.7 ps (shift, FF) | signoff r21; scripts/check_timing.py, r21 |
+| Core clock, partition routed, SS | 943 ps | setup +6.1 ps | signoff, r16 and r23 |
+| Hold, partition routed, FF | 0 ps | +2.0 ps | signoff, r16 and r23 |
+| Core clock, engine routed, SS | 943 ps | setup +6.5 ps; flat +6.1 ps | signoff r23; scripts/check_timing.py, r23 |
+| Hold, engine, every mode | 0 ps | +13.9 ps (worst corner); flat +2.0 ps (func, FF), +9.7 ps (shift, FF) | signoff r23; scripts/check_timing.py, r23 |
 | Feed throughput | 2.0 cycles per message | 2.0 | bench workload, signoff r21 |
 | Drain peak | 1 update per cycle per partition | 1.0 | bench drain_peak, signoff r21 |
 | BIST run, all 106 macros | 24,000 cycles | 20,632 (START to done) | bench bist, signoff r21 |
-| Latency, feed beat to slot write in u_part7 | 11 cycles | 8 | scripts/check_latency.sh, r21 |
-| Functional SRAM-path setup slack, SS | 47 ps | +89.1 ps into partition macros, +105.5 ps into the directory | scripts/check_timing.py, r21 |
-| Utilization per partition | 52% at RTL freeze | 51.8% as the specification defines it, 54.3% routed | scripts/check_utilization.py, r16 |
-| Scan chains within 10% | 12 per partition, 4 at the top | 429 to 449 flops (4.7%) | scripts/check_chains.py, r21 |
-| SLVT share | 32% | 3.2% of all cells (partition 3.2%, spine 3.0%) | scripts/check_timing.py, r21 |
-| Clock insertion and skew | 600 ps, 100 ps | SS 535.1 ps and 95.0 ps; FF 408.7 ps and 91.9 ps | scripts/check_timing.py, r21 |
+| Latency, feed beat to slot write in u_part7 | 11 cycles | 8 | scripts/check_latency.sh, r23 |
+| Functional SRAM-path setup slack, SS | 47 ps | +89.1 ps into partition macros, +68.2 ps into the directory | scripts/check_timing.py, r23 |
+| Utilization per partition | 52% at RTL freeze | 51.8% as the specification defines it, 54.3% routed | scripts/check_utilization.py, r16 and r23 |
+| Scan chains within 10% | 12 per partition, 4 at the top | 429 to 449 flops (4.7%) | scripts/check_chains.py, r23 |
+| SLVT share | 32% | 3.2% of all cells (partition 3.2%, spine 2.5%) | scripts/check_timing.py, r23 |
+| Clock insertion and skew | 600 ps, 100 ps | r23: SS 545.6 ps and 101.1 ps, FF 422.4 ps and 108.2 ps (skew misses); r21: SS 535.1 and 95.0 ps, FF 408.7 and 91.9 ps | scripts/check_timing.py, r23 and r21 |
 | Clock slew at TT | 60 ps | partition 38.7 ps, engine 52.5 ps | signoff clocks, r16 and r21 |
 | Port skew, engine | 47 ps at SS | 23.1 ps | signoff clocks, r21 |
 | Coverage | 90% lines and branches | 98.1% and 98.0% partition; 99.0% and 98.5% top | signoff coverage, r16 and r21 |
@@ -95,12 +96,12 @@ run --early` at both levels, and `scripts/check_floorplan.py`. Other targets:
 
 ## Status
 
-Figures come from r16 and r21 (see `runs/runs.rst`), built at 8 threads. r16 started from a clean checkout with an
-empty build folder and built both levels; its partition is the released one. The engine of r21 was built in steps on
-r16's stages: r19 rebuilt it from the clock tree on at 6e6f517, r20 from the clock tree on at 9dfa3ec, and r21 from
-the hold ECO on at 3300822, each on the unchanged files of the stages before. A build of the r17 flow from an empty
-folder (r18) reproduced the partition bit for bit, but the engine's repair after the tree did not repeat at 8
-threads; r21's flow was not rebuilt from an empty folder, so its engine figures are those of the stepwise build.
+Figures come from r16, r21 and r23 (see `runs/runs.rst`), built at 8 threads. r16 started from a clean checkout with
+an empty build folder and built both levels; its partition is the released one. The engine of r21 was built in steps
+on r16's stages (r19, r20, r21 from the clock tree or the hold ECO on) and was never rebuilt from an empty folder.
+r23 is the first build of both levels from an empty folder since r18, on a new machine at f743d9e: the partition
+came out as r16 (the same sign-off figures to the last digit), and the engine is r23's own, with partition views
+that now carry an input slew limit.
 
 Closed: the specification and interface description, the Murphi models, the full RTL at 16 clients, the testbench
 with its runs, coverage and mutants in CI, constraints for every mode at both levels, and every check of `signoff
@@ -111,24 +112,31 @@ rule for V1 is not in the technology LEF), split spine gates for the clock slew,
 every mode and corner as sign-off does and mends slew misses at cell pins, threshold swaps after it, and for the
 skew a trunk whose rising spans run 4 um beside the branches that come back down, with a spacing rule on its wires.
 
-The project's own checks on r16 and r21 (`make own-checks`): chains, scan shift, reset X, latency, SRAM-path margin,
-SLVT share, utilization, the reset-bypass proof, the BIST injection, clock insertion and skew at SS and FF, and flat
-timing in every mode pass. The port budgets miss.
+The project's own checks on r23 (`make own-checks`): chains, scan shift, reset X, latency, SRAM-path margin, SLVT
+share, utilization, the reset-bypass proof, the BIST injection, clock insertion at SS and FF, and flat timing in every
+mode pass. The port budgets and the clock skew miss. On r16 and r21 every own check passed but the port budgets.
 
 Open, with its figures in `signoff/pending` and the release notes:
 
 - port budgets: the hand-set budgets do not hold in the eight placements (`make check-port-budgets`, 27 of 42
-  entries in r21), and the partition is not rebuilt to budgets derived from them. The setup excess is spine logic
-  that only has to meet the engine's timing (694.2 ps after `bist_fail` for the OR of all fail bits, 681.5 ps of
-  reset fan-out before `rst_n`), and the hold figures of -13.8 to -40.7 ps compare the late clock at a partition's
-  pin with early data, without the common trunk's pessimism removed, which the engine's own hold check does remove.
+  entries in r23, as in r21). The setup excess is spine logic that only has to meet the engine's timing (789.7 ps
+  after `bist_fail` for the OR of all fail bits, 657.5 ps of reset fan-out before `rst_n`). The check now counts an
+  input's figure against the clock at the partition's pin as the engine's own check does, with the common
+  pessimism removed, and the hold figures still reach -39.3 ps: the engine's egress inputs arrive at 0 ps from the
+  engine's mean register arrival, while the partitions' registers arrive later. A partition built to budgets
+  derived from r21's figures did not close in five configurations (r22, `runs/runs.rst` gives the causes: the reset
+  bypass timed in the functional period while the flow leaves the test controls free, hold buffers on
+  `egress_ready`'s load tree, a 22.0 ps later reference register in the flow's multi-corner sessions at FF, and a
+  hold repair that stalled with negative input budgets), so the partition keeps its committed budgets.
+- clock skew: 101.1 ps at SS and 108.2 ps at FF in r23 against 100 ps, where r21 read 95.0 and 91.9 ps on the same
+  tree design. The FF spread runs from a spine station register (314.3 ps) to `u_part2`'s latest register
+  (422.4 ps); the cause of the change from r21 was not traced.
 
 Known weaknesses, found by probes and not repaired:
 
-- long top nets end at pins whose slew sign-off does not judge: at SS in r21, 67 partition input pins read over
-  300 ps, up to 2,171 ps at `u_part6/scan_in[6]` and 602 ps at `u_part6/cfg_index[3]`, and 10 of the engine's
-  `scan_out` ports up to 1,189 ps. The partition's timing view and the ports carry no slew limit, so the top's
-  repair leaves them; flat timing passes with them, with the partitions' first cells timed past their tables.
+- seven of the engine's `scan_out` ports read over 300 ps of slew at SS in r23 (ten in r21), up to 1,213.6 ps at
+  `scan_out[89]`; the ports carry no slew limit. Since r23 the partitions' input pins carry the kit's 320 ps
+  limit in the views, and no partition pin reads over 300 ps (67 in r21, up to 2,171 ps).
 - the partition's timing view leaves out the timing derate inside the partition (r14 splits 51.6 ps between
   hierarchical and flat timing into 29.0 ps of reference register and 22.6 ps of derate); flat timing now passes, but
   the view is not corrected.
