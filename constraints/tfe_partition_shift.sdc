@@ -39,7 +39,12 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Every port
-set_input_delay {*}$outside -max 2500 [all_inputs -no_clocks]
+# The engine gives its own ports half the shift period, and in this mode its scan ports and its raw reset reach the
+# partitions' pins through the top's wires and buffers alone: scan_in and rst_n from the engine's ports, scan_out to
+# them. Those feedthroughs took up to 565.8 ps in the eight placements of r23 (rst_n into u_part6, scan_out[5] of
+# u_part7 558.5 ps; make check-port-budgets), so the partition's pins get 70% of the period, 3,500 ps, in both
+# directions, and the partition keeps 1,500 ps for its own side of each path.
+set_input_delay {*}$outside -max 3500 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
-set_output_delay {*}$outside -max 2500 [all_outputs]
+set_output_delay {*}$outside -max 3500 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -361,6 +361,30 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb $(FLOW_DIR)/detail_route.tcl $(
 	$(call logged,$(top_env) INPUT_DB=$< OUTPUT_DB=$@ \
 	  $(openroad_tcl) $(FLOW_DIR)/detail_route.tcl,$(@D)/logs/5_2_route.log)
 
+# Clock balance ECO
+# The routed trunk's two sides are matched by threshold swaps of their branch, tap and delay-line buffers, which
+# move no wire (flow/eco_clock.tcl). Each side's settings are timed at SS and FF in sessions of their own, the
+# partitions counted with their own spread from a session on the routed partition, and the pair with the least
+# skew at the worse corner wins, with the insertion at SS under TOP_CLOCK_INSERTION_PS.
+TOP_CLOCK_INSERTION_PS := 590
+clock_eco_env = $(top_env) INPUT_DB=$(TOP_DIR)/5_2_route.odb OUTPUT_DB=$(TOP_DIR)/5_2_clock.odb \
+  ECO_CLOCK_INSERTION_PS=$(TOP_CLOCK_INSERTION_PS)
+clock_eco_session = $(call logged,$(clock_eco_env) ECO_STEP=$(1) ECO_CORNER=$(2) CORNER_LIBS="$(call eco_corner_libs,$(2))" \
+  CORNER_BLOCK_LIBS=$(PART_DIR)/tfe_partition_$(2).lib $(openroad_tcl) $(FLOW_DIR)/eco_clock.tcl,$(TOP_DIR)/logs/5_2_clock_$(1)_$(2).log)
+clock_partition_session = $(call logged,$(clock_eco_env) ECO_STEP=partition ECO_CORNER=$(1) TFE_TIMING_VIEWS=1 \
+  CORNER_LIBS="$(call eco_corner_libs,$(1))" CORNER_BLOCK_LIBS= PARTITION_DB=$(PART_DIR)/6_final.odb \
+  PARTITION_SPEF=$(PART_DIR)/6_final.spef PARTITION_SDC=$(PARTITION_SDC) \
+  $(openroad_tcl) $(FLOW_DIR)/eco_clock.tcl,$(TOP_DIR)/logs/5_2_clock_partition_$(1).log)
+
+$(TOP_DIR)/5_2_clock.odb: $(TOP_DIR)/5_2_route.odb $(FLOW_DIR)/eco_clock.tcl $(PART_DIR)/6_final.odb
+	rm -f $(TOP_DIR)/5_2_clock.partition_* $(TOP_DIR)/5_2_clock.measure_*
+	$(call logged,$(clock_eco_env) ECO_STEP=extract $(openroad_tcl) $(FLOW_DIR)/eco_clock.tcl,$(TOP_DIR)/logs/5_2_clock_extract.log)
+	$(foreach c,slow fast,$(call clock_partition_session,$(c));)
+	$(foreach c,slow fast,$(call clock_eco_session,measure,$(c));)
+	$(call logged,$(clock_eco_env) ECO_STEP=apply $(openroad_tcl) $(FLOW_DIR)/eco_clock.tcl,$(TOP_DIR)/logs/5_2_clock_apply.log)
+	$(foreach c,slow fast,$(call clock_eco_session,check,$(c));)
+	cat $(TOP_DIR)/reports/5_2_clock.rpt
+
 # Hold ECO
 # The routed engine is timed in one session for each mode and corner, as sign-off times it, and every hold miss
 # under the margin gets delay buffers ahead of its pin. A BUFx2 in RVT takes about 12 ps at FF and up to 30 ps at
@@ -369,7 +393,7 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb $(FLOW_DIR)/detail_route.tcl $(
 ECO_MODES := func bist shift
 TOP_ECO_HOLD_MARGIN := 5
 eco_corner_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)),$(FAST_LIBS),$(TYPICAL_LIBS)))
-top_eco_env = $(top_env) INPUT_DB=$(TOP_DIR)/5_2_route.odb OUTPUT_DB=$(TOP_DIR)/5_3_eco.odb \
+top_eco_env = $(top_env) INPUT_DB=$(TOP_DIR)/5_2_clock.odb OUTPUT_DB=$(TOP_DIR)/5_3_eco.odb \
   ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=10 ECO_BUFFER=BUFx2_ASAP7_75t_R ECO_BUFFER_PS=10 \
   ECO_BUFFER_SETUP_PS=30 ECO_SLEW_LIMIT=290 ECO_SLEW_BUFFER=BUFx4_ASAP7_75t_L
 eco_session = $(call logged,$(top_eco_env) ECO_STEP=$(1) ECO_MODE=$(2) ECO_CORNER=$(3) \
@@ -377,7 +401,7 @@ eco_session = $(call logged,$(top_eco_env) ECO_STEP=$(1) ECO_MODE=$(2) ECO_CORNE
   CORNER_BLOCK_LIBS=$(PART_DIR)/tfe_partition_$(3).lib $(openroad_tcl) $(FLOW_DIR)/eco_hold.tcl,$(TOP_DIR)/logs/5_3_eco_$(1)_$(2)_$(3).log)
 top-eco: $(TOP_DIR)/5_4_swap.odb
 
-$(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_2_route.odb $(FLOW_DIR)/eco_hold.tcl $(FLOW_DIR)/via_keepout.tcl
+$(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_2_clock.odb $(FLOW_DIR)/eco_hold.tcl $(FLOW_DIR)/via_keepout.tcl
 	rm -f $(TOP_DIR)/5_3_eco.hold $(TOP_DIR)/5_3_eco.room $(TOP_DIR)/5_3_eco.slew
 	$(call logged,$(top_eco_env) ECO_STEP=extract $(openroad_tcl) $(FLOW_DIR)/eco_hold.tcl,$(TOP_DIR)/logs/5_3_eco_extract.log)
 	$(foreach m,$(ECO_MODES),$(foreach c,slow fast typical,$(call eco_session,find,$(m),$(c));))

@@ -81,8 +81,10 @@ load_ff = 4.0
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_pct = [0, 50]
-output_pct = [0, 50]
+# 70% in both directions: the engine's ports take half the period and the top's feedthrough wires the rest
+# (constraints/tfe_partition_shift.sdc)
+input_pct = [0, 70]
+output_pct = [0, 70]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 against = "mean"
