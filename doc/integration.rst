@@ -242,7 +242,10 @@ The specification planned 500 ps of insertion (250 ps of trunk and 250 ps inside
 flop and SRAM clock pin sits between 440.0 and 535.1 ps after the ``clk`` pin at SS (95.0 ps of skew), and between
 316.8 and 408.7 ps at FF (91.9 ps), within the specification's 600 ps and 100 ps. The trunk's two branches reach
 their partitions 12 to 17 ps apart at SS (south 248.4 to 250.2 ps, north 233.6 to 236.5 ps); the partition's own
-spread of 74.9 ps at SS is the larger part of the skew. In r17 the skew was 112.4 ps at SS and 107.8 ps at FF, with
+spread of 74.9 ps at SS is the larger part of the skew. r24, not released, balances the trunk's two sides again
+after routing by threshold swaps on the north side (``flow/eco_clock.tcl``): every sink sits between 468.4 and
+561.0 ps at SS (92.6 ps) and between 331.0 and 422.4 ps at FF (91.4 ps), and the north pairs' clock pins, with
+their egress slices, come 24 ps later at SS and 10 ps later at FF than in r23. In r17 the skew was 112.4 ps at SS and 107.8 ps at FF, with
 the south pairs 26 to 35 ps late, and in r13 the latest sink was 742.5 ps at SS.
 
 Port timing
@@ -316,11 +319,15 @@ which the hand-off set carries.
      - 443 ps
      - Inputs setup 551.3 ps (``u_part0/client_ready[1]``) and hold -40.7 ps (``u_part1/client_ready[0]``), which miss; outputs 451.2 ps and +46.1 ps, which fit
    * - Every pin in ``shift``
-     - 2.5 ns (50% of 5 ns)
-     - 2,472 ps
-     - Inputs setup 3,306.1 ps (``u_part6/scan_in[6]``) and hold -49.3 ps (``u_part1/client_ready[0]``); outputs setup 3,071.8 ps (``u_part6/scan_out[8]``). Misses
+     - 3.5 ns (70% of 5 ns) since 06a8204; 2.5 ns before
+     - 1,472 ps
+     - r24: inputs setup 3,126.8 ps (``u_part0/rst_n``) and outputs 3,020.8 ps (``u_part7/scan_out[5]``), which fit; hold -51.7 ps (``u_part2/client_ready[3]``), which misses
 
-The outer-edge budget is the engine's 424 ps plus about 48 ps for the buffer strip.
+The outer-edge budget is the engine's 424 ps plus about 48 ps for the buffer strip. In ``shift`` the engine gives
+its own ports half the period, and ``scan_in``, ``scan_out`` and ``rst_n`` (which test mode hands straight to the
+registers) run between those ports and the partitions' pins through the top's wires and buffers alone, up to
+565.8 ps in r23; the partition's pins therefore get 70% of the period in that mode, and the partition keeps
+1,472 ps for its side.
 
 The last column is r21's ``make check-port-budgets``. r23's gives the same count, 15 of 42, with an input's figure
 now counted against the clock at the partition's pin as the engine's own check sees it: inputs ``rst_n`` 657.5 ps,
@@ -328,7 +335,9 @@ now counted against the clock at the partition's pin as the engine's own check s
 ``egress_ready`` 525.3 ps against 472 ps; outputs ``bist_fail[5]`` 789.7 ps, ``cfg_init_done`` 658.1 ps against
 377 ps and ``egress_data[74]`` 481.1 ps against 472 ps; input hold down to -39.3 ps; in shift 3,065.8 ps in and
 3,058.5 ps out against 2,500 ps. A partition built to budgets derived from r21's figures did not close (r22 in the
-run record), so the budgets above are still the ones that the partition is built and signed off to.
+run record), so the budgets above are still the ones that the partition is built and signed off to. r24 (not
+released) fits 19 of 42 entries, the shift setup entries among them; an engine repaired to budget views (r25)
+reached 23 of 42 on its routed database and stopped at its hold ECO.
 The budgets were set by hand before the engine was laid out, and the engine's paths take what its timing leaves
 them. Most of the setup
 excess is spine logic that only has to meet the engine's own timing, such as the OR of all fail bits into

@@ -24,6 +24,16 @@ released. ``make check-port-budgets`` now removes the common clock pessimism fro
 own check does; 15 of 42 entries fit in r23, as in r21. An attempt to build the partition to budgets derived from
 r21's figures did not close (r22); the run record gives its five configurations and their causes.
 
+r24 (06a8204) is r23 with a clock balance stage after detailed routing (``flow/eco_clock.tcl``), which times each
+side of the trunk in SL, L and R flavours of its branch, tap and delay-line buffers at SS and FF and writes the best
+pair by threshold swaps, and with partition shift budgets of 70% of the period (the engine's ports take half, and
+the feedthroughs to the partitions' scan and reset pins took up to 565.8 ps). The partition (r23's database) signs
+off with them: SIGNOFF PASS, 29 checks. The engine: SIGNOFF PASS, 29 checks, setup +6.5 ps at SS, hold +7.6 ps,
+950.4 mW. Every own check passes on r24 but the port budgets (19 of 42 entries fit): clock skew 92.6 ps at SS and
+91.4 ps at FF, flat setup at SS +1.0 ps. r24 has had no ``--release`` run, hand-off set or map regeneration, so
+release 1.1 stays the hand-off. r25, an engine repaired to budget views of the partition, fit 23 of 42 entries on
+its routed database and stopped at its hold ECO (DRT-1231).
+
 Contents
 --------
 
@@ -83,9 +93,10 @@ Pending rows
    * - Row
      - Figure and cause
    * - ``own:port_budgets``
-     - 27 of 42 budget entries do not hold in the eight placements (r21, and r23)
-   * - ``own:clock_skew``
-     - r23 only: 101.1 ps at SS and 108.2 ps at FF against 100 ps; the released r21 engine reads 95.0 and 91.9 ps
+     - 27 of 42 budget entries do not hold in the eight placements (r21, and r23); 23 in r24, the newest build
+
+The row ``own:clock_skew`` (r23: 101.1 ps at SS and 108.2 ps at FF) left the list with r24 (92.6 and 91.4 ps); the
+released r21 engine reads 95.0 and 91.9 ps.
 
 Listed misses
 -------------
@@ -100,13 +111,15 @@ Each target below was attempted and missed, with its best figure and what limits
      - Best figure
      - What limits it
    * - One set of port budgets for all placements
-     - 17 of 42 entries fit (r15), 15 in r17, r21 and r23
+     - 17 of 42 entries fit (r15), 15 in r17, r21 and r23, 19 in r24 (shift budgets at 70%), 23 on r25's routed
+       database (budget views, no sign-off)
      - The budgets were set by hand before the engine existed. A partition built to budgets derived from r21's
        figures did not close (r22: the reset bypass timed in the functional period by the flow, hold buffers on the
        root of ``egress_ready``'s load tree, the flow's multi-corner reference register 22.0 ps later at FF than
        sign-off's, a stalled hold repair). The setup excess is spine logic that only has to meet the engine's
        timing; the outer edge's hold figures come from the engine's own input budget against the partitions' later
-       registers
+       registers. Repaired to the budgets (r25), the engine still leaves the OR of the fail bits (592.3 ps) and the
+       status read multiplexer (516.2 ps) over 377 ps: those need a register stage at each pair's tap, an RTL change
    * - Hierarchical against flat within a few ps
      - 51.6 ps apart on the worst boundary path (r14)
      - Explained (29.0 ps reference register, 22.6 ps derate missing from the view), not corrected

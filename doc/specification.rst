@@ -440,6 +440,13 @@ so that they arrive with that pair's partition registers. There is no delay line
 register and a partition register share the trunk down to the tap, and the on-chip variation of the trunk cancels
 in the paths between them.
 
+The two sides of the trunk are matched again on the routed wires, since routing moves them apart (25 ps at SS in
+r23). A stage after detailed routing times each side's settings on the extracted wires at SS and at FF, the
+partitions counted with their own spread: the branch buffer, the side's taps and the side's delay lines each in the
+SL, L or R flavour. The pair of settings with the least skew at the worse corner, with the insertion at SS under
+590 ps, is written by threshold swaps, which keep every footprint and pin, so no wire moves
+(``flow/eco_clock.tcl``). The hold ECO and the setup swaps then run on the balanced tree.
+
 The budget below is at SS with the 5% timing derate, from the ``clk`` port to the clock pins.
 
 .. list-table::

@@ -276,6 +276,35 @@ $(PART_DIR)/tfe_partition_typical.lib: $(abstract_source) $(FLOW_DIR)/abstract.t
 	$(call logged,$(abstract_env) LEF= CONSTANTS= LIB=$@ CORNER_LIBS="$(TYPICAL_LIBS)" \
 	  $(openroad_tcl) $(FLOW_DIR)/abstract.tcl,$(PART_DIR)/logs/7_abstract_typical.log)
 
+# Budget views for the engine's repair stages (flow/budget_views.py), with TOP_REPAIR_VIEWS=budget
+# Each boundary arc of the partition's views moves to the partition's port budget, counted from its mean register
+# clock at the corner, so that the engine's placement, tree and global-route repair work every boundary path to the
+# budget and not only to what the partition itself needs. Sign-off, the ECOs and the own checks read the real views.
+# r25 built the engine so to global route and detailed route; its hold ECO's reroute stopped on DRT-1231, so the
+# default stays the real views (runs/runs.rst).
+TOP_REPAIR_VIEWS ?= real
+$(PART_DIR)/tfe_partition_insertion_fast.txt: $(abstract_source) $(FLOW_DIR)/partition_insertion.tcl $(PARTITION_SDC)
+	$(call logged,$(part_env) TFE_TIMING_VIEWS=1 INPUT_DB=$(abstract_source) SPEF=$(PART_DIR)/6_final.spef INSERTION=$@ \
+	  CORNER_LIBS="$(FAST_LIBS)" $(openroad_tcl) $(FLOW_DIR)/partition_insertion.tcl,$(PART_DIR)/logs/7_insertion_fast.log)
+
+$(PART_DIR)/tfe_partition_budget_slow.lib: $(PART_DIR)/tfe_partition_slow.lib $(PART_DIR)/tfe_partition_insertion.txt \
+    $(FLOW_DIR)/budget_views.py signoff/tfe_partition.toml
+	python3 $(FLOW_DIR)/budget_views.py --view $< --out $@ --side setup --insertion $$(cat $(PART_DIR)/tfe_partition_insertion.txt)
+
+$(PART_DIR)/tfe_partition_budget_fast.lib: $(PART_DIR)/tfe_partition_fast.lib $(PART_DIR)/tfe_partition_insertion_fast.txt \
+    $(FLOW_DIR)/budget_views.py signoff/tfe_partition.toml
+	python3 $(FLOW_DIR)/budget_views.py --view $< --out $@ --side hold --insertion $$(cat $(PART_DIR)/tfe_partition_insertion_fast.txt)
+
+ifeq ($(TOP_REPAIR_VIEWS),budget)
+budget_views = $(PART_DIR)/tfe_partition_budget_slow.lib $(PART_DIR)/tfe_partition_budget_fast.lib
+top_budget_env = BLOCK_SLOW_LIBS=$(PART_DIR)/tfe_partition_budget_slow.lib BLOCK_FAST_LIBS=$(PART_DIR)/tfe_partition_budget_fast.lib
+else ifeq ($(TOP_REPAIR_VIEWS),real)
+budget_views =
+top_budget_env =
+else
+$(error TOP_REPAIR_VIEWS is real or budget, not $(TOP_REPAIR_VIEWS))
+endif
+
 # Top
 # The partition stays a black box in synthesis and enters the floorplan as its abstract.
 top-synth: $(TOP_DIR)/1_synth.v
@@ -313,8 +342,8 @@ $(TOP_DIR)/3_2_scan.odb: $(TOP_DIR)/3_1_global_place.odb $(FLOW_DIR)/scan_stitch
 	  $(openroad_python) $(FLOW_DIR)/scan_stitch.py,$(@D)/logs/3_2_scan.log)
 	cat $(@D)/reports/scan_chains.rpt
 
-$(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_2_scan.odb $(FLOW_DIR)/place.tcl
-	$(call logged,$(top_env) INPUT_DB=$< OUTPUT_DB=$@ STAGE=3_place \
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_2_scan.odb $(FLOW_DIR)/place.tcl $(budget_views)
+	$(call logged,$(top_env) $(top_budget_env) INPUT_DB=$< OUTPUT_DB=$@ STAGE=3_place \
 	  $(openroad_tcl) $(FLOW_DIR)/place.tcl,$(@D)/logs/3_3_place.log)
 	cat $(@D)/reports/3_place_summary.rpt
 
@@ -349,12 +378,12 @@ $(TOP_DIR)/4_2_scan.odb: $(TOP_DIR)/4_1_tree.odb $(FLOW_DIR)/scan_reorder.py
 	cat $(@D)/reports/scan_reorder.rpt
 
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_2_scan.odb $(FLOW_DIR)/cts_repair.tcl $(PART_DIR)/tfe_partition_fast.lib $(FAST_LIBS) $(TYPICAL_LIBS) \
-    $(PART_DIR)/tfe_partition_typical.lib
-	$(call logged,$(top_repair_env) INPUT_DB=$< OUTPUT_DB=$@ \
+    $(PART_DIR)/tfe_partition_typical.lib $(budget_views)
+	$(call logged,$(top_repair_env) $(top_budget_env) INPUT_DB=$< OUTPUT_DB=$@ \
 	  $(openroad_tcl) $(FLOW_DIR)/cts_repair.tcl,$(@D)/logs/4_cts.log)
 
-$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_cts.odb $(FLOW_DIR)/global_route.tcl
-	$(call logged,$(top_repair_env) INPUT_DB=$< OUTPUT_DB=$@ \
+$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_cts.odb $(FLOW_DIR)/global_route.tcl $(budget_views)
+	$(call logged,$(top_repair_env) $(top_budget_env) INPUT_DB=$< OUTPUT_DB=$@ \
 	  $(openroad_tcl) $(FLOW_DIR)/global_route.tcl,$(@D)/logs/5_1_grt.log)
 
 $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/via_keepout.tcl

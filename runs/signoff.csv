@@ -6,16 +6,16 @@ tfe_engine,bench_feed_cycles_per_msg,2
 tfe_engine,bench_feed_end_ns,17200.8
 tfe_engine,bench_feed_start_ns,9656.8
 tfe_engine,bench_hot_bank_cold_drain_cycles,30
-tfe_engine,cell_area_um2,1705.42
+tfe_engine,cell_area_um2,1701.92
 tfe_engine,core_area_um2,283549
 tfe_engine,die_area_um2,285867
 tfe_engine,excepted_endpoints,787
 tfe_engine,exceptions,28
 tfe_engine,feed_msgs_per_us,530.223
-tfe_engine,hold_slack_ns,0.013854
+tfe_engine,hold_slack_ns,0.007599
 tfe_engine,max_delays_ns,0.943
 tfe_engine,period_ns,0.943
-tfe_engine,power_mw,950.456
+tfe_engine,power_mw,950.445
 tfe_engine,setup_slack_ns,0.00652
 tfe_engine,synth_cells,7258
 tfe_engine,timed_endpoints,16787

@@ -7,15 +7,17 @@ each of 2,048 instruments and a first-pending list per client, and drains up to 
 egress port, so a slow client sees fewer updates but never a stale one. The engine carries memory BIST on all 106
 SRAMs and full scan in 100 chains.
 
-![Routed engine (r23): spine in the middle, four pairs of partitions, feed and test pins at the south end](runs/r23_engine_route.png)
+![Routed engine (r24): spine in the middle, four pairs of partitions, feed and test pins at the south end](runs/r24_engine_route.png)
 
 **Release 1.1 is the signed-off hand-off** (the partition of r16, the engine of r21): `signoff run` in every mode
 reads SIGNOFF PASS at `tfe_partition` (r16, 28 checks) and at `tfe_engine` (r21, 29 checks), and `signoff run
---release` reads SIGNOFF PASS at both levels. **The newest build, r23,** was made from an empty build folder at
-f743d9e on a new machine: the partition came out as r16 and signs off again; the engine, whose partition views now
-carry an input slew limit, signs off too (SIGNOFF PASS, 29 checks: setup +6.5 ps at SS, hold +13.9 ps). On r23 the project's own checks pass but for two targets in
-`signoff/pending`: the port budgets (15 of 42 entries fit) and the clock skew (101.1 ps at SS, 108.2 ps at FF, which
-r21 met at 95.0 and 91.9 ps). A partition built to port budgets derived from the placements did not close (r22).
+--release` reads SIGNOFF PASS at both levels. **The newest build, r24** (06a8204), is r23's build from an empty
+folder with a new stage after detailed routing that balances the trunk's two sides by threshold swaps: the
+partition (r23, identical to r16) signs off with its new shift budgets (SIGNOFF PASS, 29 checks), and the engine
+signs off (SIGNOFF PASS, 29 checks: setup +6.5 ps at SS, hold +7.6 ps). On r24 every own check passes, clock skew
+among them (92.6 ps at SS, 91.4 ps at FF), but the port budgets, the one target in `signoff/pending` (19 of 42
+entries fit); three attempts at them are in the run record (r22, r24, r25). r24 is not released: no `--release`
+run, hand-off set or map was made from it.
 
 **RTL freeze** is declared at commit 45cd351: the RTL under `rtl/` has not changed since, and after freeze an RTL
 change needs a reason from a report, a review or a failing test.
@@ -37,22 +39,22 @@ typical-only SRAM views with a 10% derate, so they are estimates.
 |---|---|---|---|
 | Core clock, partition routed, SS | 943 ps | setup +6.1 ps | signoff, r16 and r23 |
 | Hold, partition routed, FF | 0 ps | +2.0 ps | signoff, r16 and r23 |
-| Core clock, engine routed, SS | 943 ps | setup +6.5 ps; flat +6.1 ps | signoff r23; scripts/check_timing.py, r23 |
-| Hold, engine, every mode | 0 ps | +13.9 ps (worst corner); flat +2.0 ps (func, FF), +9.7 ps (shift, FF) | signoff r23; scripts/check_timing.py, r23 |
+| Core clock, engine routed, SS | 943 ps | setup +6.5 ps; flat +1.0 ps | signoff r24; scripts/check_timing.py, r24 |
+| Hold, engine, every mode | 0 ps | +7.6 ps (worst corner); flat +2.0 ps (func, FF), +9.7 ps (shift, FF) | signoff r24; scripts/check_timing.py, r24 |
 | Feed throughput | 2.0 cycles per message | 2.0 | bench workload, signoff r21 |
 | Drain peak | 1 update per cycle per partition | 1.0 | bench drain_peak, signoff r21 |
 | BIST run, all 106 macros | 24,000 cycles | 20,632 (START to done) | bench bist, signoff r21 |
-| Latency, feed beat to slot write in u_part7 | 11 cycles | 8 | scripts/check_latency.sh, r23 |
-| Functional SRAM-path setup slack, SS | 47 ps | +89.1 ps into partition macros, +68.2 ps into the directory | scripts/check_timing.py, r23 |
+| Latency, feed beat to slot write in u_part7 | 11 cycles | 8 | scripts/check_latency.sh, r24 |
+| Functional SRAM-path setup slack, SS | 47 ps | +89.1 ps into partition macros, +68.2 ps into the directory | scripts/check_timing.py, r24 |
 | Utilization per partition | 52% at RTL freeze | 51.8% as the specification defines it, 54.3% routed | scripts/check_utilization.py, r16 and r23 |
-| Scan chains within 10% | 12 per partition, 4 at the top | 429 to 449 flops (4.7%) | scripts/check_chains.py, r23 |
-| SLVT share | 32% | 3.2% of all cells (partition 3.2%, spine 2.5%) | scripts/check_timing.py, r23 |
-| Clock insertion and skew | 600 ps, 100 ps | r23: SS 545.6 ps and 101.1 ps, FF 422.4 ps and 108.2 ps (skew misses); r21: SS 535.1 and 95.0 ps, FF 408.7 and 91.9 ps | scripts/check_timing.py, r23 and r21 |
-| Clock slew at TT | 60 ps | partition 38.7 ps, engine 52.5 ps | signoff clocks, r16 and r21 |
-| Port skew, engine | 47 ps at SS | 23.1 ps | signoff clocks, r21 |
+| Scan chains within 10% | 12 per partition, 4 at the top | 429 to 449 flops (4.7%) | scripts/check_chains.py, r24 |
+| SLVT share | 32% | 3.2% of all cells (partition 3.2%, spine 2.5%) | scripts/check_timing.py, r24 |
+| Clock insertion and skew | 600 ps, 100 ps | r24: SS 561.0 ps and 92.6 ps, FF 422.4 ps and 91.4 ps; r23 before the balance: skew 101.1 and 108.2 ps (missed); r21: 95.0 and 91.9 ps | scripts/check_timing.py, r24, r23 and r21 |
+| Clock slew at TT | 60 ps | partition 38.7 ps, engine 49.8 ps | signoff clocks, r16 and r24 |
+| Port skew, engine | 47 ps at SS | 24.4 ps | signoff clocks, r24 |
 | Coverage | 90% lines and branches | 98.1% and 98.0% partition; 99.0% and 98.5% top | signoff coverage, r16 and r21 |
 | Mutants | 85% all, 70% control | partition 96.7% and 95.0%, engine 93.3% and 90.0% (sign-off's samples) | signoff mutants, r16 and r21 |
-| IR drop | 0.75% partition, 2.25% top | partition 0.63%; top 1.64% (11.5 mV) | signoff, r16 and r21 |
+| IR drop | 0.75% partition, 2.25% top | partition 0.63%; top 1.64% (11.5 mV) | signoff, r16 and r24 |
 | DRC and LVS | clean | clean at both levels (the deck's sampled windows) | signoff, r16 and r21 |
 
 ## Building and testing
@@ -96,12 +98,13 @@ run --early` at both levels, and `scripts/check_floorplan.py`. Other targets:
 
 ## Status
 
-Figures come from r16, r21 and r23 (see `runs/runs.rst`), built at 8 threads. r16 started from a clean checkout with
+Figures come from r16, r21, r23 and r24 (see `runs/runs.rst`), built at 8 threads. r16 started from a clean checkout with
 an empty build folder and built both levels; its partition is the released one. The engine of r21 was built in steps
 on r16's stages (r19, r20, r21 from the clock tree or the hold ECO on) and was never rebuilt from an empty folder.
 r23 is the first build of both levels from an empty folder since r18, on a new machine at f743d9e: the partition
 came out as r16 (the same sign-off figures to the last digit), and the engine is r23's own, with partition views
-that now carry an input slew limit.
+that now carry an input slew limit. r24 is r23's engine from detailed routing on, with the clock balance stage
+(`flow/eco_clock.tcl`) ahead of the hold ECO, at 06a8204.
 
 Closed: the specification and interface description, the Murphi models, the full RTL at 16 clients, the testbench
 with its runs, coverage and mutants in CI, constraints for every mode at both levels, and every check of `signoff
@@ -112,31 +115,35 @@ rule for V1 is not in the technology LEF), split spine gates for the clock slew,
 every mode and corner as sign-off does and mends slew misses at cell pins, threshold swaps after it, and for the
 skew a trunk whose rising spans run 4 um beside the branches that come back down, with a spacing rule on its wires.
 
-The project's own checks on r23 (`make own-checks`): chains, scan shift, reset X, latency, SRAM-path margin, SLVT
-share, utilization, the reset-bypass proof, the BIST injection, clock insertion at SS and FF, and flat timing in every
-mode pass. The port budgets and the clock skew miss. On r16 and r21 every own check passed but the port budgets.
+The project's own checks on r24 (`make own-checks`): chains, scan shift, reset X, latency, SRAM-path margin, SLVT
+share, utilization, the reset-bypass proof, the BIST injection, clock insertion and skew at SS and FF, and flat
+timing in every mode pass (flat setup at SS +1.0 ps). The port budgets miss. On r16 and r21 every own check passed
+but the port budgets; on r23 the skew missed as well.
 
 Open, with its figures in `signoff/pending` and the release notes:
 
-- port budgets: the hand-set budgets do not hold in the eight placements (`make check-port-budgets`, 27 of 42
-  entries in r23, as in r21). The setup excess is spine logic that only has to meet the engine's timing (789.7 ps
-  after `bist_fail` for the OR of all fail bits, 657.5 ps of reset fan-out before `rst_n`). The check now counts an
-  input's figure against the clock at the partition's pin as the engine's own check does, with the common
-  pessimism removed, and the hold figures still reach -39.3 ps: the engine's egress inputs arrive at 0 ps from the
-  engine's mean register arrival, while the partitions' registers arrive later. A partition built to budgets
-  derived from r21's figures did not close in five configurations (r22, `runs/runs.rst` gives the causes: the reset
-  bypass timed in the functional period while the flow leaves the test controls free, hold buffers on
-  `egress_ready`'s load tree, a 22.0 ps later reference register in the flow's multi-corner sessions at FF, and a
-  hold repair that stalled with negative input budgets), so the partition keeps its committed budgets.
-- clock skew: 101.1 ps at SS and 108.2 ps at FF in r23 against 100 ps, where r21 read 95.0 and 91.9 ps on the same
-  tree design. The FF spread runs from a spine station register (314.3 ps) to `u_part2`'s latest register
-  (422.4 ps); the cause of the change from r21 was not traced.
+- port budgets: the budgets do not hold in the eight placements (`make check-port-budgets`, 23 of 42 entries miss
+  in r24; 27 in r23). The setup excess is spine logic that only has to meet the engine's timing (789.7 ps after
+  `bist_fail` for the OR of all fail bits into `partition_fail_any`, 643.1 ps of reset fan-out before `rst_n`),
+  and the outer edge's window (472 ps for setup, 0 ps for hold) is narrower than the port-to-pin path's spread
+  between SS and FF plus the offset between the engine's and each partition's mean register clock (hold down to
+  -51.7 ps). Three attempts missed: a partition built to budgets derived from r21's figures did not close in five
+  configurations (r22); the shift budgets derived from the feedthroughs (70% of the period, r24) fit, but not the
+  shift hold; an engine repaired to budget views (r25) reached 23 of 42 on its routed database (`rst_n`
+  465.6 ps, `bist_fail` 592.3 ps) and stopped at its hold ECO (DRT-1231). The rest needs a register stage for the
+  fail bits and status counters at each pair's tap (an RTL change) and the budget views' route through the hold
+  ECO; `runs/runs.rst` gives the figures and causes.
 
 Known weaknesses, found by probes and not repaired:
 
 - seven of the engine's `scan_out` ports read over 300 ps of slew at SS in r23 (ten in r21), up to 1,213.6 ps at
   `scan_out[89]`; the ports carry no slew limit. Since r23 the partitions' input pins carry the kit's 320 ps
   limit in the views, and no partition pin reads over 300 ps (67 in r21, up to 2,171 ps).
+- flat setup at SS stands at +1.0 ps in r24 (`u_part6/bist_fail[11]` into `u_registers.partition_fail_any`,
+  r23 +6.1 ps), a path from a north partition, whose clock the balance moved 24 ps later at SS; flat timing is
+  checked, not repaired, and the path was not read further.
+- the hold ECO's detailed route has no recovery from DRT-1231 (a pin without an access point on a net the ECO did
+  not touch); r25 stopped there.
 - the partition's timing view leaves out the timing derate inside the partition (r14 splits 51.6 ps between
   hierarchical and flat timing into 29.0 ps of reference register and 22.6 ps of derate); flat timing now passes, but
   the view is not corrected.
