@@ -136,7 +136,7 @@ Open, with its figures in `signoff/pending` and the release notes:
 
 Known weaknesses, found by probes and not repaired:
 
-- seven of the engine's `scan_out` ports read over 300 ps of slew at SS in r23 (ten in r21), up to 1,213.6 ps at
+- seven of the engine's `scan_out` ports read over 300 ps of slew at SS in r23 and r24 (ten in r21), up to 1,213.6 ps at
   `scan_out[89]`; the ports carry no slew limit. Since r23 the partitions' input pins carry the kit's 320 ps
   limit in the views, and no partition pin reads over 300 ps (67 in r21, up to 2,171 ps).
 - flat setup at SS stands at +1.0 ps in r24 (`u_part6/bist_fail[11]` into `u_registers.partition_fail_any`,
