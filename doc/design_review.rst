@@ -65,8 +65,10 @@ the fix now in the specification, and the test or run that covers it.
      - A BIST start with a client still draining sends March data out as valid updates, and waiting for an idle
        engine never ends while a client holds ``client_ready`` low.
      - serious
-     - The core stops feed and drain, waits for empty pipelines and buffers, then raises ``bist_enable``. Exit
-       re-initializes before the drain restarts, and pending updates are dropped.
+     - The core stops the feed, waits for the lookup pipeline, the pair stations and any subscription request or
+       flush, then 32 cycles, and raises ``bist_enable``. A partition picks no new pop once it sees ``bist_enable``,
+       and up to five updates already in its output buffer leave under ``egress_ready``. Exit re-initializes before
+       the drain restarts, and pending updates are dropped.
      - ``tfe_engine_tb +test=bist_stalled``, ``tfe_engine_tb +test=bist``
    * - 9
      - Estimated flops give about 275 per partition chain against 333 per top chain, 21% apart, where all 100 chains

@@ -589,7 +589,9 @@ measured in the injection bench that the BIST map (section Programming sequence)
      - Cycles
    * - Enter
      - Write 1 to ``BIST_CONTROL.START`` (0x018) while ``STATUS.bist_busy`` is 0
-     - DRAIN. Feed and new pops stop, and the pipelines and output buffers empty
+     - DRAIN. The feed stops, and the engine waits for the lookup pipeline, the pair stations and any subscription
+       request or flush, then 32 cycles. A partition picks no new pop once it sees ``bist_enable``, and up to five
+       updates already in its output buffer leave under ``egress_ready``, during and after BIST
      - 32
    * - Start
      -
@@ -820,8 +822,9 @@ level and the flow's chain report, but without the manifest or the port budgets.
 Open items
 ----------
 
-Both levels are signed off: the partition in r16 and the engine in r21, each SIGNOFF PASS in every mode. The
-project's own checks pass but for the partition's port budgets, which do not hold in every placement. Clock skew
+Release 1.1 (the partition of r16, the engine of r21) is the released hand-off, and it is not signed off, because
+the partition's port budgets, one of the project's own checks, do not hold in every placement. ``signoff run`` reads
+SIGNOFF PASS in every mode at both levels, and the project's other checks pass. Clock skew
 (95.0 ps at SS, 91.9 ps at FF) and flat timing (+4.6 ps of setup at SS) pass with little margin, which a feed and
 egress design should allow for. The status section of the README and ``signoff/pending`` give the current list with
 its figures, the release notes add the misses of the project's own checks, and the run record gives each run's lines

@@ -322,7 +322,9 @@ Update words
      - Content
    * - [95:80]
      - sequence
-     - Number of updates sent to this client before this one since reset or BIST exit, wrapping at 2^16
+     - Number of updates sent to this client before this one since reset or BIST exit, wrapping at 2^16. The
+       number is given when the update is popped, so up to five updates popped before BIST can leave after BIST exit
+       with the old numbering.
    * - [79:75]
      - client
      - Client number within the partition, 0 to CLIENTS-1
@@ -344,11 +346,12 @@ The egress stream of each partition is a valid/ready stream. An update is transf
 which ``egress_valid`` and ``egress_ready`` are both high. Once ``egress_valid`` is high, it and ``egress_data`` stay
 unchanged until the transfer, and only a core reset can withdraw them. ``egress_ready`` may be high without
 ``egress_valid``. With ``egress_ready`` held high and enough work pending, a partition transfers one update per
-cycle.
+cycle. Enough work means a ready client whose head entry lies in a bank that no tick holds. One client's head can
+still wait up to about eight cycles after a tick fills the tail word that holds it.
 
 Client c of a partition is served only while its ``client_ready`` bit is high. The bit is a level and needs no
 handshake. After the first cycle in which ``client_ready[c]`` is low at the port, at most the number of updates in
-the table below can still leave for client c. These are updates already popped, and they are never dropped. The
+the table below can still leave for client c, counting a transfer at the edge that ends that cycle. These are updates already popped, and they are never dropped. The
 bound is one update for each of the four output buffer credits plus one in the output register, because the pick in
 that cycle is the last one that can still see the bit high.
 
@@ -571,6 +574,7 @@ Registers
 
 The APB slave follows APB3. Registers are 32 bits wide at word addresses. Registers marked APB live in the APB clock
 domain and answer even during a core reset. Registers marked core are reached through the crossing described below.
+Every address other than ``ID`` and ``CORE_STATUS`` is core-side, unused ones included, and waits as a core register.
 Bits not listed read 0 and ignore writes.
 
 An access completes with ``apb_pslverr`` in these cases, and a write that completes with ``apb_pslverr`` changes
@@ -617,8 +621,9 @@ nothing:
      - STATUS
      - core
      - RO
-     - [0] init_done, [1] bist_busy, [2] bist_done (sticky until the next START), [3] bist_fail_any, [6:4]
-       bist_state
+     - [0] init_done, 0 until the initialization after a core reset has finished and from the fall of
+       ``bist_enable`` until the initialization after BIST has finished, [1] bist_busy, [2] bist_done (sticky until
+       the next START), [3] bist_fail_any, [6:4] bist_state
      - 0
    * - 0x018
      - BIST_CONTROL
@@ -690,7 +695,7 @@ nothing:
      - DIR_READ
      - core
      - RO
-     - [31:0] corrected data word at DIR_SELECT
+     - [31:0] data word at DIR_SELECT, corrected if it has a single error, as stored if it is uncorrectable
      -
    * - 0x10C
      - DIR_CHECK
@@ -798,7 +803,7 @@ the PEND macros (banks 0 to 3, then banks 0 to 3 of the second set), then the OR
      - In service, or never started
    * - DRAIN
      - 1
-     - Feed and new pops stopped, waiting for the pipelines and output buffers to empty
+     - Feed stopped, waiting for the lookup pipeline, pair stations and subscription requests, then 32 cycles
    * - SETTLE
      - 2
      - ``bist_enable`` raised, waiting 8 cycles before the start
@@ -830,7 +835,9 @@ the partition reports ``cfg_done``, with ``apb_pslverr`` if the partition sets `
 
 A ``SUB_ACCESS`` to a partition whose flush is still running waits with ``apb_pready`` low until the flush has
 ended. Every core-side access uses the one crossing, so the accesses that follow it wait as well. Subscription
-requests to the other partitions are not held up by the flush itself.
+requests to the other partitions are not held up by the flush itself. The flush's pops avoid the ticks' edges on
+their bank like any other pop, so a flush whose list holds an entry in a bank that takes ticks at the full rate ends
+only after that burst. The host reads ``FLUSH_BUSY`` before it sends the next subscription request to the partition.
 
 The host must keep every client at or below 256 subscriptions, and it counts an unsubscribed instrument against that
 cap until a query shows its pending bit clear. A client's pending bit for an instrument is set exactly while the
@@ -842,7 +849,7 @@ Requests that meet
 
 Inside a partition every tick and pop on one instrument is ordered at the instrument's bank (index[1:0]), which holds
 the LVS word, the PEND word and the client lane of the instrument. A tick holds its bank for two edges, to read it and
-then write it, and no pop, query or host write may use the bank at those edges.
+then write it. No pop may use the bank at either edge, and a subscription request avoids the read edge only.
 
 .. list-table::
    :header-rows: 1
@@ -861,9 +868,10 @@ then write it, and no pop, query or host write may use the bank at those edges.
      - A tick whose subscription read comes before the subscription write acts on the old bit, one after it on the
        new bit. Unsubscribe never removes a pending entry.
    * - Tick and query
-     - The query reads both bits at one edge that no tick on the bank holds, so it sees the bank either wholly before
-       or wholly after a tick. Such an edge has no tick P2 read and no P3 write on the instrument's bank, so a query
-       waits while its bank takes ticks at the full rate (every edge is then one of the two).
+     - The query reads both bits at one edge without a tick's P2 read. At a tick's P3 edge on the instrument's bank
+       it gets the PEND word from before that tick's write, so it sees the bank either wholly before or wholly after
+       a tick. Ticks come at least two cycles apart, so the query waits for at most one edge, even while its bank
+       takes ticks at the full rate.
    * - Pop and query, same bit, same edge
      - The query returns the bit as it was before the edge (still pending).
    * - Appends and pops, one ORD macro
@@ -909,16 +917,17 @@ acknowledge. APB registers complete without waiting for the core.
      - 4
    * - ``SUB_ACCESS`` subscribe, unsubscribe or query, with no tick traffic
      - 5
+   * - ``SUB_ACCESS`` that the partition refuses
+     - 4 or 5
    * - ``SUB_ACCESS`` flush
      - 4 or more, until the flush has started
 
 The figures hold with no feed traffic. Under traffic a directory access may wait for a cycle without a lookup and a
-subscription access for a free edge in its partition, so either can take a wait state more, and a query waits while
-its bank takes ticks at the full rate.
+subscription access for a free edge in its partition, so either can take a wait state more.
 
 The core's ready flag is 0 from the start of a core reset until initialization has finished, and the APB side sees
-its synchronized copy (``CORE_STATUS.core_ready``). While that copy is 0, a core-side access completes at once with
-``apb_pslverr``.
+its synchronized copy (``CORE_STATUS.core_ready``). While that copy is 0 after a core reset, a core-side access
+completes at once with ``apb_pslverr``.
 
 Resets
 ------
@@ -944,14 +953,18 @@ Each reset acts on its own domain only, and no port accepts a transfer while the
    * - APB reset alone
      - ``apb_pready`` is low and no transfer completes while the synchronized APB reset is active, which begins on
        the third ``apb_clk`` edge after ``apb_rst_n`` falls (below). The core domain is untouched,
-       and feed, egress, the directory and subscriptions keep running.
+       and feed, egress, the directory and subscriptions keep running. An access whose setup phase falls in the
+       reset is served after the reset ends, as a first access.
    * - APB reset during a core-side access
      - The core finishes the access on the fields it copied, so a write takes effect. After the reset the APB side
        treats the core as busy and holds ``apb_pready`` low for core-side accesses until it sees the core idle, with
        no request pending and the acknowledge low. No later access can take the acknowledge of an earlier one.
    * - First access after a reset
      - After an APB reset, an access in the first APB cycle is served (waiting as above). After a core reset, a
-       core-side access gets ``apb_pslverr`` until ``core_ready`` is 1, and is then served normally.
+       core-side access gets ``apb_pslverr`` until ``core_ready`` is 1, and is then served normally. After an APB
+       reset, ``CORE_STATUS`` reads 0 and an access takes a wait state more until the synchronizers have settled, 4
+       APB cycles after ``apb_rst_n`` rises (two for the reset synchronizer and two for the copies of the core's
+       flags). A core-side access then waits until the core is seen idle and is served.
 
 Both resets pass through two-flop synchronizers, so the ports follow a reset with a lag. ``feed_ready`` and
 ``apb_pready`` are low from the third rising edge of their own clock after the reset is asserted, and

@@ -219,8 +219,8 @@ Writing the models forced these choices, which the RTL must follow:
   ORD writes go ahead of prefetch reads.
 * Subscribe, unsubscribe and query use any edge without a tick's P2 read, because only P2 uses the SUB port and the
   PEND read port. A query at a tick's P3 edge returns the bit before that tick, which is safe: after an unsubscribe
-  no later P3 can set the bit, since its P2 read the cleared SUB. Excluding the P3 edges as well is also safe, but
-  then a bank that takes ticks at the full rate leaves no edge, and a query waits for the whole burst.
+  no later P3 can set the bit, since its P2 read the cleared SUB. Excluding the P3 edges as well would also be safe,
+  but a bank that takes ticks at the full rate would then leave no edge, and a query would wait for the whole burst.
 * The host counts an instrument from its subscribe until a query returns SUB and PEND both clear.
 * Image and update ticks act alike, so the models have one kind of tick.
 
@@ -236,8 +236,9 @@ Findings
    bit set with no entry, and the client would never get that instrument again. The P3 stage must compare the list's
    count, plus its entry at P4, with 256 and leave the PEND bit clear, which the RTL does. The models do not reach a
    full list, since the host keeps the cap.
-3. Excluding P3 edges for the query is not needed (see Decisions), and it lets a query starve behind a hot bank. The
-   RTL still excludes the P3 edges of the query's bank, and the specification lists the wait as a known limitation.
+3. Excluding P3 edges for the query is not needed (see Decisions), and it lets a query starve behind a hot bank.
+   The RTL's configuration unit reads at any edge without a tick's P2 read, as the model does, and the testbench's
+   ``query_hot_bank`` run queries a bank under full-rate ticks.
 
 Directed tests
 --------------
@@ -281,3 +282,10 @@ P0 edge of a tick is five edges after its feed beat is accepted.
      - With the cap broken (257 subscriptions of client 0, not ready), 257 ticks on distinct instruments give one
        refused append and an overflow count of 1. After a full drain, another tick on the refused instrument must
        produce its update.
+   * - Finding 3
+     - Client 3 of partition 2 is subscribed to two of four instruments in bank 0 and not ready. The feed offers
+       beats on the four back to back, so the bank takes a tick every second cycle. About 100 cycles into the burst,
+       the host queries that client on one of its instruments, a client of another partition on a bank-0 instrument
+       that it holds but that is never ticked, and a client with no subscription on a ticked one. Each ``SUB_ACCESS``
+       must complete within six wait states while the burst still runs, with ``SUB_RESULT`` at 1 and 1, 1 and 0,
+       and 0 and 0.

@@ -60,7 +60,8 @@ Contents
 Sign-off
 --------
 
-Both levels are signed off. ``signoff run`` in every mode gave:
+Release 1.1 is not signed off, because the port budgets, one of the project's own checks, miss (``own:port_budgets``
+below). The sign-off command itself passes at both levels. ``signoff run`` in every mode gave:
 
 .. list-table::
    :header-rows: 1

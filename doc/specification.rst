@@ -257,14 +257,17 @@ neither way, and the host picks new seeds when a set still cannot be placed.
 Subscriptions change one client and instrument at a time. A subscribe or unsubscribe is a read-modify-write of the
 SUB word on edges that no tick uses for its P2 read. Unsubscribe only clears the bit. A pending entry drains normally,
 and the host counts it against the client's cap until a query shows the pending bit clear. A query reads the
-subscribed and pending bits at one edge that no tick on the bank holds. A flush empties a client's list without
-output, popping as if the client were ready, which frees a list held by a client that is not ready.
+subscribed and pending bits at one edge without a tick's P2 read. At a tick's P3 edge on the same bank the register
+file returns the PEND word as it was before that edge's write, so the query sees the bank wholly before that tick. A
+flush empties a client's list without output, popping as if the client were ready, which frees a list held by a
+client that is not ready.
 
-The query's edge has neither a tick's P2 read nor a P3 write on the query's bank. A bank that takes ticks at the full
-rate leaves no such edge, so a query on one of its instruments waits until the burst ends. This is a known
-limitation. Subscribe and unsubscribe avoid only the P2 edges and are not held up. The pipeline model shows that
-avoiding the P2 edges alone would also be safe for the query, because a query at a tick's P3 edge returns the bit
-before that tick, and that change would remove the wait.
+Ticks come at least two cycles apart, so at most every other edge is a P2 edge. Each SUB or PEND access of a
+subscribe, unsubscribe or query therefore waits for at most one edge under any feed, and the request completes within
+the wait states that the interface gives under traffic. A flush is different, because its pops avoid the tick's P2 and
+P3 edges on their bank like any other pop. While a bank takes ticks at the full rate, a flush whose list holds an
+entry of that bank does not end, and a ``SUB_ACCESS`` to its partition waits with it. The host therefore reads
+``FLUSH_BUSY`` before it sends the next subscription request to that partition.
 
 Initialization, BIST and modes
 ------------------------------
@@ -282,9 +285,11 @@ of a partition run from one address generator, and a macro of 128 rows takes par
 
 The core sequences the change into and out of BIST, so ``bist_enable`` changes only while no macro is accessed:
 
-1. Stop taking feed beats and picking new pops, and wait until the tick and pop pipelines and the output buffers are
-   empty.
-2. Raise ``bist_enable``, wait 8 cycles, then start the partitions and the directory March.
+1. Stop taking feed beats, and wait until the lookup pipeline, the pair stations and any subscription request or
+   flush are finished, then 32 more cycles, so the last tick has passed P3 in every partition.
+2. Raise ``bist_enable``, wait 8 cycles, then start the partitions and the directory March. A partition picks no new
+   pop once it sees ``bist_enable`` and lets the pops already picked finish. Up to five updates already in its output
+   buffer leave under ``egress_ready``, during and after BIST.
 3. When all are done, record the fail bits, wait 8 cycles and lower ``bist_enable``.
 4. Run initialization, then return to service.
 

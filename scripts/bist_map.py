@@ -328,7 +328,8 @@ lines = [
     "     - Cycles",
     "   * - Enter",
     f"     - Write 1 to ``BIST_CONTROL.START`` (0x{addresses['BIST_CONTROL']:03X}) while ``STATUS.bist_busy`` is 0",
-    "     - DRAIN: feed and new pops stop, the pipelines and output buffers empty",
+    "     - DRAIN: the feed stops, and the engine waits for the lookup pipeline, the pair stations and any "
+    "subscription request or flush, then 32 cycles",
     f"     - {count(steps['bist_drain_cycles'])}",
     "   * - Start",
     "     - None",

@@ -125,7 +125,8 @@ reason = "the top bit of the update word's client field is 0 while CLIENTS is 16
 registers = ["u_flags.pend_lane*", "*.check_value", "*.check_alternate"]
 reason = "Yosys renames the pending-lane array's bits and merges the equal March compare registers"
 
-# BIST with stuck cells in the macro models; the design's bench already holds twelve runs
+# BIST with stuck cells in the macro models, and queries on a bank that takes full-rate ticks; the design's bench
+# already holds twelve runs
 [[extra_bench]]
 top = "tfe_engine_tb"
 files = [
@@ -148,4 +149,4 @@ files = [
   "rtl/top/tfe_stash.sv",
   "tb/tfe_engine_tb.sv",
 ]
-plusargs = ["+test=bist_fault"]
+plusargs = ["+test=bist_fault", "+test=query_hot_bank"]

@@ -194,6 +194,8 @@ module tfe_engine_tb;
   bit apb_done_error = 1'b0;
   bit apb_done_aborted = 1'b0;
   int apb_phase = 0;
+  int apb_wait_states = 0;
+  int apb_done_wait_states = 0;
   bit apb_probe = 1'b0;
   int apb_reset_edges = 0;
 
@@ -209,6 +211,7 @@ module tfe_engine_tb;
         apb_penable <= 1'b1;
         apb_phase = 2;
         apb_start_ns = $realtime;
+        apb_wait_states = 0;
       end
       2: begin
         if (!apb_rst_n) begin
@@ -222,14 +225,18 @@ module tfe_engine_tb;
           apb_done_data = apb_prdata;
           apb_done_error = apb_pslverr;
           apb_done_aborted = 1'b0;
+          apb_done_wait_states = apb_wait_states;
           apb_done = 1'b1;
           apb_phase = 0;
           apb_accesses++;
           apb_psel <= 1'b0;
           apb_penable <= 1'b0;
-        end else if ($realtime - apb_start_ns > apb_timeout_ns) begin
-          error($sformatf("APB access to 0x%03h never completed", apb_request_address));
-          finish_run();
+        end else begin
+          apb_wait_states++;
+          if ($realtime - apb_start_ns > apb_timeout_ns) begin
+            error($sformatf("APB access to 0x%03h never completed", apb_request_address));
+            finish_run();
+          end
         end
       end
       default: begin
@@ -284,6 +291,7 @@ module tfe_engine_tb;
   int host_sub_op = 0;
   logic [31:0] host_result = '0;
   bit host_error = 1'b0;
+  int host_wait_states = 0;
 
   task automatic host_call(host_op_t op, logic [11:0] address, logic [31:0] data, string what);
     host_op = op;
@@ -1113,6 +1121,7 @@ module tfe_engine_tb;
     apb_access(is_write, address, write_data, data, slave_error, aborted);
     host_result = data;
     host_error = slave_error || aborted;
+    host_wait_states = apb_done_wait_states;
     if (changes) begin
       if (host_error)
         sub_state[k] = previous_state;
@@ -1271,6 +1280,7 @@ module tfe_engine_tb;
       "hot_bank": test_hot_bank();
       "directory": test_directory();
       "config_races": test_config_races();
+      "query_hot_bank": test_query_hot_bank();
       "bist_fault": test_bist_fault();
       default: error($sformatf("unknown test %s", test_name));
     endcase

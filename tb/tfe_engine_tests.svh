@@ -688,6 +688,7 @@
     logic [31:0] data;
     bit slave_error;
     longint feed_before;
+    int beats_left;
     watchdog_ns = 40000.0;
     power_up();
     load_instruments(4, 0, hot);
@@ -727,7 +728,7 @@
     reg_expect(REG_STASH + 12'(4 * 7), {4'b0, 1'b0, 16'hBEEF, 11'h2AB},
                "STASH in the first cycle after APB reset");
 
-    // APB reset during a query that full-rate ticks on its bank hold in the core
+    // APB reset during a query held behind a flush
     set_client_ready(2, 3, 1'b0);
     void'(tick_of(hot[0], TYPE_UPDATE));
     feed_drain();
@@ -735,6 +736,15 @@
     for (int n = 0; n < 900; n++)
       void'(tick_of(hot[n % 4], TYPE_UPDATE));
     wait_cycles(40);
+
+    // The flush's pops wait for a free edge on bank 0, so the flush of 2/3 runs until the burst ends and holds
+    // every later subscription access to partition 2 in the core.
+    apb_write_raw(REG_SUB_ACCESS, {6'b0, 2'(OP_FLUSH), 5'b0, 3'd2, 5'd3, 11'd0}, slave_error);
+    if (slave_error)
+      error("reset_apb: flush of 2/3 refused");
+    reg_read(REG_FLUSH_BUSY, data);
+    if (data[2] !== 1'b1)
+      error($sformatf("reset_apb: the flush of 2/3 ended before the query, FLUSH_BUSY 0x%08h", data));
     fork
       begin
         bit ignored;
@@ -745,13 +755,21 @@
         apb_reset_pulse(4);
       end
     join
-    // the next access waits until the core is idle and returns its own data; the query cannot
-    // finish while its bank takes ticks at the full rate
+    beats_left = feed_queue.size();
+
+    // the next access waits until the core is idle and returns its own data; the query waits for the
+    // flush, which cannot end while its bank takes ticks at the full rate
     reg_expect(REG_STASH + 12'(4 * 7), {4'b0, 1'b0, 16'hBEEF, 11'h2AB}, "access after the held one");
+    $display("reset_apb: %0d hot beats queued when the APB reset ended, %0d when the next access completed",
+             beats_left, feed_queue.size());
     if (feed_queue.size() != 0)
       error($sformatf("reset_apb: the access after the held query completed with %0d hot beats still to come",
                       feed_queue.size()));
-    reg_expect(REG_SUB_RESULT, 32'h3, "result of the query held across the APB reset");
+
+    // the query ran after the flush, so it finds 2/3 subscribed with nothing pending
+    reg_expect(REG_SUB_RESULT, 32'h1, "result of the query held across the APB reset");
+    reg_expect(REG_FLUSH_BUSY, 32'h0, "FLUSH_BUSY after the held query");
+    scoreboard_flushed(2, 3);
     feed_drain();
     set_client_ready(2, 3, 1'b1);
     wait_drained("held access");
@@ -1022,6 +1040,126 @@
     wait_drained("hot_bank");
     scoreboard_final("hot_bank");
     check_counters("hot_bank");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // query_hot_bank: subscription queries while their bank takes ticks at the full rate
+  // ---------------------------------------------------------------------------------------------
+  // Wait states of a query, from the crossing table, and the one more that traffic may add
+  localparam int QUERY_WAIT_STATES = 5;
+  localparam int QUERY_TRAFFIC_WAIT_STATES = QUERY_WAIT_STATES + 1;
+
+  // A query with its result read takes about 16 APB cycles, and the burst runs for about 75
+  localparam int QUERY_BOUND_CYCLES = 40;
+
+  localparam int HOT_BURST_BEATS = 400;
+
+  // One query, checked against the scoreboard's answer, its wait states and a bound on its time
+  task automatic bounded_query(int partition, int client, int index, int wait_limit, bit under_burst, string where);
+    int k;
+    int pc;
+    bit subscribed;
+    bit pending;
+    bit settled;
+    bit answered;
+    int waited;
+    longint start_cycle;
+    longint start_taken;
+    k = key_of(partition, client, index);
+    pc = partition * CLIENTS + client;
+
+    // the bench knows the pending bit only for a stopped client, or for an instrument no tick can reach
+    subscribed = (sub_state[k] == 1);
+    pending = (definite_last[k] > last_delivered[k]);
+    settled = (sub_state[k] != 2) && (possible_last[k] == definite_last[k]);
+    if (pending)
+      settled &= !client_ready_want[pc] && ready_low_cycles[pc] > 100;
+    else
+      settled &= !subscribed || latest_on_index[index] < 0;
+    if (!settled)
+      error($sformatf("%s: the bench cannot tell the answer to query %0d/%0d/%0d", where, partition, client, index));
+
+    start_cycle = cycle;
+    start_taken = feed_taken_total;
+    answered = 1'b0;
+    fork
+      begin
+        query_expect(partition, client, index, subscribed, pending, where);
+        answered = 1'b1;
+      end
+      begin
+        waited = 0;
+        while (!answered && waited < QUERY_BOUND_CYCLES) begin
+          @(posedge apb_clk);
+          waited++;
+        end
+        if (!answered) begin
+          error($sformatf("%s: query %0d/%0d/%0d still waits after %0d APB cycles, %0d wait states so far", where,
+                          partition, client, index, waited, apb_wait_states));
+          finish_run();
+        end
+      end
+    join
+    $display("query_hot_bank: %s: query %0d/%0d/%0d, expected %0d %0d, %0d wait states, %0d beats in %0d cycles",
+             where, partition, client, index, subscribed, pending, host_wait_states, feed_taken_total - start_taken,
+             cycle - start_cycle);
+    if (host_wait_states > wait_limit)
+      error($sformatf("%s: query %0d/%0d/%0d took %0d wait states, more than %0d", where, partition, client, index,
+                      host_wait_states, wait_limit));
+
+    // the bank took a tick every second cycle throughout, and the burst outlasts the query
+    if (under_burst) begin
+      if (2 * (feed_taken_total - start_taken) + 2 < cycle - start_cycle)
+        error($sformatf("%s: only %0d beats taken in the %0d cycles of the query", where,
+                        feed_taken_total - start_taken, cycle - start_cycle));
+      if (feed_queue.size() == 0)
+        error($sformatf("%s: the burst ended before the query completed", where));
+    end
+  endtask
+
+  task automatic test_query_hot_bank();
+    int hot [$];
+    int quiet [$];
+    longint burst_start;
+    watchdog_ns = 20000.0;
+    power_up();
+    load_instruments(4, 0, hot);
+    load_instruments(1, 0, quiet);
+
+    // a stopped client on two hot instruments, a ready one on a third, and one on a bank-0 instrument never ticked
+    subscribe(2, 3, hot[0]);
+    subscribe(2, 3, hot[1]);
+    subscribe(7, CLIENTS - 1, hot[3]);
+    subscribe(4, 9, quiet[0]);
+    set_client_ready(2, 3, 1'b0);
+    set_enable(1'b1);
+    tick_all(hot, TYPE_UPDATE);
+    feed_drain();
+    wait_cycles(40);
+
+    // wait states with no feed traffic
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    if (host_wait_states != 1)
+      error($sformatf("read of ID took %0d wait states, not 1", host_wait_states));
+    bounded_query(2, 3, hot[0], QUERY_WAIT_STATES, 1'b0, "no traffic");
+
+    // full-rate burst on bank 0, queried once it has run for about 100 cycles
+    for (int n = 0; n < HOT_BURST_BEATS; n++)
+      void'(tick_of(hot[n % 4], (n % 5 == 0) ? TYPE_IMAGE : TYPE_UPDATE));
+    burst_start = feed_taken_total;
+    while (feed_taken_total < burst_start + 50)
+      @(posedge clk);
+    bounded_query(2, 3, hot[0], QUERY_TRAFFIC_WAIT_STATES, 1'b1, "stopped client");
+    bounded_query(4, 9, quiet[0], QUERY_TRAFFIC_WAIT_STATES, 1'b1, "quiet instrument");
+    bounded_query(6, 0, hot[2], QUERY_TRAFFIC_WAIT_STATES, 1'b1, "no subscription");
+
+    // drain
+    feed_drain();
+    set_client_ready(2, 3, 1'b1);
+    wait_drained("query_hot_bank");
+    query_expect(2, 3, hot[0], 1'b1, 1'b0, "after the burst");
+    scoreboard_final("query_hot_bank");
+    check_counters("query_hot_bank");
   endtask
 
   // ---------------------------------------------------------------------------------------------

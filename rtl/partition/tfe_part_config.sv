@@ -1,9 +1,11 @@
 // Subscription requests: subscribe, unsubscribe, query and flush, one at a time
 //
 // Subscribe and unsubscribe read the SUB word at an edge that no tick reads, keep it in a register, and write it
-// back with the one bit changed at the next such edge. A query reads the SUB and PEND words at one edge that no
-// tick holds, P2 for SUB and P2 or P3 of the same bank for PEND. A flush marks the client for the drain, which pops
-// its list without output, and completes once the list is empty and its last pop has cleared its pending bit.
+// back with the one bit changed at the next such edge. A query reads the SUB and PEND words at one edge without a
+// tick's P2 read. At a tick's P3 edge on the same bank the register file returns the PEND word as it was before
+// that edge's write, so the query sees the bank wholly before that tick. A flush marks the client for the drain,
+// which pops its list without output, and completes once the list is empty and its last pop has cleared its pending
+// bit.
 module tfe_part_config
   import tfe_pkg::*;
 (
@@ -18,10 +20,8 @@ module tfe_part_config
   input  logic [CLIENT_W-1:0]  request_client,
   input  logic [INDEX_W-1:0]   request_index,
 
-  // Ticks that hold SUB or a PEND bank at the next edge
+  // A tick reads SUB and PEND at the next edge (its P2)
   input  logic                 tick_read,
-  input  logic                 tick_write,
-  input  logic [1:0]           tick_write_bank,
 
   // SUB and PEND access
   output logic                 sub_read,
@@ -67,12 +67,10 @@ module tfe_part_config
   logic [127:0] word;
   logic [127:0] bit_select;
   logic         sub_free;
-  logic         pend_free;
   logic         refuse;
   logic [CLIENTS-1:0] request_select;
 
   assign sub_free = ready && !tick_read;
-  assign pend_free = sub_free && !(tick_write && (tick_write_bank == index[1:0]));
   assign refuse = !ready || (request_client >= CLIENT_W'(CLIENTS));
 
   always_comb begin
@@ -126,7 +124,7 @@ module tfe_part_config
           end
         end
         QUERY_READ: begin
-          if (pend_free) begin
+          if (sub_free) begin
             state <= QUERY_CAPTURE;
           end
         end
@@ -177,9 +175,9 @@ module tfe_part_config
   end
 
   assign sub_word = (op == OP_SUBSCRIBE) ? (word | bit_select) : (word & ~bit_select);
-  assign sub_read = ((state == SUB_READ) && sub_free) || ((state == QUERY_READ) && pend_free);
+  assign sub_read = ((state == SUB_READ) || (state == QUERY_READ)) && sub_free;
   assign sub_write = (state == SUB_WRITE) && sub_free;
-  assign pend_read = (state == QUERY_READ) && pend_free;
+  assign pend_read = (state == QUERY_READ) && sub_free;
   assign flush_busy = (state == FLUSH);
 
 endmodule

@@ -2,8 +2,8 @@
 //
 // SUB macro m holds clients 16m to 16m+15 in 16-bit lanes, eight instruments per row. PEND macro 4s+b holds the
 // same clients of set s for bank b, four instruments per row, and is written under a bit mask. A tick reads both at
-// P2 and sets its new pending bits at P3, and a pop clears one bit at Q1. The config unit and the init sweep use
-// the edges that no tick takes. The tick owns its bank's write port at P3 even when it sets no bit, so only the
+// P2 and sets its new pending bits at P3, and a pop clears one bit at Q1. The config unit reads at any edge without
+// a tick's P2 read, and the init sweep uses the edges that no tick takes. The tick owns its bank's write port at P3 even when it sets no bit, so only the
 // write mask waits for the read data, and the lane selects are one-hot flops loaded at P2.
 module tfe_part_flags
   import tfe_pkg::*;
@@ -254,13 +254,12 @@ module tfe_part_flags
   assign cfg_pend_word = pend_data[cfg_set][cfg_index[1:0]];
   assign cfg_pend_bit = cfg_pend_word[{cfg_index[3:2], cfg_client[3:0]}];
 
-  // Ordering at a bank: no pop or query at an edge where a tick holds the same bank
+  // Ordering at a bank: no pop at an edge where a tick holds the same bank, and no query or subscription read at a
+  // tick's P2 edge. A query at a tick's P3 edge on its bank reads the PEND word from before that edge's write.
   assert property (@(posedge clk) disable iff (!rst_n) !(tick_read && (cfg_pend_read || cfg_sub_read)));
   assert property (@(posedge clk) disable iff (!rst_n)
     !(pop_clear && tick_read && (pop_index[1:0] == tick_read_index[1:0])));
   assert property (@(posedge clk) disable iff (!rst_n)
     !(pop_clear && tick_write && (pop_index[1:0] == tick_write_bank)));
-  assert property (@(posedge clk) disable iff (!rst_n)
-    !(cfg_pend_read && tick_write && (cfg_index[1:0] == tick_write_bank)));
 
 endmodule

@@ -331,8 +331,6 @@ module tfe_partition
     .request_client  (cfg_client_q),
     .request_index   (cfg_index_q),
     .tick_read       (tick_read),
-    .tick_write      (tick_write),
-    .tick_write_bank (tick_write_index[1:0]),
     .sub_read        (cfg_sub_read),
     .sub_write       (cfg_sub_write),
     .pend_read       (cfg_pend_read),
