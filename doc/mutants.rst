@@ -31,7 +31,7 @@ hold with them (see the sign-off reports of both levels).
      - Partition
      - The top broadcasts no tick of another type (proved)
    * - 3
-     - ``tfe_part_config`` line 85, reset stuck inactive for ``subscribed``
+     - ``tfe_part_config`` line 83, reset stuck inactive for ``subscribed``
      - Partition
      - The top takes the query result only with the query's completion (proved)
    * - 4

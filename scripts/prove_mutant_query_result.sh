@@ -49,8 +49,6 @@ module harness (
   input  logic [4:0]   request_client,
   input  logic [10:0]  request_index,
   input  logic         tick_read,
-  input  logic         tick_write,
-  input  logic [1:0]   tick_write_bank,
   input  logic [127:0] sub_data,
   input  logic         pend_bit,
   input  logic [15:0]  list_empty,
@@ -70,7 +68,7 @@ module harness (
   tfe_part_config u_design (
     .clk (clk), .rst_n (rst_n), .scan_en (1'b0), .ready (ready), .request_valid (request_valid),
     .request_op (request_op), .request_client (request_client), .request_index (request_index),
-    .tick_read (tick_read), .tick_write (tick_write), .tick_write_bank (tick_write_bank), .sub_read (),
+    .tick_read (tick_read), .sub_read (),
     .sub_write (), .pend_read (), .client (), .index (), .sub_word (), .sub_data (sub_data), .pend_bit (pend_bit),
     .list_empty (list_empty), .flush_in_flight (flush_in_flight), .flushing (), .done (done_design),
     .error (error_design), .subscribed (subscribed_design), .pending (), .flush_busy ()
@@ -79,7 +77,7 @@ module harness (
   tfe_part_config_mutant u_mutant (
     .clk (clk), .rst_n (rst_n), .scan_en (1'b0), .ready (ready), .request_valid (request_valid),
     .request_op (request_op), .request_client (request_client), .request_index (request_index),
-    .tick_read (tick_read), .tick_write (tick_write), .tick_write_bank (tick_write_bank), .sub_read (),
+    .tick_read (tick_read), .sub_read (),
     .sub_write (), .pend_read (), .client (), .index (), .sub_word (), .sub_data (sub_data), .pend_bit (pend_bit),
     .list_empty (list_empty), .flush_in_flight (flush_in_flight), .flushing (), .done (done_mutant),
     .error (error_mutant), .subscribed (subscribed_mutant), .pending (), .flush_busy ()
@@ -89,8 +87,8 @@ module harness (
     assume (clk != $past(clk));
     // inputs move only with the falling clock, as flops of the same clock drive them
     if (!$fell(clk))
-      assume ($stable({rst_n, ready, request_valid, request_op, request_client, request_index, tick_read, tick_write,
-                       tick_write_bank, sub_data, pend_bit, list_empty, flush_in_flight}));
+      assume ($stable({rst_n, ready, request_valid, request_op, request_client, request_index, tick_read, sub_data,
+                       pend_bit, list_empty, flush_in_flight}));
     if ($rose(clk)) begin
       if (!rst_n) begin
         if (reset_edges != 2'd2)
