@@ -12,7 +12,7 @@ include scripts/handoff.mk
 SIGNOFF ?= signoff
 LEVELS := tfe_partition tfe_engine
 
-.PHONY: help model bench early early-partition early-top ci floorplan-check floorplan-check-demo signoff clean
+.PHONY: help model bench early early-partition early-top ci floorplan-check floorplan-check-demo signoff ir-bump-rows clean
 
 help:
 	@echo "make bench            signoff lock, design and bench at both levels"
@@ -23,6 +23,7 @@ help:
 	@echo "make partition-place  the partition through placement (flow/flow.mk lists the stages)"
 	@echo "make top-place        the top through placement"
 	@echo "make signoff          every level to GDS, the sign-off command and the project's own checks"
+	@echo "make ir-bump-rows     the engine's drop with the bump rows at other offsets (BUMP_ROWS, um)"
 
 # Ordering models
 # rumur comes from Debian's package of that name.
@@ -101,6 +102,22 @@ signoff: views
 	done; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
+
+# Drop with the bump rows at other offsets against the partitions' centre lines
+# Each offset gets a copy of the engine's configuration whose sources start their rows at that y, and the sign-off
+# command's power and ir checks run on it. 45 um is half a pitch off the modelled rows, about 22 um from the centre
+# lines, and 47.6 um puts the rows 24.4 to 25.6 um from them, as far as a 50 um pitch allows.
+BUMP_ROWS ?= 45 47.6
+ir-bump-rows: $(TOP_DIR)/2_floorplan.odb
+	@mkdir -p $(BUILD_DIR)/bump_rows; failed=""; \
+	for row in $(BUMP_ROWS); do \
+	  config=$(BUILD_DIR)/bump_rows/tfe_engine_rows$$row.toml; \
+	  $(OPENROAD) -python -no_splash -exit $(FLOW_DIR)/power_bumps.py $< $$config $$row signoff/tfe_engine.toml \
+	    || { failed="$$failed $$row"; continue; }; \
+	  $(SIGNOFF) run $$config --only power,ir -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ir_rows$$row \
+	    || failed="$$failed $$row"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ir-bump-rows failed at rows from y =$$failed um"; exit 1; fi
 
 clean:
 	rm -rf build/*

@@ -20,10 +20,12 @@ global_route \
 estimate_parasitics -global_routing
 
 # Repair on global-route parasitics
+# Each repair is followed by a full global route, not an incremental one. The incremental route gave a clock net
+# of five gates 47 fF of wire where the full route gave it 17 fF, and the gates' clock then read 690 ps of slew and
+# 111 ps of hold miss at FF, which the repair that followed timed against.
 repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin 10
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion_repair.rpt
 estimate_parasitics -global_routing
 
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
@@ -31,9 +33,8 @@ repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -setup_margin 0 -max_bu
 
 # Timing repair can leave a weak driver on a long routed net, so slew and load are checked once more.
 repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin 10
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
+global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion_timing.rpt
 check_placement -verbose
 estimate_parasitics -global_routing
 

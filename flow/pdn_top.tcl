@@ -19,17 +19,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Spine grid and the mesh
 # The spine repeats the partition's rails and straps up to M7. M8 and M9 carry power only and form a mesh
 # over the whole die, whose M9 straps are the engine's supply pins. The sign-off's drop analysis draws each
-# partition's 116 mW at its centre line, where the mesh meets its M7 straps. With M8 and M9 straps of 1.6 um at
-# 21.6 um the drop there was 37 to 53 mV (r12, 9.05% in all); the same solver on r12 with straps of 1.2 um at
-# 5.4 um, bump pads on every strap of their rail beneath them and the channel rails fed (below) gave 14.2 mV.
+# partition's 116 mW at its centre line, where the mesh meets its M7 straps, so the M9 straps carry that current
+# from the chip's bump rows, wherever they fall, to those lines. M8 and M9 straps are 1.6 um wide with 1.1 um
+# between them, the widest that the deck's 1 um spacing for long edges allows at a 5.4 um pitch.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.2 -spacing 1.2 -pitch 5.4 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.2 -spacing 1.2 -pitch 5.4 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Print the top's [power] sources: modelled bumps on the M9 straps of a placed database.
 
-Run as: openroad -python -exit flow/power_bumps.py build/tfe_engine/2_floorplan.odb OUTPUT
+Run as: openroad -python -exit flow/power_bumps.py build/tfe_engine/2_floorplan.odb OUTPUT [FIRST_ROW_UM [CONFIG]]
+With CONFIG, OUTPUT is a copy of that sign-off configuration whose sources are replaced by these.
 """
 import sys
 
@@ -50,10 +51,12 @@ vdd_straps = straps(block, "VDD")
 vss_straps = straps(block, "VSS")
 vdd_columns = columns(vdd_straps, EDGE_UM, width)
 vss_columns = columns(vss_straps, vdd_columns[0] + PITCH_UM / 2, width)
-rails = {"VDD": (vdd_columns, vdd_straps, EDGE_UM), "VSS": (vss_columns, vss_straps, EDGE_UM)}
+first_row = float(sys.argv[3]) if len(sys.argv) > 3 else EDGE_UM
+rails = {"VDD": (vdd_columns, vdd_straps, first_row), "VSS": (vss_columns, vss_straps, first_row)}
 span = PAD_UM * 3 / 8
 
-lines = [f"# {len(vdd_columns)} VDD and {len(vss_columns)} VSS bump columns on the {width:.1f} x {height:.1f} um die"]
+lines = [f"# {len(vdd_columns)} VDD and {len(vss_columns)} VSS bump columns on the {width:.1f} x {height:.1f} um die,"
+         f" rows from y = {first_row:g} um"]
 for net, (xs, all_straps, first_y) in rails.items():
     points = []
     for x in xs:
@@ -69,5 +72,21 @@ for net, (xs, all_straps, first_y) in rails.items():
         lines.append("  " + ", ".join(points[start:start + 4]) + ",")
     lines.append("]")
 
+text = "\n".join(lines) + "\n"
+
+# Splice into a copy of a configuration, in place of its summary line and both source lists
+if len(sys.argv) > 4:
+    config = open(sys.argv[4]).read().splitlines()
+    summary = [i for i, line in enumerate(config) if " bump columns on the " in line]
+    starts = [i for i, line in enumerate(config) if line.startswith("sources.")]
+    if len(summary) != 1 or len(starts) != 2:
+        sys.exit(f"{sys.argv[4]}: expected one bump summary line and two source lists")
+    end = next(i for i in range(starts[1], len(config)) if config[i] == "]")
+    kept = config[:summary[0]] + config[summary[0] + 1:starts[0]] + config[end + 1:]
+    insert = starts[0] - 1
+    kept[insert:insert] = lines[1:]
+    kept.insert(summary[0], lines[0])
+    text = "\n".join(kept) + "\n"
+
 with open(sys.argv[2], "w") as output:
-    output.write("\n".join(lines) + "\n")
+    output.write(text)
