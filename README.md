@@ -9,9 +9,12 @@ SRAMs and full scan in 100 chains.
 
 ![Routed engine (r24): spine in the middle, four pairs of partitions, feed and test pins at the south end](runs/r24_engine_route.png)
 
-**Release 1.1 is the signed-off hand-off** (the partition of r16, the engine of r21): `signoff run` in every mode
+**The design is not signed off**: the port budgets, one of the project's own checks, miss (`signoff/pending`).
+**Release 1.1 is the released hand-off** (the partition of r16, the engine of r21): `signoff run` in every mode
 reads SIGNOFF PASS at `tfe_partition` (r16, 28 checks) and at `tfe_engine` (r21, 29 checks), and `signoff run
---release` reads SIGNOFF PASS at both levels. **The newest build, r24** (06a8204), is r23's build from an empty
+--release` reads SIGNOFF PASS at both levels. Release 1.1 and every build up to r24 carry the query lockout that
+e3b6b66 mends in the RTL: a query on a bank that takes ticks at the full rate, and every host access behind it,
+waits for as long as the burst lasts. **The newest build, r24** (06a8204), is r23's build from an empty
 folder with a new stage after detailed routing that balances the trunk's two sides by threshold swaps: the
 partition (r23, identical to r16) signs off with its new shift budgets (SIGNOFF PASS, 29 checks), and the engine
 signs off (SIGNOFF PASS, 29 checks: setup +6.5 ps at SS, hold +7.6 ps). On r24 every own check passes, clock skew
@@ -19,8 +22,9 @@ among them (92.6 ps at SS, 91.4 ps at FF), but the port budgets, the one target 
 entries fit); three attempts at them are in the run record (r22, r24, r25). r24 is not released: no `--release`
 run, hand-off set or map was made from it.
 
-**RTL freeze** is declared at commit 45cd351: the RTL under `rtl/` has not changed since, and after freeze an RTL
-change needs a reason from a report, a review or a failing test.
+**RTL freeze** is declared at commit 45cd351, and after freeze an RTL change needs a reason from a report, a review
+or a failing test. The RTL has changed once since, at e3b6b66, for the query lockout above, which the testbench's
+`query_hot_bank` run shows on the earlier RTL.
 
 **Outline.** Utilization is defined in the specification (section Floorplan) as the synthesized cells, each flop
 counted as its scan twin, plus the SRAM macros, over the core. The floorplan script sizes the partition's core from
