@@ -106,13 +106,16 @@ signoff: views
 # Drop with the bump rows at other offsets against the partitions' centre lines
 # Each offset gets a copy of the engine's configuration whose sources start their rows at that y, and the sign-off
 # command's power and ir checks run on it. 45 um is half a pitch off the modelled rows, about 22 um from the centre
-# lines, and 47.6 um puts the rows 24.4 to 25.6 um from them, as far as a 50 um pitch allows.
+# lines, and 47.6 um puts the rows 24.4 to 25.6 um from them, as far as a 50 um pitch allows. The target reads the
+# built engine as it stands and rebuilds nothing.
 BUMP_ROWS ?= 45 47.6
-ir-bump-rows: $(TOP_DIR)/2_floorplan.odb
+ir-bump-rows:
+	@test -f $(TOP_DIR)/6_final.odb || { echo "ir-bump-rows: no routed engine in $(TOP_DIR)"; exit 1; }
 	@mkdir -p $(BUILD_DIR)/bump_rows; failed=""; \
 	for row in $(BUMP_ROWS); do \
 	  config=$(BUILD_DIR)/bump_rows/tfe_engine_rows$$row.toml; \
-	  $(OPENROAD) -python -no_splash -exit $(FLOW_DIR)/power_bumps.py $< $$config $$row signoff/tfe_engine.toml \
+	  $(OPENROAD) -python -no_splash -exit $(FLOW_DIR)/power_bumps.py $(TOP_DIR)/2_floorplan.odb $$config $$row \
+	    signoff/tfe_engine.toml \
 	    || { failed="$$failed $$row"; continue; }; \
 	  $(SIGNOFF) run $$config --only power,ir -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ir_rows$$row \
 	    || failed="$$failed $$row"; \

@@ -150,7 +150,8 @@ set_routing_layers -signal M2-$top_layer -clock $::env(CLOCK_BOTTOM_LAYER)-$top_
 set_global_routing_layer_adjustment M2-$top_layer $::env(ROUTING_ADJUSTMENT)
 global_route -start_incremental
 
-set report [open $reports/5_3_eco_hold.rpt w]
+set stage [file tail $stem]
+set report [open $reports/${stage}_hold.rpt w]
 set old_insts [$block getInsts]
 set touched {}
 set inserted 0
@@ -195,10 +196,20 @@ dict for {pin need} $needs {
 }
 
 # Slew buffers at the drivers
+# Several pins of one net can be over the limit, and each buffer takes the net's loads, so the nets are listed
+# first and each gets one buffer.
 set slew_buffers 0
+set slew_nets [dict create]
 foreach line [read_lines $stem.slew] {
   lassign $line name slew
   set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+  if { ![dict exists $slew_nets [$net getName]] } {
+    dict set slew_nets [$net getName] [list $name $slew]
+  }
+}
+dict for {net_name worst} $slew_nets {
+  lassign $worst name slew
+  set net [$block findNet $net_name]
   set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
   set location ""
   foreach iterm [$net getITerms] {
@@ -244,16 +255,16 @@ foreach net [lsort -unique $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
 set keepouts [add_gate_via_keepouts]
 detailed_route \
-  -output_drc $reports/5_3_route_drc.rpt \
+  -output_drc $reports/${stage}_route_drc.rpt \
   -droute_end_iter 64 \
   -verbose 1
-set violations [regexp -all -line {^\s*violation type} [exec cat $reports/5_3_route_drc.rpt]]
+set violations [regexp -all -line {^\s*violation type} [exec cat $reports/${stage}_route_drc.rpt]]
 puts "detailed route violations after the ECO: $violations"
 if { $violations > 0 } {
-  utl::error FLW 16 "$violations routing violations remain, see $reports/5_3_route_drc.rpt"
+  utl::error FLW 16 "$violations routing violations remain, see $reports/${stage}_route_drc.rpt"
 }
 remove_gate_via_keepouts $keepouts
 write_db $::env(OUTPUT_DB)

@@ -224,7 +224,31 @@ $(PART_DIR)/5_3_eco.odb: $(PART_DIR)/5_2_route.odb $(FLOW_DIR)/eco_swap.tcl
 	  $(openroad_tcl) $(FLOW_DIR)/eco_swap.tcl,$(@D)/logs/5_3_eco_apply.log)
 	cat $(@D)/reports/5_3_eco_swaps.rpt
 
-$(PART_DIR)/6_final.odb: $(PART_DIR)/5_3_eco.odb $(FLOW_DIR)/final.tcl
+# Hold and slew ECO on the routed partition, as at the engine (flow/eco_hold.tcl)
+# The swaps cannot lengthen a scan hop whose hold the global-route repair left short: the partition of e3b6b66 read
+# -23.2 ps at FF in sign-off on six hops between client lists' head registers, and eight cell pins over the 320 ps
+# slew limit at SS.
+PART_ECO_HOLD_MARGIN := 5
+part_eco_env = $(part_env) INPUT_DB=$(PART_DIR)/5_3_eco.odb OUTPUT_DB=$(PART_DIR)/5_4_hold.odb \
+  ECO_HOLD_MARGIN=$(PART_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=10 ECO_BUFFER=BUFx2_ASAP7_75t_R ECO_BUFFER_PS=10 \
+  ECO_BUFFER_SETUP_PS=30 ECO_SLEW_LIMIT=290 ECO_SLEW_BUFFER=BUFx4_ASAP7_75t_L
+part_eco_session = $(call logged,$(part_eco_env) ECO_STEP=$(1) ECO_MODE=$(2) ECO_CORNER=$(3) \
+  SDC=constraints/tfe_partition_$(2).sdc CORNER_LIBS="$(call eco_corner_libs,$(3))" \
+  $(openroad_tcl) $(FLOW_DIR)/eco_hold.tcl,$(PART_DIR)/logs/5_4_hold_$(1)_$(2)_$(3).log)
+
+$(PART_DIR)/5_4_hold.odb: $(PART_DIR)/5_3_eco.odb $(FLOW_DIR)/eco_hold.tcl $(FLOW_DIR)/via_keepout.tcl
+	rm -f $(PART_DIR)/5_4_hold.hold $(PART_DIR)/5_4_hold.room $(PART_DIR)/5_4_hold.slew
+	$(call logged,$(part_eco_env) ECO_STEP=extract $(openroad_tcl) $(FLOW_DIR)/eco_hold.tcl,$(PART_DIR)/logs/5_4_hold_extract.log)
+	$(foreach m,$(ECO_MODES),$(foreach c,slow fast typical,$(call part_eco_session,find,$(m),$(c));))
+	touch $(PART_DIR)/5_4_hold.hold
+	$(foreach m,$(ECO_MODES),$(call part_eco_session,room,$(m),slow);)
+	$(call part_eco_session,slew,func,slow)
+	test -f $(PART_DIR)/5_4_hold.slew
+	$(call logged,$(part_eco_env) ECO_STEP=apply $(openroad_tcl) $(FLOW_DIR)/eco_hold.tcl,$(PART_DIR)/logs/5_4_hold_apply.log)
+	grep -h "hold endpoints" $(PART_DIR)/logs/5_4_hold_find_*.log; grep -h "slew at SS" $(PART_DIR)/logs/5_4_hold_slew_*.log
+	cat $(PART_DIR)/reports/5_4_hold_hold.rpt
+
+$(PART_DIR)/6_final.odb: $(PART_DIR)/5_4_hold.odb $(FLOW_DIR)/final.tcl
 	$(call logged,$(part_env) INPUT_DB=$< OUTPUT_DB=$@ \
 	  $(openroad_tcl) $(FLOW_DIR)/final.tcl,$(@D)/logs/6_final.log)
 
@@ -394,8 +418,8 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb $(FLOW_DIR)/detail_route.tcl $(
 # The routed trunk's two sides are matched by threshold swaps of their branch, tap and delay-line buffers, which
 # move no wire (flow/eco_clock.tcl). Each side's settings are timed at SS and FF in sessions of their own, the
 # partitions counted with their own spread from a session on the routed partition, and the pair with the least
-# skew at the worse corner wins, with the insertion at SS under TOP_CLOCK_INSERTION_PS.
-TOP_CLOCK_INSERTION_PS := 590
+# skew at the worse corner wins, with the insertion at SS under TOP_CLOCK_INSERTION_PS, the specification's limit.
+TOP_CLOCK_INSERTION_PS := 600
 clock_eco_env = $(top_env) INPUT_DB=$(TOP_DIR)/5_2_route.odb OUTPUT_DB=$(TOP_DIR)/5_2_clock.odb \
   ECO_CLOCK_INSERTION_PS=$(TOP_CLOCK_INSERTION_PS)
 clock_eco_session = $(call logged,$(clock_eco_env) ECO_STEP=$(1) ECO_CORNER=$(2) CORNER_LIBS="$(call eco_corner_libs,$(2))" \

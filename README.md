@@ -140,6 +140,11 @@ Open, with its figures in `signoff/pending` and the release notes:
 
 Known weaknesses, found by probes and not repaired:
 
+- a flush pops its client's list like any other client, avoiding the ticks' P2 and P3 edges on each entry's bank,
+  so a flush whose list holds an entry in a bank that takes ticks at the full rate ends only after that burst, and a
+  `SUB_ACCESS` to its partition waits with it. The host reads `FLUSH_BUSY` first (interface, Subscriptions); the
+  `reset_apb` run uses this wait to hold an access across an APB reset.
+
 - seven of the engine's `scan_out` ports read over 300 ps of slew at SS in r23 and r24 (ten in r21), up to 1,213.6 ps at
   `scan_out[89]`; the ports carry no slew limit. Since r23 the partitions' input pins carry the kit's 320 ps
   limit in the views, and no partition pin reads over 300 ps (67 in r21, up to 2,171 ps).
