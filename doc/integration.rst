@@ -722,6 +722,12 @@ column, so each row holds pads of both rails. In r13 that gives 9 VDD columns at
 at x = 53.68 + 54k um, 30 um east of VDD, on 12 rows. A chip that feeds the engine more sparsely must re-run the top
 analysis.
 
+Since r26 the M8 and M9 straps are 1.6 um wide. The top's drop with the bump rows away from the partitions' centre
+lines (y = 73.2, 222.8, 372.4 and 522.0 um in the engine's own coordinates, symmetric about its mid-height) is not
+yet shown (run record r26), so a chip must keep each rail's rows where the model has them relative to the engine: at
+y = 20 + 50k um from the engine's lower edge in R0, and at y = 575.08 - 50k um from it in MX, which are the same
+lines in the engine's own coordinates and give the same analysis.
+
 Two engines in the appliance ASIC
 ---------------------------------
 

@@ -34,6 +34,14 @@ off with them: SIGNOFF PASS, 29 checks. The engine: SIGNOFF PASS, 29 checks, set
 release 1.1 stays the hand-off. r25, an engine repaired to budget views of the partition, fit 23 of 42 entries on
 its routed database and stopped at its hold ECO (DRT-1231).
 
+Release 1.1 and every build up to r24 carry a query lockout: a ``SUB_ACCESS`` query on a bank that takes ticks at
+the full rate, and every APB access behind it, waits for as long as the burst lasts. e3b6b66 mends it in the
+partition's configuration unit (the query reads at any edge without a tick's P2 read), and the testbench's
+``query_hot_bank`` run checks it. r26 lays out that RTL, with the engine's M8 and M9 straps at 1.6 um. Its partition signs off (SIGNOFF PASS, 28 checks, setup +5.4 ps at SS, hold +7.4 ps at FF).
+Its engine was routed through the hold ECO and swaps, but had no full sign-off and no own checks in this build, and
+its clock skew misses (113.9 ps at SS and 125.9 ps at FF). The top's drop with the bump rows half a pitch off the partitions' centre lines is not shown: the
+power and ir checks run alone counted 19.5 mW, not the whole engine.
+
 Contents
 --------
 
@@ -94,10 +102,10 @@ Pending rows
    * - Row
      - Figure and cause
    * - ``own:port_budgets``
-     - 27 of 42 budget entries do not hold in the eight placements (r21, and r23); 23 in r24, the newest build
-
-The row ``own:clock_skew`` (r23: 101.1 ps at SS and 108.2 ps at FF) left the list with r24 (92.6 and 91.4 ps); the
-released r21 engine reads 95.0 and 91.9 ps.
+     - 27 of 42 budget entries do not hold in the eight placements (r21, and r23); 23 in r24
+   * - ``own:clock_skew``
+     - r26: 113.9 ps at SS and 125.9 ps at FF against 100 ps, from the partition's own spread of 92 ps; r24 read 92.6
+       and 91.4 ps, and the released r21 engine 95.0 and 91.9 ps
 
 Listed misses
 -------------

@@ -486,7 +486,9 @@ Power
 
 Each partition has M1 and M2 rails and M5 and M6 straps, which also cross the macros' M4 supply pins. M7 straps are
 its supply pins. The top has an M8 and M9 mesh over the whole die that drops onto the partitions' M7 pins and the
-spine's grid.
+spine's grid. Its straps are 1.6 um wide with 1.1 um between them at a 5.4 um pitch, the widest that the deck's
+spacing of 1 um for long edges allows, because the M9 straps carry each partition's current from the bump rows,
+wherever a chip puts them, to the partition's centre line.
 
 Static IR drop must stay within 3% per rail. Because the drops of the two levels add, we split the limit into 0.75%
 inside a partition and 2.25% at the top. The top takes the larger share because it carries the whole engine's current

@@ -7,20 +7,20 @@ each of 2,048 instruments and a first-pending list per client, and drains up to 
 egress port, so a slow client sees fewer updates but never a stale one. The engine carries memory BIST on all 106
 SRAMs and full scan in 100 chains.
 
-![Routed engine (r24): spine in the middle, four pairs of partitions, feed and test pins at the south end](runs/r24_engine_route.png)
+![Routed engine (r26): spine in the middle, four pairs of partitions, feed and test pins at the south end](runs/r26_engine_route.png)
 
 **The design is not signed off**: the port budgets, one of the project's own checks, miss (`signoff/pending`).
 **Release 1.1 is the released hand-off** (the partition of r16, the engine of r21): `signoff run` in every mode
 reads SIGNOFF PASS at `tfe_partition` (r16, 28 checks) and at `tfe_engine` (r21, 29 checks), and `signoff run
 --release` reads SIGNOFF PASS at both levels. Release 1.1 and every build up to r24 carry the query lockout that
 e3b6b66 mends in the RTL: a query on a bank that takes ticks at the full rate, and every host access behind it,
-waits for as long as the burst lasts. **The newest build, r24** (06a8204), is r23's build from an empty
-folder with a new stage after detailed routing that balances the trunk's two sides by threshold swaps: the
-partition (r23, identical to r16) signs off with its new shift budgets (SIGNOFF PASS, 29 checks), and the engine
-signs off (SIGNOFF PASS, 29 checks: setup +6.5 ps at SS, hold +7.6 ps). On r24 every own check passes, clock skew
-among them (92.6 ps at SS, 91.4 ps at FF), but the port budgets, the one target in `signoff/pending` (19 of 42
-entries fit); three attempts at them are in the run record (r22, r24, r25). r24 is not released: no `--release`
-run, hand-off set or map was made from it.
+waits for as long as the burst lasts. **The newest build, r26** (e3b6b66 with the flow of f638706), lays out the
+mended RTL at both levels from an empty folder, with the engine's M8 and M9 straps widened to 1.6 um. Its partition
+signs off (SIGNOFF PASS, 28 checks: setup +5.4 ps at SS, hold +7.4 ps at FF, 116.46 mW). Its engine is routed with its clock balance, hold ECO and swaps, but its full sign-off and the own
+checks were not run in this build; its clock skew misses (113.9 ps at SS and 125.9 ps at FF against 100 ps), since
+the partition's own clock now spreads over 92 ps. The drop with the bump rows moved was run with the sign-off's power and ir checks alone (`make ir-bump-rows`, r26): 1.03% with the committed rows, 1.03% with rows from y = 45 um and 1.04% from 47.6 um, but that run counted 19.5 mW of power, not the engine's 950 mW, and its worst point lies at a directory clock buffer, so it does not show the partitions' share, and the top's drop at other bump offsets stays unshown (listed in `signoff/pending`). **r24** (06a8204, the RTL before the mend) is the last build
+with both levels at SIGNOFF PASS (29 checks each) and every own check but the port budgets passing (19 of 42
+entries fit); three attempts at the budgets are in the run record (r22, r24, r25). Neither r24 nor r26 is released.
 
 **RTL freeze** is declared at commit 45cd351, and after freeze an RTL change needs a reason from a report, a review
 or a failing test. The RTL has changed once since, at e3b6b66, for the query lockout above, which the testbench's
@@ -36,7 +36,8 @@ this definition, and is not built; the locked area goals keep its size as the bo
 
 ## Targets
 
-Figures name the run (see `runs/runs.rst`) and the check that gave them. Figures from routed databases rest on
+Figures name the run (see `runs/runs.rst`) and the check that gave them; rows without r26 are from builds of the
+RTL before e3b6b66. Figures from routed databases rest on
 typical-only SRAM views with a 10% derate, so they are estimates.
 
 | Target | Limit | Measured | Source |
@@ -53,12 +54,12 @@ typical-only SRAM views with a 10% derate, so they are estimates.
 | Utilization per partition | 52% at RTL freeze | 51.8% as the specification defines it, 54.3% routed | scripts/check_utilization.py, r16 and r23 |
 | Scan chains within 10% | 12 per partition, 4 at the top | 429 to 449 flops (4.7%) | scripts/check_chains.py, r24 |
 | SLVT share | 32% | 3.2% of all cells (partition 3.2%, spine 2.5%) | scripts/check_timing.py, r24 |
-| Clock insertion and skew | 600 ps, 100 ps | r24: SS 561.0 ps and 92.6 ps, FF 422.4 ps and 91.4 ps; r23 before the balance: skew 101.1 and 108.2 ps (missed); r21: 95.0 and 91.9 ps | scripts/check_timing.py, r24, r23 and r21 |
+| Clock insertion and skew | 600 ps, 100 ps | r26 (clock balance stage): SS 597.3 ps and 113.9 ps, FF 471.3 ps and 125.9 ps (skew missed); r24: SS 561.0 ps and 92.6 ps, FF 422.4 ps and 91.4 ps; r23 before the balance: skew 101.1 and 108.2 ps (missed); r21: 95.0 and 91.9 ps | scripts/check_timing.py, r24, r23 and r21 |
 | Clock slew at TT | 60 ps | partition 38.7 ps, engine 49.8 ps | signoff clocks, r16 and r24 |
 | Port skew, engine | 47 ps at SS | 24.4 ps | signoff clocks, r24 |
 | Coverage | 90% lines and branches | 98.1% and 98.0% partition; 99.0% and 98.5% top | signoff coverage, r16 and r21 |
 | Mutants | 85% all, 70% control | partition 96.7% and 95.0%, engine 93.3% and 90.0% (sign-off's samples) | signoff mutants, r16 and r21 |
-| IR drop | 0.75% partition, 2.25% top | partition 0.63%; top 1.64% (11.5 mV) | signoff, r16 and r24 |
+| IR drop | 0.75% partition, 2.25% top | partition 0.63%; top 1.64% (11.5 mV); with the rows moved not shown (r26) | signoff, r16 and r24; make ir-bump-rows, r26 |
 | DRC and LVS | clean | clean at both levels (the deck's sampled windows) | signoff, r16 and r21 |
 
 ## Building and testing
