@@ -248,7 +248,27 @@ $(PART_DIR)/5_4_hold.odb: $(PART_DIR)/5_3_eco.odb $(FLOW_DIR)/eco_hold.tcl $(FLO
 	grep -h "hold endpoints" $(PART_DIR)/logs/5_4_hold_find_*.log; grep -h "slew at SS" $(PART_DIR)/logs/5_4_hold_slew_*.log
 	cat $(PART_DIR)/reports/5_4_hold_hold.rpt
 
-$(PART_DIR)/6_final.odb: $(PART_DIR)/5_4_hold.odb $(FLOW_DIR)/final.tcl
+# Threshold swaps for egress_ready's window as the engine delivers it
+# The partition's input from the top's egress port has a budget of 472 ps at SS (constraints), but the engine's
+# port path reaches the partition's pin later than that, since the partitions' registers take their clock about
+# 40 ps before the spine's mean and the path carries the engine's hold buffers: in r26 up to 522.8 ps after the
+# partition's mean register clock (make check-port-budgets), and the engine's sign-off, through views that carry
+# the partition's derates, missed setup by up to 24.3 ps there. Inside the partition the pin feeds the egress
+# registers over about 390 ps of logic, so the swaps make that logic faster under a later arrival
+# (EDGE_READY_MAX_PS). No wire moves. The hold side is the engine's hold ECO.
+EDGE_READY_MAX_PS := 515
+EDGE_READY_MIN_PS := 0
+EDGE_ECO_HOLD_MARGIN := 5
+$(PART_DIR)/5_5_edge.odb: $(PART_DIR)/5_4_hold.odb $(FLOW_DIR)/eco_swap.tcl $(FLOW_DIR)/partition_edge.sdc
+	$(call logged,$(part_env) CORNERS="$(REPAIR_CORNERS)" INPUT_DB=$< OUTPUT_DB=$@ SWAP_LIST=$(@D)/5_5_edge.swaps \
+	  SDC=$(FLOW_DIR)/partition_edge.sdc EDGE_READY_MAX_PS=$(EDGE_READY_MAX_PS) EDGE_READY_MIN_PS=$(EDGE_READY_MIN_PS) \
+	  ECO_HOLD_MARGIN=$(EDGE_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  $(openroad_tcl) $(FLOW_DIR)/eco_swap.tcl,$(@D)/logs/5_5_edge.log)
+	$(call logged,$(part_env) INPUT_DB=$< OUTPUT_DB=$@ SWAP_LIST=$(@D)/5_5_edge.swaps APPLY_SWAPS=1 \
+	  $(openroad_tcl) $(FLOW_DIR)/eco_swap.tcl,$(@D)/logs/5_5_edge_apply.log)
+	cat $(@D)/reports/5_5_edge_swaps.rpt
+
+$(PART_DIR)/6_final.odb: $(PART_DIR)/5_5_edge.odb $(FLOW_DIR)/final.tcl
 	$(call logged,$(part_env) INPUT_DB=$< OUTPUT_DB=$@ \
 	  $(openroad_tcl) $(FLOW_DIR)/final.tcl,$(@D)/logs/6_final.log)
 
