@@ -497,6 +497,17 @@ $(TOP_DIR)/5_4_swap.odb: $(TOP_DIR)/5_3_eco.odb $(FLOW_DIR)/eco_swap.tcl
 	  $(openroad_tcl) $(FLOW_DIR)/eco_swap.tcl,$(@D)/logs/5_4_swap_apply.log)
 	cat $(@D)/reports/5_4_swap_swaps.rpt
 
+# Pictures of the routed levels for the run record (make route-pictures RUN=rNN writes runs/rNN_*_route.png)
+.PHONY: route-pictures
+# It draws what is built and builds nothing.
+route-pictures:
+	@test -n "$(RUN)" || { echo "route-pictures: give RUN=rNN"; exit 1; }
+	@test -f $(PART_DIR)/6_final.odb -a -f $(TOP_DIR)/6_final.odb || { echo "route-pictures: a level is not routed"; exit 1; }
+	QT_QPA_PLATFORM=offscreen INPUT_DB=$(PART_DIR)/6_final.odb PICTURE=runs/$(RUN)_partition_route.png PICTURE_WIDTH=1600 \
+	  $(openroad_tcl) $(FLOW_DIR)/route_picture.tcl
+	QT_QPA_PLATFORM=offscreen INPUT_DB=$(TOP_DIR)/6_final.odb PICTURE=runs/$(RUN)_engine_route.png PICTURE_WIDTH=1600 \
+	  $(openroad_tcl) $(FLOW_DIR)/route_picture.tcl
+
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_4_swap.odb $(FLOW_DIR)/final.tcl
 	$(call logged,$(top_env) INPUT_DB=$< OUTPUT_DB=$@ \
 	  $(openroad_tcl) $(FLOW_DIR)/final.tcl,$(@D)/logs/6_final.log)

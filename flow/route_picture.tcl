@@ -1,0 +1,5 @@
+# Picture of a routed database for the run record: every layer as OpenROAD draws it, the partitions as abstracts
+# INPUT_DB is the database, PICTURE the PNG, PICTURE_WIDTH its width in pixels.
+read_db $::env(INPUT_DB)
+save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE)
+puts "route picture: $::env(PICTURE)"
