@@ -343,10 +343,12 @@ them. Most of the setup
 excess is spine logic that only has to meet the engine's own timing, such as the OR of all fail bits into
 ``partition_fail_any`` behind ``bist_fail`` and the reset fan-out from the south end behind ``rst_n``, and the
 negative hold figures compare the late clock at a partition's pin with early data, without the removal of the
-common trunk's pessimism that the engine's own hold check applies. The engine
-meets timing through the partition's real timing views, so the misses do not break the engine, but the set is not
-yet one that every placement fits. Rebuilding the partition to budgets derived from these figures, or constraining
-the engine to the budgets, is open.
+common trunk's pessimism that the engine's own hold check applies. Through
+views that carry the partition's own derates (since 96c904f) the engine misses at the outer edge: at
+``egress_ready`` r26 read setup -24.3 ps and hold -17.3 ps, and r27, after threshold swaps on the pin's logic inside
+the partition, hold -13.4 ps at FF. The earlier views left those derates out, and the engine met timing through them
+(r21, r24). The set is not yet one that every placement fits. Rebuilding the partition to budgets derived from these
+figures, or constraining the engine to the budgets, is open.
 
 Reset and initialization
 ------------------------
@@ -683,18 +685,20 @@ supply connection. Inside, the mesh drops onto the partitions' M7 straps and the
      - Engine
      - Source
    * - ``func``
-     - 950 mW
-     - Sign-off power with the bench's sustained workload, r21. A partition alone reads 116.4 mW (r16)
+     - 951 mW
+     - Sign-off power with the bench's sustained workload, r26 (950 mW in r21). A partition alone reads 116.5 mW
+       (r26)
    * - ``bist``
      - Not measured
-     - The sign-off's power check runs the ``func`` workload only. The macros' share under BIST is the 474 mW
-       estimate below
+     - The sign-off's power check runs the ``func`` workload only. The specification (Power) estimates the macros'
+       share under BIST at 474 mW; it is not analysed
    * - ``shift``
      - Not measured
      - No shift workload is simulated for power
 
-The IR analysis draws 474 mW for the macros with all of them active under BIST (estimates), which is the engine's
-highest macro load. Static IR drop must stay within 3% per rail. The drops of the two levels add, so the
+The IR analysis draws the ``func`` workload's power: in r26 951 mW in all, each partition with the 116.5 mW of its
+own sign-off run. The SRAMs count with what their Liberty states, and a load with every macro active under BIST is
+not analysed. Static IR drop must stay within 3% per rail. The drops of the two levels add, so the
 specification gives 0.75% to the partition and 2.25% to the top.
 
 .. list-table::
@@ -703,16 +707,16 @@ specification gives 0.75% to the partition and 2.25% to the top.
 
    * - Level
      - Limit
-     - Worst rail, r16 (partition) and r21 (top)
+     - Worst rail, r26
    * - Partition
      - 0.75%
      - 0.63% (4.4 mV)
    * - Top
      - 2.25%
-     - 1.64% (11.5 mV)
+     - 1.18% (8.3 mV) with the committed rows, 1.95% with the rows at their worst offset
    * - Both levels
      - 3%
-     - 2.27% at most, as the sum of the two
+     - 2.58% at most, as the sum of the two
 
 The top figures rest on modelled bumps, written by ``flow/power_bumps.py`` from the engine's M9 straps. Each rail has
 its own array, one bump column on every M9 strap of the rail at least 50 um from the last and 20 um from the die
@@ -722,11 +726,37 @@ column, so each row holds pads of both rails. In r13 that gives 9 VDD columns at
 at x = 53.68 + 54k um, 30 um east of VDD, on 12 rows. A chip that feeds the engine more sparsely must re-run the top
 analysis.
 
-Since r26 the M8 and M9 straps are 1.6 um wide. The top's drop with the bump rows away from the partitions' centre
-lines (y = 73.2, 222.8, 372.4 and 522.0 um in the engine's own coordinates, symmetric about its mid-height) is not
-yet shown (run record r26), so a chip must keep each rail's rows where the model has them relative to the engine: at
-y = 20 + 50k um from the engine's lower edge in R0, and at y = 575.08 - 50k um from it in MX, which are the same
-lines in the engine's own coordinates and give the same analysis.
+Since r26 the M8 and M9 straps are 1.6 um wide (the widest that the deck's spacing allows at their 5.4 um pitch).
+The top's drop depends on where the bump rows lie against the partitions' centre lines (y = 73.2, 222.8, 372.4 and
+522.0 um in the engine's own coordinates), where the analysis draws each partition's current. On r26's database,
+with each partition's 116.5 mW, the sign-off's power and IR checks read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 15 40
+
+   * - Rows from
+     - VDD
+     - VSS
+     - Run
+   * - y = 20 um (committed)
+     - 0.99%
+     - 1.18%
+     - ``signoff run``, r26
+   * - y = 45 um (r13's VSS rows)
+     - 1.79%
+     - 1.90%
+     - ``make ir-bump-rows``, r26
+   * - y = 47.6 um
+     - 1.68%
+     - 1.95%
+     - ``make ir-bump-rows``, r26
+
+From y = 47.6 um every centre line lies 24.4 to 25.6 um from the nearest row, about half the 50 um pitch, which is as
+far as a row can be; r13, with 1.2 um straps, read 2.59% on VSS with its rows from y = 45 um. Each rail's rows may
+therefore lie at any offset along y, as long as the chip's bumps are at least as dense as the modelled pattern.
+Offsets along x were not analysed: the columns stay where the model has them (above), and a chip that moves them
+re-runs the top analysis.
 
 Two engines in the appliance ASIC
 ---------------------------------
@@ -780,7 +810,8 @@ table unless ``RUN`` is given.
    * - ``tfe_partition/tfe_partition.lef``
      - Abstract of the partition
    * - ``tfe_partition/tfe_partition_{slow,typical,fast}.lib``
-     - Timing models at SS, TT and FF, each written in a session of its own
+     - Timing models at SS, TT and FF, each written in a session of its own; since 96c904f their setup and hold values
+       carry the partition's own derates (release 1.1's do not)
    * - ``tfe_partition/tfe_partition.v``
      - Netlist that the partition's sign-off timed, without fill and tap cells, with scan
    * - ``tfe_partition/tfe_partition_{slow,typical,fast}.spef``

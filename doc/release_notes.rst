@@ -37,10 +37,17 @@ its routed database and stopped at its hold ECO (DRT-1231).
 Release 1.1 and every build up to r24 carry a query lockout: a ``SUB_ACCESS`` query on a bank that takes ticks at
 the full rate, and every APB access behind it, waits for as long as the burst lasts. e3b6b66 mends it in the
 partition's configuration unit (the query reads at any edge without a tick's P2 read), and the testbench's
-``query_hot_bank`` run checks it. r26 lays out that RTL, with the engine's M8 and M9 straps at 1.6 um. Its partition signs off (SIGNOFF PASS, 28 checks, setup +5.4 ps at SS, hold +7.4 ps at FF).
-Its engine was routed through the hold ECO and swaps, but had no full sign-off and no own checks in this build, and
-its clock skew misses (113.9 ps at SS and 125.9 ps at FF). The top's drop with the bump rows half a pitch off the partitions' centre lines is not shown: the
-power and ir checks run alone counted 19.5 mW, not the whole engine.
+``query_hot_bank`` run checks it. r26 lays out that RTL, with the engine's M8 and M9 straps at 1.6 um; with them the
+top's drop stays within 2.25% with the bump rows at any offset along y (1.95% at the worst, r26). Its partition
+signs off (SIGNOFF PASS, 28 checks, setup +5.4 ps at SS, hold +7.4 ps at FF).
+
+The partition views up to 96c904f, release 1.1's among them, left the partition's own on-chip-variation derates out
+of their setup and hold values, and the engine's verdicts of release 1.1 and r24 were timed through such views. With
+the derates, r26's engine reads setup -24.3 ps and hold -17.3 ps at ``egress_ready``; release 1.1's and r24's engines
+were not timed again. r27 adds threshold swaps on ``egress_ready``'s logic inside the partition (which signs off as
+before) and runs the engine's clock balance, hold ECO and swaps again on the corrected views: setup passes, hold at
+``egress_ready[0]`` misses by 13.4 ps at FF, and the clock slew at the core reset synchronizer reads 86.9 ps at TT
+against 60 ps, so r27 is not signed off either. Flat timing passes on r27 in every mode.
 
 Contents
 --------
@@ -131,7 +138,9 @@ Each target below was attempted and missed, with its best figure and what limits
        status read multiplexer (516.2 ps) over 377 ps: those need a register stage at each pair's tap, an RTL change
    * - Hierarchical against flat within a few ps
      - 51.6 ps apart on the worst boundary path (r14)
-     - Explained (29.0 ps reference register, 22.6 ps derate missing from the view), not corrected
+     - Explained (29.0 ps reference register, 22.6 ps derate missing from the view), not corrected in release 1.1;
+       the views carry the derates since 96c904f, and the reference register still differs (about 30 ps of hold at
+       ``egress_ready`` in r26)
    * - Reproduction of the figures from an empty build folder at the final commit
      - r18 (flow of release 1.0): the partition is reproduced bit for bit and signs off; the engine is not
        reproduced exactly, since its repair after the tree does not repeat at 8 threads

@@ -7,20 +7,33 @@ each of 2,048 instruments and a first-pending list per client, and drains up to 
 egress port, so a slow client sees fewer updates but never a stale one. The engine carries memory BIST on all 106
 SRAMs and full scan in 100 chains.
 
-![Routed engine (r26): spine in the middle, four pairs of partitions, feed and test pins at the south end](runs/r26_engine_route.png)
+![Routed engine (r27): spine in the middle, four pairs of partitions, feed and test pins at the south end](runs/r27_engine_route.png)
 
-**The design is not signed off**: the port budgets, one of the project's own checks, miss (`signoff/pending`).
-**Release 1.1 is the released hand-off** (the partition of r16, the engine of r21): `signoff run` in every mode
-reads SIGNOFF PASS at `tfe_partition` (r16, 28 checks) and at `tfe_engine` (r21, 29 checks), and `signoff run
---release` reads SIGNOFF PASS at both levels. Release 1.1 and every build up to r24 carry the query lockout that
-e3b6b66 mends in the RTL: a query on a bank that takes ticks at the full rate, and every host access behind it,
-waits for as long as the burst lasts. **The newest build, r26** (e3b6b66 with the flow of f638706), lays out the
-mended RTL at both levels from an empty folder, with the engine's M8 and M9 straps widened to 1.6 um. Its partition
-signs off (SIGNOFF PASS, 28 checks: setup +5.4 ps at SS, hold +7.4 ps at FF, 116.46 mW). Its engine is routed with its clock balance, hold ECO and swaps, but its full sign-off and the own
-checks were not run in this build; its clock skew misses (113.9 ps at SS and 125.9 ps at FF against 100 ps), since
-the partition's own clock now spreads over 92 ps. The drop with the bump rows moved was run with the sign-off's power and ir checks alone (`make ir-bump-rows`, r26): 1.03% with the committed rows, 1.03% with rows from y = 45 um and 1.04% from 47.6 um, but that run counted 19.5 mW of power, not the engine's 950 mW, and its worst point lies at a directory clock buffer, so it does not show the partitions' share, and the top's drop at other bump offsets stays unshown (listed in `signoff/pending`). **r24** (06a8204, the RTL before the mend) is the last build
-with both levels at SIGNOFF PASS (29 checks each) and every own check but the port budgets passing (19 of 42
-entries fit); three attempts at the budgets are in the run record (r22, r24, r25). Neither r24 nor r26 is released.
+**The design is not signed off.** In the newest build, r27, the engine misses hold at the partitions'
+`egress_ready` pins (-13.4 ps at FF) and the clock slew limit at its reset synchronizer, and the project's own
+checks miss the port budgets and the clock skew (`signoff/pending`). **Release 1.1 is the released hand-off** (the
+partition of r16, the engine of r21): `signoff run` in every mode read SIGNOFF PASS at `tfe_partition` (r16, 28
+checks) and at `tfe_engine` (r21, 29 checks), and `signoff run --release` read SIGNOFF PASS at both levels. Those
+engine verdicts, and r24's, were timed through partition views that left out the partition's own on-chip-variation
+derates in their setup and hold values; since 96c904f the views carry them, and on r26's databases that moved the
+engine's worst boundary setup from +7.2 ps to -24.3 ps and its worst hold from -3.7 ps to -17.3 ps. Release 1.1 and
+r24 were not timed again with corrected views, so their engine verdicts are not established. Release 1.1 and every
+build up to r24 also carry the query lockout that e3b6b66 mends in the RTL: a query on a bank that takes ticks at the
+full rate, and every host access behind it, waits for as long as the burst lasts.
+
+**r26** (e3b6b66 with the flow of f638706) lays out the mended RTL at both levels from an empty folder, with the
+engine's M8 and M9 straps widened to 1.6 um. **r27** is r26 with the views of 96c904f, the partition's threshold
+swaps for `egress_ready`'s late arrival (stage `5_5_edge`, e1ef74a) and the engine's clock balance, hold ECO and
+swaps run again on the corrected views; it was built in steps on r26's databases. Its partition signs off (SIGNOFF
+PASS, 28 checks: setup +5.4 ps at SS, hold +7.4 ps at FF, 116.46 mW). Its engine passes every check but two: hold at
+`egress_ready[0]` (-13.4 ps at FF) and `[1]` (-2.0 ps), where the setup room at SS does not hold the delay that hold
+needs, and 86.9 ps of clock slew at TT against 60 ps behind a copied tree buffer that the flow left 83 um from its
+loads. Setup passes (+7.6 ps), and so does IR drop: with each partition's 116.5 mW the top drops 1.18% on VSS with
+the committed bump rows, 1.90% with the rows at r13's offset (from y = 45 um) and 1.95% from y = 47.6 um, where
+every partition's centre line lies half a row pitch from a row, against 2.25% (r26). The own checks on r27 pass but
+for the port budgets (23 of 42 entries miss) and the clock skew (114.2 ps at SS, 126.6 ps at FF against 100 ps);
+flat timing passes in every mode (setup +5.3 ps at SS, hold +5.4 ps at FF). **r24** (06a8204, the RTL before the
+mend) read SIGNOFF PASS at both levels with the earlier views. No build after release 1.1 is released.
 
 **RTL freeze** is declared at commit 45cd351, and after freeze an RTL change needs a reason from a report, a review
 or a failing test. The RTL has changed once since, at e3b6b66, for the query lockout above, which the testbench's
@@ -36,31 +49,31 @@ this definition, and is not built; the locked area goals keep its size as the bo
 
 ## Targets
 
-Figures name the run (see `runs/runs.rst`) and the check that gave them; rows without r26 are from builds of the
-RTL before e3b6b66. Figures from routed databases rest on
+Figures name the run (see `runs/runs.rst`) and the check that gave them; runs before r26 are builds of the RTL
+before e3b6b66. Figures from routed databases rest on
 typical-only SRAM views with a 10% derate, so they are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, partition routed, SS | 943 ps | setup +6.1 ps | signoff, r16 and r23 |
-| Hold, partition routed, FF | 0 ps | +2.0 ps | signoff, r16 and r23 |
-| Core clock, engine routed, SS | 943 ps | setup +6.5 ps; flat +1.0 ps | signoff r24; scripts/check_timing.py, r24 |
-| Hold, engine, every mode | 0 ps | +7.6 ps (worst corner); flat +2.0 ps (func, FF), +9.7 ps (shift, FF) | signoff r24; scripts/check_timing.py, r24 |
-| Feed throughput | 2.0 cycles per message | 2.0 | bench workload, signoff r21 |
-| Drain peak | 1 update per cycle per partition | 1.0 | bench drain_peak, signoff r21 |
-| BIST run, all 106 macros | 24,000 cycles | 20,632 (START to done) | bench bist, signoff r21 |
-| Latency, feed beat to slot write in u_part7 | 11 cycles | 8 | scripts/check_latency.sh, r24 |
-| Functional SRAM-path setup slack, SS | 47 ps | +89.1 ps into partition macros, +68.2 ps into the directory | scripts/check_timing.py, r24 |
-| Utilization per partition | 52% at RTL freeze | 51.8% as the specification defines it, 54.3% routed | scripts/check_utilization.py, r16 and r23 |
-| Scan chains within 10% | 12 per partition, 4 at the top | 429 to 449 flops (4.7%) | scripts/check_chains.py, r24 |
-| SLVT share | 32% | 3.2% of all cells (partition 3.2%, spine 2.5%) | scripts/check_timing.py, r24 |
-| Clock insertion and skew | 600 ps, 100 ps | r26 (clock balance stage): SS 597.3 ps and 113.9 ps, FF 471.3 ps and 125.9 ps (skew missed); r24: SS 561.0 ps and 92.6 ps, FF 422.4 ps and 91.4 ps; r23 before the balance: skew 101.1 and 108.2 ps (missed); r21: 95.0 and 91.9 ps | scripts/check_timing.py, r24, r23 and r21 |
-| Clock slew at TT | 60 ps | partition 38.7 ps, engine 49.8 ps | signoff clocks, r16 and r24 |
-| Port skew, engine | 47 ps at SS | 24.4 ps | signoff clocks, r24 |
-| Coverage | 90% lines and branches | 98.1% and 98.0% partition; 99.0% and 98.5% top | signoff coverage, r16 and r21 |
-| Mutants | 85% all, 70% control | partition 96.7% and 95.0%, engine 93.3% and 90.0% (sign-off's samples) | signoff mutants, r16 and r21 |
-| IR drop | 0.75% partition, 2.25% top | partition 0.63%; top 1.64% (11.5 mV); with the rows moved not shown (r26) | signoff, r16 and r24; make ir-bump-rows, r26 |
-| DRC and LVS | clean | clean at both levels (the deck's sampled windows) | signoff, r16 and r21 |
+| Core clock, partition routed, SS | 943 ps | r27 and r26: setup +5.4 ps; r16 and r23: +6.1 ps | signoff, r27, r26, r16 and r23 |
+| Hold, partition routed, FF | 0 ps | r27 and r26: +7.4 ps; r16 and r23: +2.0 ps | signoff, r27, r26, r16 and r23 |
+| Core clock, engine routed, SS | 943 ps | r27: setup +7.6 ps, flat +5.3 ps; r26: -24.3 ps through the views of 96c904f (+7.2 ps through its own), flat -19.6 ps; r24: +6.5 ps through the earlier views, flat +1.0 ps | signoff r27, r26 and r24; scripts/check_timing.py, r27, r26 and r24 |
+| Hold, engine, every mode | 0 ps | r27: -13.4 ps at FF at `egress_ready[0]` (missed), flat +5.4 ps (func, FF) and +8.6 ps (shift, FF); r26: -17.3 ps through the views of 96c904f (-3.7 ps through its own); r24: +7.6 ps through the earlier views, flat +2.0 ps | signoff r27, r26 and r24; scripts/check_timing.py, r27, r26 and r24 |
+| Feed throughput | 2.0 cycles per message | 2.0 | bench workload, signoff r27, r26 and r21 |
+| Drain peak | 1 update per cycle per partition | 1.0 | bench drain_peak, signoff r27, r26 and r21 |
+| BIST run, all 106 macros | 24,000 cycles | 20,632 (START to done) | bench bist, signoff r27, r26 and r21 |
+| Latency, feed beat to slot write in u_part7 | 11 cycles | 8 | scripts/check_latency.sh, r27, r26 and r24 |
+| Functional SRAM-path setup slack, SS | 47 ps | r27 and r26: +98.3 ps into partition macros, +71.8 ps into the directory; r24: +89.1 and +68.2 ps | scripts/check_timing.py, r27, r26 and r24 |
+| Utilization per partition | 52% at RTL freeze | 51.8% as the specification defines it (r27, r26 and r16), 54.6% routed (r27 and r26) | scripts/check_utilization.py and scripts/check_timing.py, r27, r26 and r16 |
+| Scan chains within 10% | 12 per partition, 4 at the top | 429 to 449 flops (4.7%) | scripts/check_chains.py, r27, r26 and r24 |
+| SLVT share | 32% | r27: 3.3% of all cells (partition 3.3%, spine 2.5%); r26: 3.1%; r24: 3.2% | scripts/check_timing.py, r27, r26 and r24 |
+| Clock insertion and skew | 600 ps, 100 ps | r27 and r26: SS 598.2 ps and 114.2 ps, FF 471.9 ps and 126.6 ps (skew missed); r24: SS 561.0 ps and 92.6 ps, FF 422.4 ps and 91.4 ps; r23 before the balance: skew 101.1 and 108.2 ps (missed); r21: 95.0 and 91.9 ps | scripts/check_timing.py, r27, r26, r24, r23 and r21 |
+| Clock slew at TT | 60 ps | r27 and r26: partition 48.0 ps, engine 86.9 ps at `u_core_reset` (missed); r24: engine 49.8 ps; r16: partition 38.7 ps | signoff clocks, r27, r26, r24 and r16 |
+| Port skew, engine | 47 ps at SS | r27 and r26: 40.0 ps; r24: 24.4 ps | signoff clocks, r27, r26 and r24 |
+| Coverage | 90% lines and branches | 98.1% and 98.0% partition; 99.0% and 98.7% top | signoff coverage, r27 and r26 |
+| Mutants | 85% all, 70% control | partition 96.7% and 95.0%, engine 93.3% and 90.0% (sign-off's samples) | signoff mutants, r27 and r26 |
+| IR drop | 0.75% partition, 2.25% top | partition 0.63% (r27, r26, r16); top 1.18% (8.3 mV, r27 and r26), 1.90% with the bump rows from y = 45 um and 1.95% from 47.6 um (r26); r13's rows from 45 um read 2.59% with 1.2 um straps | signoff, r27, r26 and r16; make ir-bump-rows, r26 |
+| DRC and LVS | clean | clean at both levels (the deck's sampled windows) | signoff, r27 and r26 |
 
 ## Building and testing
 
@@ -103,32 +116,42 @@ run --early` at both levels, and `scripts/check_floorplan.py`. Other targets:
 
 ## Status
 
-Figures come from r16, r21, r23 and r24 (see `runs/runs.rst`), built at 8 threads. r16 started from a clean checkout with
-an empty build folder and built both levels; its partition is the released one. The engine of r21 was built in steps
-on r16's stages (r19, r20, r21 from the clock tree or the hold ECO on) and was never rebuilt from an empty folder.
-r23 is the first build of both levels from an empty folder since r18, on a new machine at f743d9e: the partition
-came out as r16 (the same sign-off figures to the last digit), and the engine is r23's own, with partition views
-that now carry an input slew limit. r24 is r23's engine from detailed routing on, with the clock balance stage
-(`flow/eco_clock.tcl`) ahead of the hold ECO, at 06a8204.
+Figures come from r16, r21, r23, r24, r26 and r27 (see `runs/runs.rst`), built at 8 threads. r16 started from a clean
+checkout with an empty build folder and built both levels; its partition is the released one. The engine of r21 was
+built in steps on r16's stages (r19, r20, r21 from the clock tree or the hold ECO on) and was never rebuilt from an
+empty folder. r23 is the first build of both levels from an empty folder since r18, on a new machine at f743d9e: the
+partition came out as r16 (the same sign-off figures to the last digit), and the engine is r23's own, with partition
+views that now carry an input slew limit. r24 is r23's engine from detailed routing on, with the clock balance stage
+(`flow/eco_clock.tcl`) ahead of the hold ECO, at 06a8204. r26 builds both levels of e3b6b66 from an empty folder with
+the flow of f638706, and its engine's sign-off used the partition views of the build. r27 is built in steps on r26:
+the partition from r26's hold ECO on, with the swap stage of e1ef74a, and the engine from r26's detailed routing on,
+with the views of 96c904f, which add the partition's derates to the views' setup and hold values.
 
 Closed: the specification and interface description, the Murphi models, the full RTL at 16 clients, the testbench
-with its runs, coverage and mutants in CI, constraints for every mode at both levels, and every check of `signoff
-run` at both levels in every mode: bench, equivalence, gate-level simulation, crossings, constraints, clocks and port
-skew, clock slew, electrical, setup and hold, power, IR drop, the deck, LVS, routing, mutants, the area goals and, at
-the engine, the levels check. The closing steps were V1 keep-outs at the clock gates while routing (the deck's corner
+with its runs, coverage and mutants in CI, and constraints for every mode at both levels. In r27 every check of
+`signoff run` passes at the partition, and at the engine every check but hold (the `egress_ready` pins) and the
+clock slew, setup included: bench, equivalence, gate-level simulation, crossings, constraints, port skew, electrical, power, IR
+drop, the deck, LVS, routing, mutants, the area goals and the levels check. Release 1.1 and r24 passed every check
+at both levels, the engine's slack through the earlier views. The closing steps were V1 keep-outs at the clock gates while routing (the deck's corner
 rule for V1 is not in the technology LEF), split spine gates for the clock slew, a hold ECO at the engine that times
 every mode and corner as sign-off does and mends slew misses at cell pins, threshold swaps after it, and for the
 skew a trunk whose rising spans run 4 um beside the branches that come back down, with a spacing rule on its wires.
 
-The project's own checks on r24 (`make own-checks`): chains, scan shift, reset X, latency, SRAM-path margin, SLVT
-share, utilization, the reset-bypass proof, the BIST injection, clock insertion and skew at SS and FF, and flat
-timing in every mode pass (flat setup at SS +1.0 ps). The port budgets miss. On r16 and r21 every own check passed
-but the port budgets; on r23 the skew missed as well.
+The project's own checks on r27 (`make own-checks`): chains, scan shift, reset X, latency, SRAM-path margin, SLVT
+share, utilization, the reset-bypass proof, the BIST injection, clock insertion at SS and FF, and flat timing in every
+mode pass (flat setup +5.3 ps at SS). The port budgets (23 of 42 entries miss) and the clock skew (114.2 ps at SS,
+126.6 ps at FF) miss. On r26 flat setup missed as well (-19.6 ps at SS, the `egress_ready` paths). On r24 every own
+check passed but the port budgets (flat setup +1.0 ps), as on r16 and r21; on r23 the skew missed as well.
 
 Open, with its figures in `signoff/pending` and the release notes:
 
+- engine hold at `egress_ready` and clock slew in r27 (above and in `signoff/pending`). The partition's swap stage
+  sped up the pin's common segment as well as its setup logic, since it counts the functional SDC's minimum input
+  delay of 0 ps and not the engine's earlier arrival; a stage that keeps that segment and moves the hold delay into
+  the partition ahead of `credit_return` was not run.
+- clock skew in r26 and r27 (above and in `signoff/pending`).
 - port budgets: the budgets do not hold in the eight placements (`make check-port-budgets`, 23 of 42 entries miss
-  in r24; 27 in r23). The setup excess is spine logic that only has to meet the engine's timing (789.7 ps after
+  in r26 and in r24; 27 in r23). The setup excess is spine logic that only has to meet the engine's timing (789.7 ps after
   `bist_fail` for the OR of all fail bits into `partition_fail_any`, 643.1 ps of reset fan-out before `rst_n`),
   and the outer edge's window (472 ps for setup, 0 ps for hold) is narrower than the port-to-pin path's spread
   between SS and FF plus the offset between the engine's and each partition's mean register clock (hold down to
@@ -149,14 +172,19 @@ Known weaknesses, found by probes and not repaired:
 - seven of the engine's `scan_out` ports read over 300 ps of slew at SS in r23 and r24 (ten in r21), up to 1,213.6 ps at
   `scan_out[89]`; the ports carry no slew limit. Since r23 the partitions' input pins carry the kit's 320 ps
   limit in the views, and no partition pin reads over 300 ps (67 in r21, up to 2,171 ps).
-- flat setup at SS stands at +1.0 ps in r24 (`u_part6/bist_fail[11]` into `u_registers.partition_fail_any`,
-  r23 +6.1 ps), a path from a north partition, whose clock the balance moved 24 ps later at SS; flat timing is
-  checked, not repaired, and the path was not read further.
+- flat and hierarchical timing take different reference registers for a port's input delay, since the mean clock
+  arrival that picks the register counts the partitions' registers in flat timing only (at FF 276.8 ps flat against
+  322.2 ps in r26), so hold at `egress_ready` reads about 30 ps better flat than in the sign-off.
+- the flow copies a clock-tree buffer whose loads lie far from it (`copy_long_wire_drivers` in
+  `flow/clock_tree.tcl`) but places the copy at the original driver, so the long wire stays: in r26's engine
+  `clkbuf_copy_1` drives the reset synchronizer 83 um away at 86.9 ps of slew, and r26's first partition route
+  gave `clknet_copy_1` 82 fF. Not repaired.
 - the hold ECO's detailed route has no recovery from DRT-1231 (a pin without an access point on a net the ECO did
   not touch); r25 stopped there.
-- the partition's timing view leaves out the timing derate inside the partition (r14 splits 51.6 ps between
-  hierarchical and flat timing into 29.0 ps of reference register and 22.6 ps of derate); flat timing now passes, but
-  the view is not corrected.
+- up to 96c904f the partition's timing views left out the derates inside the partition (r14 split 51.6 ps between
+  hierarchical and flat timing into 29.0 ps of reference register and 22.6 ps of derate). The views now carry them
+  in their setup and hold values; their delay arcs take the top's derates, as before. Every engine verdict before r27
+  used views without them.
 
 CLIENTS stays 16: the partition maps to 23,775 cells at 16 clients (the estimate is 24,000). Generic synthesis
 gives 21,965 cells at 12 clients, 26,556 at 16 and 33,842 at 20, so 16 is the nearest setting. The top holds 7,258
