@@ -111,6 +111,9 @@ signoff: views
 BUMP_ROWS ?= 45 47.6
 ir-bump-rows:
 	@test -f $(TOP_DIR)/6_final.odb || { echo "ir-bump-rows: no routed engine in $(TOP_DIR)"; exit 1; }
+	@# Each partition draws the power of its own sign-off run: without that run's report it would count as none.
+	@grep -q '"verdict": *"PASS"' $(SIGNOFF_OUT)/tfe_partition/report.json 2>/dev/null || \
+	  { echo "ir-bump-rows: no passing partition sign-off in $(SIGNOFF_OUT)/tfe_partition, whose power the engine's analysis draws"; exit 1; }
 	@mkdir -p $(BUILD_DIR)/bump_rows; failed=""; \
 	for row in $(BUMP_ROWS); do \
 	  config=$(BUILD_DIR)/bump_rows/tfe_engine_rows$$row.toml; \

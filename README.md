@@ -98,6 +98,8 @@ run --early` at both levels, and `scripts/check_floorplan.py`. Other targets:
 | `make handoff`, `make handoff-check` | the hand-off set under `build/handoff` with its manifest, and its check |
 | `make chain-map`, `make bist-map` | the chain map and the BIST map in `doc/`, from the routed databases |
 | `make timing-excerpts RUN=rNN` | short timing excerpts for `runs/`, after `make check-timing` and `make check-port-budgets` |
+| `make route-pictures RUN=rNN` | the routed levels' pictures for `runs/`, from the built databases |
+| `make ir-bump-rows` | the sign-off's power and IR checks on the routed engine with the bump rows from other offsets (`BUMP_ROWS`, in um), after both levels' sign-off runs |
 
 ## Repository
 
