@@ -153,7 +153,7 @@ Open, with its figures in `signoff/pending` and the release notes:
   the partition ahead of `credit_return` was not run.
 - clock skew in r26 and r27 (above and in `signoff/pending`).
 - port budgets: the budgets do not hold in the eight placements (`make check-port-budgets`, 23 of 42 entries miss
-  in r26 and in r24; 27 in r23). The setup excess is spine logic that only has to meet the engine's timing (789.7 ps after
+  in r27, r26 and r24; 27 in r23). The setup excess is spine logic that only has to meet the engine's timing (789.7 ps after
   `bist_fail` for the OR of all fail bits into `partition_fail_any`, 643.1 ps of reset fan-out before `rst_n`),
   and the outer edge's window (472 ps for setup, 0 ps for hold) is narrower than the port-to-pin path's spread
   between SS and FF plus the offset between the engine's and each partition's mean register clock (hold down to
@@ -178,9 +178,10 @@ Known weaknesses, found by probes and not repaired:
   arrival that picks the register counts the partitions' registers in flat timing only (at FF 276.8 ps flat against
   322.2 ps in r26), so hold at `egress_ready` reads about 30 ps better flat than in the sign-off.
 - the flow copies a clock-tree buffer whose loads lie far from it (`copy_long_wire_drivers` in
-  `flow/clock_tree.tcl`) but places the copy at the original driver, so the long wire stays: in r26's engine
-  `clkbuf_copy_1` drives the reset synchronizer 83 um away at 86.9 ps of slew, and r26's first partition route
-  gave `clknet_copy_1` 82 fF. Not repaired.
+  `flow/clock_tree.tcl`) but places the copy at the original driver, so the long wire stays: in r26's and r27's
+  engine `clkbuf_copy_1` drives the reset synchronizer 83 um away at 86.9 ps of slew, and r26's first partition
+  route gave `clknet_copy_1` 82 fF. Not repaired: a repeater halfway along such a net was tried on r26's database and
+  its detailed route was stopped unfinished after 30 minutes.
 - the hold ECO's detailed route has no recovery from DRT-1231 (a pin without an access point on a net the ECO did
   not touch); r25 stopped there.
 - up to 96c904f the partition's timing views left out the derates inside the partition (r14 split 51.6 ps between
