@@ -26,8 +26,8 @@ engine's M8 and M9 straps widened to 1.6 um. **r27** is r26 with the views of 96
 swaps for `egress_ready`'s late arrival (stage `5_5_edge`, e1ef74a) and the engine's clock balance, hold ECO and
 swaps run again on the corrected views; it was built in steps on r26's databases. Its partition signs off (SIGNOFF
 PASS, 28 checks: setup +5.4 ps at SS, hold +7.4 ps at FF, 116.46 mW). Its engine passes every check but two: hold at
-`egress_ready[0]` (-13.4 ps at FF) and `[1]` (-2.0 ps), where the setup room at SS does not hold the delay that hold
-needs, and 86.9 ps of clock slew at TT against 60 ps behind a copied tree buffer that the flow left 83 um from its
+`egress_ready[0]` (-13.4 ps at FF) and `[1]` (-2.0 ps), where the hold ECO found room at SS for one and two delay
+buffers (at `[0]` one more, about 12 ps at FF and 32 ps at SS, would still leave hold short), and 86.9 ps of clock slew at TT against 60 ps behind a copied tree buffer that the flow left 83 um from its
 loads. Setup passes (+7.6 ps), and so does IR drop: with each partition's 116.5 mW the top drops 1.18% on VSS with
 the committed bump rows, 1.90% with the rows at r13's offset (from y = 45 um) and 1.95% from y = 47.6 um, where
 every partition's centre line lies half a row pitch from a row, against 2.25% (r26). The own checks on r27 pass but
