@@ -690,16 +690,18 @@ supply connection. Inside, the mesh drops onto the partitions' M7 straps and the
        (r26)
    * - ``bist``
      - Not measured
-     - The sign-off's power check runs the ``func`` workload only. The specification (Power) estimates the macros'
-       share under BIST at 474 mW; it is not analysed
+     - The sign-off's power check runs the ``func`` workload only. The IR analysis adds the specification's macro
+       estimates, 474 mW over the engine, which cover the macros' load under BIST
    * - ``shift``
      - Not measured
      - No shift workload is simulated for power
 
 The IR analysis draws the ``func`` workload's power: in r26 951 mW in all, each partition with the 116.5 mW of its
-own sign-off run. The SRAMs count with what their Liberty states, and a load with every macro active under BIST is
-not analysed. Static IR drop must stay within 3% per rail. The drops of the two levels add, so the
-specification gives 0.75% to the partition and 2.25% to the top.
+own sign-off run. Each macro counts with its Liberty power plus the specification's estimate for its type, 474 mW
+over the engine (58 mW a partition and 10 mW for the directory), which covers the macros' load under BIST. In r27
+the power report's macro figure is 108.3 mW in a partition (50.3 mW from Liberty) and 947.7 mW over the engine.
+Static IR drop must stay within 3% per rail. The drops of the two levels add, so the specification gives 0.75% to the
+partition and 2.25% to the top.
 
 .. list-table::
    :header-rows: 1
