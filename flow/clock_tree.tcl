@@ -329,8 +329,9 @@ proc remove_branch_root { net } {
 # the gate and a late capture clock in r14a. A repeater halfway cured the slew but put a stage more in front of its
 # loads, 25 to 40 ps late against the rest of the tree in r14 (partition port skew 61.8 ps against 47.2 ps). Loads
 # farther than max_um from their driver are now grouped within 25 um of each other, and each group gets a copy of
-# the driver beside it, fed from the driver's input. The group keeps the same number of stages, and both drivers
-# see a lighter load.
+# the driver halfway between the driver and the group's centre, fed from the driver's input. The group keeps the same
+# number of stages, and the long wire is cut in two, half into the copy from the buffer one level up and half out of
+# it, so no copy drives the whole wire and the buffer above takes only half of it.
 proc copy_long_wire_drivers { nets max_um } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -368,9 +369,10 @@ proc copy_long_wire_drivers { nets max_um } {
         }
       }
       set far $rest
-      lassign [$driver_inst getLocation] x y
+      set x [expr { ($driver_x + [tcl::mathop::+ {*}[lmap entry $group { lindex $entry 1 }]] / double([llength $group])) / 2.0 }]
+      set y [expr { ($driver_y + [tcl::mathop::+ {*}[lmap entry $group { lindex $entry 2 }]] / double([llength $group])) / 2.0 }]
       set copy [place_clock_buffer copy_[incr ::clock_driver_copies] [[$driver_inst getMaster] getName] \
-                  [expr { $x / double($dbu) }] [expr { $y / double($dbu) }] [$driver_input getNet]]
+                  [expr { $x / $dbu }] [expr { $y / $dbu }] [$driver_input getNet]]
       foreach entry $group {
         set iterm [lindex $entry 0]
         $iterm disconnect

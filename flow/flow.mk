@@ -209,6 +209,18 @@ $(PART_DIR)/5_2_route.odb: $(PART_DIR)/5_1_grt.odb $(FLOW_DIR)/detail_route.tcl 
 	$(call logged,$(part_env) INPUT_DB=$< OUTPUT_DB=$@ \
 	  $(openroad_tcl) $(FLOW_DIR)/detail_route.tcl,$(@D)/logs/5_2_route.log)
 
+# Clock wire ECO on the routed partition (flow/eco_clock_wires.tcl)
+# Tree buffer copies on long wires move halfway to their loads, and gates whose registers arrive early get delay
+# lines, both timed on global routes at SS: in r27 the gates' registers arrived from 232 to 317 ps on average in
+# sign-off, against 272 ps for the ungated registers.
+$(PART_DIR)/5_2_wires.odb: $(PART_DIR)/5_2_route.odb $(FLOW_DIR)/eco_clock_wires.tcl $(FLOW_DIR)/clock_tree.tcl
+	$(call logged,$(part_env) INPUT_DB=$< OUTPUT_DB=$@ ECO_STEP=find GATE_BALANCE=1 \
+	  $(openroad_tcl) $(FLOW_DIR)/eco_clock_wires.tcl,$(@D)/logs/5_2_wires_find.log)
+	$(call logged,$(part_env) INPUT_DB=$< OUTPUT_DB=$@ ECO_STEP=apply GATE_BALANCE=1 \
+	  $(openroad_tcl) $(FLOW_DIR)/eco_clock_wires.tcl,$(@D)/logs/5_2_wires_apply.log)
+	grep -h "^gates against" $(@D)/logs/5_2_wires_find.log
+	cat $(@D)/reports/5_2_wires.rpt
+
 # ECO on the routed wires
 # The last setup misses at SS and hold misses at FF are mended by threshold swaps, which move no wire. The margins
 # are in ps. The hold margin covers the reference register of the port delays, which sign-off picks for each corner
@@ -216,7 +228,7 @@ $(PART_DIR)/5_2_route.odb: $(PART_DIR)/5_1_grt.odb $(FLOW_DIR)/detail_route.tcl 
 ECO_HOLD_MARGIN := 8
 ECO_SETUP_MARGIN := 5
 
-$(PART_DIR)/5_3_eco.odb: $(PART_DIR)/5_2_route.odb $(FLOW_DIR)/eco_swap.tcl
+$(PART_DIR)/5_3_eco.odb: $(PART_DIR)/5_2_wires.odb $(FLOW_DIR)/eco_swap.tcl
 	$(call logged,$(part_env) CORNERS="$(REPAIR_CORNERS)" INPUT_DB=$< OUTPUT_DB=$@ SWAP_LIST=$(@D)/5_3_eco.swaps \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  $(openroad_tcl) $(FLOW_DIR)/eco_swap.tcl,$(@D)/logs/5_3_eco.log)
@@ -232,11 +244,15 @@ PART_ECO_HOLD_MARGIN := 5
 part_eco_env = $(part_env) INPUT_DB=$(PART_DIR)/5_3_eco.odb OUTPUT_DB=$(PART_DIR)/5_4_hold.odb \
   ECO_HOLD_MARGIN=$(PART_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=10 ECO_BUFFER=BUFx2_ASAP7_75t_R ECO_BUFFER_PS=10 \
   ECO_BUFFER_SETUP_PS=30 ECO_SLEW_LIMIT=290 ECO_SLEW_BUFFER=BUFx4_ASAP7_75t_L
+# The functional sessions take egress_ready's window as the engine delivers it (flow/partition_edge.sdc, below).
+part_eco_sdc = $(if $(filter func,$(1)),$(FLOW_DIR)/partition_edge.sdc,constraints/tfe_partition_$(1).sdc)
 part_eco_session = $(call logged,$(part_eco_env) ECO_STEP=$(1) ECO_MODE=$(2) ECO_CORNER=$(3) \
-  SDC=constraints/tfe_partition_$(2).sdc CORNER_LIBS="$(call eco_corner_libs,$(3))" \
+  SDC=$(call part_eco_sdc,$(2)) EDGE_READY_MAX_PS=$(EDGE_READY_MAX_PS) EDGE_READY_MIN_PS=$(EDGE_READY_MIN_PS) \
+  CORNER_LIBS="$(call eco_corner_libs,$(3))" \
   $(openroad_tcl) $(FLOW_DIR)/eco_hold.tcl,$(PART_DIR)/logs/5_4_hold_$(1)_$(2)_$(3).log)
 
-$(PART_DIR)/5_4_hold.odb: $(PART_DIR)/5_3_eco.odb $(FLOW_DIR)/eco_hold.tcl $(FLOW_DIR)/via_keepout.tcl
+$(PART_DIR)/5_4_hold.odb: $(PART_DIR)/5_3_eco.odb $(FLOW_DIR)/eco_hold.tcl $(FLOW_DIR)/via_keepout.tcl \
+    $(FLOW_DIR)/partition_edge.sdc
 	rm -f $(PART_DIR)/5_4_hold.hold $(PART_DIR)/5_4_hold.room $(PART_DIR)/5_4_hold.slew
 	$(call logged,$(part_eco_env) ECO_STEP=extract $(openroad_tcl) $(FLOW_DIR)/eco_hold.tcl,$(PART_DIR)/logs/5_4_hold_extract.log)
 	$(foreach m,$(ECO_MODES),$(foreach c,slow fast typical,$(call part_eco_session,find,$(m),$(c));))
@@ -249,15 +265,17 @@ $(PART_DIR)/5_4_hold.odb: $(PART_DIR)/5_3_eco.odb $(FLOW_DIR)/eco_hold.tcl $(FLO
 	cat $(PART_DIR)/reports/5_4_hold_hold.rpt
 
 # Threshold swaps for egress_ready's window as the engine delivers it
-# The partition's input from the top's egress port has a budget of 472 ps at SS (constraints), but the engine's
-# port path reaches the partition's pin later than that, since the partitions' registers take their clock about
-# 40 ps before the spine's mean and the path carries the engine's hold buffers: in r26 up to 522.8 ps after the
-# partition's mean register clock (make check-port-budgets), and the engine's sign-off, through views that carry
-# the partition's derates, missed setup by up to 24.3 ps there. Inside the partition the pin feeds the egress
-# registers over about 390 ps of logic, so the swaps make that logic faster under a later arrival
-# (EDGE_READY_MAX_PS). No wire moves. The hold side is the engine's hold ECO.
+# The partition's input from the top's egress port has a budget of 0 to 472 ps (constraints), but the engine's
+# port path reaches the partition's pin outside it, since the partitions' registers take their clock about 40 ps
+# before the spine's mean: in r26 up to 522.8 ps after the partition's mean register clock at SS, and in r27 44.5 ps
+# before it at FF (make check-port-budgets). Inside the partition the pin feeds the egress registers over about
+# 390 ps of logic, early in the partition's tree, and credit_return over about 56 ps, late in it, and the engine
+# can only delay the pin for both. So the swaps make the egress logic faster under a later arrival
+# (EDGE_READY_MAX_PS), and the hold ECO's functional sessions and these swaps hold every path from the pin for an
+# earlier one (EDGE_READY_MIN_PS, r27's arrival less 15 ps for the layout to move), which puts the hold delay on
+# the short paths alone. No wire moves here.
 EDGE_READY_MAX_PS := 515
-EDGE_READY_MIN_PS := 0
+EDGE_READY_MIN_PS := -60
 EDGE_ECO_HOLD_MARGIN := 5
 $(PART_DIR)/5_5_edge.odb: $(PART_DIR)/5_4_hold.odb $(FLOW_DIR)/eco_swap.tcl $(FLOW_DIR)/partition_edge.sdc
 	$(call logged,$(part_env) CORNERS="$(REPAIR_CORNERS)" INPUT_DB=$< OUTPUT_DB=$@ SWAP_LIST=$(@D)/5_5_edge.swaps \
@@ -434,13 +452,19 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb $(FLOW_DIR)/detail_route.tcl $(
 	$(call logged,$(top_env) INPUT_DB=$< OUTPUT_DB=$@ \
 	  $(openroad_tcl) $(FLOW_DIR)/detail_route.tcl,$(@D)/logs/5_2_route.log)
 
+# Clock wire ECO on the routed engine: tree buffer copies on long wires move halfway to their loads
+$(TOP_DIR)/5_2_wires.odb: $(TOP_DIR)/5_2_route.odb $(FLOW_DIR)/eco_clock_wires.tcl $(FLOW_DIR)/clock_tree.tcl
+	$(call logged,$(top_env) INPUT_DB=$< OUTPUT_DB=$@ ECO_STEP=apply GATE_BALANCE=0 \
+	  $(openroad_tcl) $(FLOW_DIR)/eco_clock_wires.tcl,$(@D)/logs/5_2_wires_apply.log)
+	cat $(@D)/reports/5_2_wires.rpt
+
 # Clock balance ECO
 # The routed trunk's two sides are matched by threshold swaps of their branch, tap and delay-line buffers, which
 # move no wire (flow/eco_clock.tcl). Each side's settings are timed at SS and FF in sessions of their own, the
 # partitions counted with their own spread from a session on the routed partition, and the pair with the least
 # skew at the worse corner wins, with the insertion at SS under TOP_CLOCK_INSERTION_PS, the specification's limit.
 TOP_CLOCK_INSERTION_PS := 600
-clock_eco_env = $(top_env) INPUT_DB=$(TOP_DIR)/5_2_route.odb OUTPUT_DB=$(TOP_DIR)/5_2_clock.odb \
+clock_eco_env = $(top_env) INPUT_DB=$(TOP_DIR)/5_2_wires.odb OUTPUT_DB=$(TOP_DIR)/5_2_clock.odb \
   ECO_CLOCK_INSERTION_PS=$(TOP_CLOCK_INSERTION_PS)
 clock_eco_session = $(call logged,$(clock_eco_env) ECO_STEP=$(1) ECO_CORNER=$(2) CORNER_LIBS="$(call eco_corner_libs,$(2))" \
   CORNER_BLOCK_LIBS=$(PART_DIR)/tfe_partition_$(2).lib $(openroad_tcl) $(FLOW_DIR)/eco_clock.tcl,$(TOP_DIR)/logs/5_2_clock_$(1)_$(2).log)
@@ -449,7 +473,7 @@ clock_partition_session = $(call logged,$(clock_eco_env) ECO_STEP=partition ECO_
   PARTITION_SPEF=$(PART_DIR)/6_final.spef PARTITION_SDC=$(PARTITION_SDC) \
   $(openroad_tcl) $(FLOW_DIR)/eco_clock.tcl,$(TOP_DIR)/logs/5_2_clock_partition_$(1).log)
 
-$(TOP_DIR)/5_2_clock.odb: $(TOP_DIR)/5_2_route.odb $(FLOW_DIR)/eco_clock.tcl $(PART_DIR)/6_final.odb
+$(TOP_DIR)/5_2_clock.odb: $(TOP_DIR)/5_2_wires.odb $(FLOW_DIR)/eco_clock.tcl $(PART_DIR)/6_final.odb
 	rm -f $(TOP_DIR)/5_2_clock.partition_* $(TOP_DIR)/5_2_clock.measure_*
 	$(call logged,$(clock_eco_env) ECO_STEP=extract $(openroad_tcl) $(FLOW_DIR)/eco_clock.tcl,$(TOP_DIR)/logs/5_2_clock_extract.log)
 	$(foreach c,slow fast,$(call clock_partition_session,$(c));)
