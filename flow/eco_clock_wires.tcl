@@ -1,6 +1,7 @@
 # Clock wire ECO on the routed database
 # Each tree buffer copy with a load farther than CTS_MAX_WIRE um moves halfway to the centre of its loads, as the
-# tree stage now places its copies (copy_long_wire_drivers in flow/clock_tree.tcl). With GATE_BALANCE=1, each clock
+# tree stage now places its copies (copy_long_wire_drivers in flow/clock_tree.tcl), and so does a kind's root that
+# kept a lone register that far away (remove_branch_root). With GATE_BALANCE=1, each clock
 # gate whose registers arrive early against the ungated registers by more than about two thirds of a delay buffer
 # then gets a delay line at its clock pin, as the tree stage balances whole kinds.
 #
@@ -23,15 +24,22 @@ set top_layer $::env(ROUTING_TOP_LAYER)
 set_routing_layers -signal M2-$top_layer -clock $::env(CLOCK_BOTTOM_LAYER)-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer $::env(ROUTING_ADJUSTMENT)
 
-# Copies on long wires
-# Returns the moved copies and one report line for each.
+# Copies and lone roots on long wires
+# A kind's root is named after its kind, and the tree builder's own buffers carry the name of their root net.
+# Returns the moved buffers and one report line for each.
 proc move_long_wire_copies { max_um } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set moved {}
   set lines {}
   foreach inst [$block getInsts] {
-    if { ![string match clkbuf_copy_* [$inst getName]] } {
+    set name [$inst getName]
+    set copy [string match clkbuf_copy_* $name]
+    set root [expr { [regexp {^clkbuf_.*_(registers|gates)$} $name] && ![string match *clknet_* $name] }]
+    if { !$copy && !$root } {
+      continue
+    }
+    if { $root && [llength [lmap iterm [[[$inst findITerm Y] getNet] getITerms] { expr { [$iterm isInputSignal] ? 1 : [continue] } }]] != 1 } {
       continue
     }
     lassign [[$inst findITerm Y] getAvgXY] found out_x out_y
@@ -55,7 +63,7 @@ proc move_long_wire_copies { max_um } {
     $inst setLocation $new_x $new_y
     $inst setPlacementStatus PLACED
     lappend moved $inst
-    lappend lines [format "copy   %-24s farthest load %6.1f um, from (%.2f, %.2f) to (%.2f, %.2f)" [$inst getName] \
+    lappend lines [format "%-6s %-24s farthest load %6.1f um, from (%.2f, %.2f) to (%.2f, %.2f)" [expr { $copy ? "copy" : "root" }] $name \
                      [expr { $farthest / double($dbu) }] [expr { $x / double($dbu) }] [expr { $y / double($dbu) }] \
                      [expr { $new_x / double($dbu) }] [expr { $new_y / double($dbu) }]]
   }

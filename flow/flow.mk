@@ -211,8 +211,9 @@ $(PART_DIR)/5_2_route.odb: $(PART_DIR)/5_1_grt.odb $(FLOW_DIR)/detail_route.tcl 
 
 # Clock wire ECO on the routed partition (flow/eco_clock_wires.tcl)
 # Tree buffer copies on long wires move halfway to their loads, and gates whose registers arrive early get delay
-# lines, both timed on global routes at SS: in r27 the gates' registers arrived from 232 to 317 ps on average in
-# sign-off, against 272 ps for the ungated registers.
+# lines, timed on global routes at SS: in r27 the gates' registers arrived from 232 to 317 ps on average in
+# sign-off, against 272 ps for the ungated registers. The balance stage then corrects each line on the extracted
+# wires (flow/eco_gate_balance.tcl), since global routes read the nets of a moved copy short.
 $(PART_DIR)/5_2_wires.odb: $(PART_DIR)/5_2_route.odb $(FLOW_DIR)/eco_clock_wires.tcl $(FLOW_DIR)/clock_tree.tcl
 	$(call logged,$(part_env) INPUT_DB=$< OUTPUT_DB=$@ ECO_STEP=find GATE_BALANCE=1 \
 	  $(openroad_tcl) $(FLOW_DIR)/eco_clock_wires.tcl,$(@D)/logs/5_2_wires_find.log)
@@ -221,6 +222,12 @@ $(PART_DIR)/5_2_wires.odb: $(PART_DIR)/5_2_route.odb $(FLOW_DIR)/eco_clock_wires
 	grep -h "^gates against" $(@D)/logs/5_2_wires_find.log
 	cat $(@D)/reports/5_2_wires.rpt
 
+$(PART_DIR)/5_2_balance.odb: $(PART_DIR)/5_2_wires.odb $(FLOW_DIR)/eco_gate_balance.tcl $(FLOW_DIR)/clock_tree.tcl
+	$(foreach s,extract find apply,$(call logged,$(part_env) INPUT_DB=$< OUTPUT_DB=$@ ECO_STEP=$(s) \
+	  $(openroad_tcl) $(FLOW_DIR)/eco_gate_balance.tcl,$(@D)/logs/5_2_balance_$(s).log);)
+	grep -h "^gates against" $(@D)/logs/5_2_balance_find.log
+	cat $(@D)/reports/5_2_balance.rpt
+
 # ECO on the routed wires
 # The last setup misses at SS and hold misses at FF are mended by threshold swaps, which move no wire. The margins
 # are in ps. The hold margin covers the reference register of the port delays, which sign-off picks for each corner
@@ -228,7 +235,7 @@ $(PART_DIR)/5_2_wires.odb: $(PART_DIR)/5_2_route.odb $(FLOW_DIR)/eco_clock_wires
 ECO_HOLD_MARGIN := 8
 ECO_SETUP_MARGIN := 5
 
-$(PART_DIR)/5_3_eco.odb: $(PART_DIR)/5_2_wires.odb $(FLOW_DIR)/eco_swap.tcl
+$(PART_DIR)/5_3_eco.odb: $(PART_DIR)/5_2_balance.odb $(FLOW_DIR)/eco_swap.tcl
 	$(call logged,$(part_env) CORNERS="$(REPAIR_CORNERS)" INPUT_DB=$< OUTPUT_DB=$@ SWAP_LIST=$(@D)/5_3_eco.swaps \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  $(openroad_tcl) $(FLOW_DIR)/eco_swap.tcl,$(@D)/logs/5_3_eco.log)
