@@ -101,9 +101,9 @@ set top_layer $::env(ROUTING_TOP_LAYER)
 set_routing_layers -signal M2-$top_layer -clock $::env(CLOCK_BOTTOM_LAYER)-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer $::env(ROUTING_ADJUSTMENT)
 global_route -start_incremental
-set old_insts [$block getInsts]
 set report [open $reports/${stage}.rpt w]
 set touched {}
+set created {}
 set file [open $stem.gates]
 set entries [split [string trim [read $file]] "\n"]
 close $file
@@ -123,8 +123,9 @@ foreach entry $entries {
   }
   set label gate_delay_[string map {[ _ ] _ . _ \\ {} / _} $name]
   if { $change > 0 } {
-    # New stages go at the gate's end of the line, named on from the last one.
-    lassign [$pin getAvgXY] found x y
+    # New stages go at the gate's end of the line, named on from the last one, on the gate's own site and
+    # orientation.
+    lassign [$gate getLocation] x y
     set dbu [$block getDbUnitsPerMicron]
     set input [$pin getNet]
     lappend touched $input
@@ -132,6 +133,9 @@ foreach entry $entries {
     for { set k 1 } { $k <= $change } { incr k } {
       set input [place_clock_buffer ${label}_[expr { $count + $k }] $::env(CLOCK_DELAY_BUFFER) \
                    [expr { double($x) / $dbu }] [expr { double($y) / $dbu }] $input]
+      set buffer [[net_driver $input] getInst]
+      $buffer setOrient [$gate getOrient]
+      dict set created [$buffer getName] 1
     }
     $pin connect $input
   } else {
@@ -149,17 +153,18 @@ foreach entry $entries {
 }
 close $report
 
-# Only the new buffers move in legalization.
-foreach inst $old_insts {
-  if { [$inst getPlacementStatus] eq "PLACED" } {
+# Only the new buffers move in legalization. They are known by name: a destroyed buffer's handle can come back for a
+# new one.
+set locked {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" && ![dict exists $created [$inst getName]] } {
     $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 detailed_placement
-foreach inst $old_insts {
-  if { [$inst getPlacementStatus] eq "LOCKED" } {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 
