@@ -238,15 +238,12 @@ sign-off run).
      - 466.4 ps
      - 345.4 ps
 
-The specification planned 500 ps of insertion (250 ps of trunk and 250 ps inside the partition). In r21 every
-flop and SRAM clock pin sits between 440.0 and 535.1 ps after the ``clk`` pin at SS (95.0 ps of skew), and between
-316.8 and 408.7 ps at FF (91.9 ps), within the specification's 600 ps and 100 ps. The trunk's two branches reach
-their partitions 12 to 17 ps apart at SS (south 248.4 to 250.2 ps, north 233.6 to 236.5 ps); the partition's own
-spread of 74.9 ps at SS is the larger part of the skew. r24, not released, balances the trunk's two sides again
-after routing by threshold swaps on the north side (``flow/eco_clock.tcl``): every sink sits between 468.4 and
-561.0 ps at SS (92.6 ps) and between 331.0 and 422.4 ps at FF (91.4 ps), and the north pairs' clock pins, with
-their egress slices, come 24 ps later at SS and 10 ps later at FF than in r23. In r17 the skew was 112.4 ps at SS and 107.8 ps at FF, with
-the south pairs 26 to 35 ps late, and in r13 the latest sink was 742.5 ps at SS.
+The specification planned 500 ps of insertion (250 ps of trunk and 250 ps inside the partition). In r28 every
+flop and SRAM clock pin sits between 489.0 and 587.7 ps after the ``clk`` pin at SS (98.7 ps of skew), and between
+345.7 and 443.0 ps at FF (97.3 ps), within the specification's 600 ps and 100 ps. The trunk's two sides are
+balanced after routing by threshold swaps (``flow/eco_clock.tcl``). The partition's own sinks spread over 243.3 to
+313.0 ps at SS on the flow's extraction, the larger part of the skew, so an integrator has little room to add
+clock latency differences between engines. The table above gives r21's figures.
 
 Port timing
 -----------
@@ -686,8 +683,7 @@ supply connection. Inside, the mesh drops onto the partitions' M7 straps and the
      - Source
    * - ``func``
      - 951 mW
-     - Sign-off power with the bench's sustained workload, r26 (950 mW in r21). A partition alone reads 116.5 mW
-       (r26)
+     - Sign-off power with the bench's sustained workload, r28 (950.8 mW). A partition alone reads 116.4 mW (r28)
    * - ``bist``
      - Not measured
      - The sign-off's power check runs the ``func`` workload only. The IR analysis adds the specification's macro
@@ -696,10 +692,10 @@ supply connection. Inside, the mesh drops onto the partitions' M7 straps and the
      - Not measured
      - No shift workload is simulated for power
 
-The IR analysis draws the ``func`` workload's power: in r26 951 mW in all, each partition with the 116.5 mW of its
+The IR analysis draws the ``func`` workload's power: in r28 950.8 mW in all, each partition with the 116.4 mW of its
 own sign-off run. Each macro counts with its Liberty power plus the specification's estimate for its type, 474 mW
-over the engine (58 mW a partition and 10 mW for the directory), which covers the macros' load under BIST. In r27
-the power report's macro figure is 108.3 mW in a partition (50.3 mW from Liberty) and 947.7 mW over the engine.
+over the engine (58 mW a partition and 10 mW for the directory), which covers the macros' load under BIST. In r28
+the power report's macro figure is 108.3 mW in a partition (50.3 mW from Liberty) and 947.3 mW over the engine.
 Static IR drop must stay within 3% per rail. The drops of the two levels add, so the specification gives 0.75% to the
 partition and 2.25% to the top.
 
@@ -709,16 +705,16 @@ partition and 2.25% to the top.
 
    * - Level
      - Limit
-     - Worst rail, r26
+     - Worst rail, r28 (offsets: r26)
    * - Partition
      - 0.75%
-     - 0.63% (4.4 mV)
+     - 0.61% (4.3 mV)
    * - Top
      - 2.25%
-     - 1.18% (8.3 mV) with the committed rows, 1.95% with the rows at their worst offset
+     - 1.18% (8.3 mV) with the committed rows, 1.95% with the rows at their worst offset (r26)
    * - Both levels
      - 3%
-     - 2.58% at most, as the sum of the two
+     - 2.56% at most, as the sum of the two
 
 The top figures rest on modelled bumps, written by ``flow/power_bumps.py`` from the engine's M9 straps. Each rail has
 its own array, one bump column on every M9 strap of the rail at least 50 um from the last and 20 um from the die
@@ -813,7 +809,7 @@ table unless ``RUN`` is given.
      - Abstract of the partition
    * - ``tfe_partition/tfe_partition_{slow,typical,fast}.lib``
      - Timing models at SS, TT and FF, each written in a session of its own; since 96c904f their setup and hold values
-       carry the partition's own derates (release 1.1's do not)
+       carry the partition's own derates
    * - ``tfe_partition/tfe_partition.v``
      - Netlist that the partition's sign-off timed, without fill and tap cells, with scan
    * - ``tfe_partition/tfe_partition_{slow,typical,fast}.spef``
@@ -861,10 +857,10 @@ level and the flow's chain report, but without the manifest or the port budgets.
 Open items
 ----------
 
-Release 1.1 (the partition of r16, the engine of r21) is the released hand-off, and it is not signed off, because
-the partition's port budgets, one of the project's own checks, do not hold in every placement. ``signoff run`` reads
-SIGNOFF PASS in every mode at both levels, and the project's other checks pass. Clock skew
-(95.0 ps at SS, 91.9 ps at FF) and flat timing (+4.6 ps of setup at SS) pass with little margin, which a feed and
-egress design should allow for. The status section of the README and ``signoff/pending`` give the current list with
-its figures, the release notes add the misses of the project's own checks, and the run record gives each run's lines
-and figures.
+Release 1.2 (both levels of r28) is the released hand-off, and it is not signed off, because two of the project's
+own checks miss: the partition's port budgets do not hold in every placement, and flat setup at SS reads -38.2 ps
+at ``egress_ready[1]``, where the sign-off reads +21.7 ps. ``signoff run`` reads SIGNOFF PASS in every mode at
+both levels. Clock skew (98.7 ps at SS, 97.3 ps at FF) and hold (+5.2 ps at FF) pass with little margin, which a
+feed and egress design should allow for. The status section of the README and ``signoff/pending`` give the current
+list with its figures, the release notes add the misses of the project's own checks, and the run record gives each
+run's lines and figures.

@@ -7,33 +7,22 @@ each of 2,048 instruments and a first-pending list per client, and drains up to 
 egress port, so a slow client sees fewer updates but never a stale one. The engine carries memory BIST on all 106
 SRAMs and full scan in 100 chains.
 
-![Routed engine (r27): spine in the middle, four pairs of partitions, feed and test pins at the south end](runs/r27_engine_route.png)
+![Routed engine (r28): spine in the middle, four pairs of partitions, feed and test pins at the south end](runs/r28_engine_route.png)
 
-**The design is not signed off.** In the newest build, r27, the engine misses hold at the partitions'
-`egress_ready` pins (-13.4 ps at FF) and the clock slew limit at its reset synchronizer, and the project's own
-checks miss the port budgets and the clock skew (`signoff/pending`). **Release 1.1 is the released hand-off** (the
-partition of r16, the engine of r21): `signoff run` in every mode read SIGNOFF PASS at `tfe_partition` (r16, 28
-checks) and at `tfe_engine` (r21, 29 checks), and `signoff run --release` read SIGNOFF PASS at both levels. Those
-engine verdicts, and r24's, were timed through partition views that left out the partition's own on-chip-variation
-derates in their setup and hold values; since 96c904f the views carry them, and on r26's databases that moved the
-engine's worst boundary setup from +7.2 ps to -24.3 ps and its worst hold from -3.7 ps to -17.3 ps. Release 1.1 and
-r24 were not timed again with corrected views, so their engine verdicts are not established. Release 1.1 and every
-build up to r24 also carry the query lockout that e3b6b66 mends in the RTL: a query on a bank that takes ticks at the
-full rate, and every host access behind it, waits for as long as the burst lasts.
+**The design is not signed off.** r28 is the newest build and the hand-off, release 1.2. `signoff run` in every
+mode reads SIGNOFF PASS at `tfe_partition` (28 checks) and at `tfe_engine` (29 checks), but two of
+the project's own checks miss (`signoff/pending`): the port budgets (25 of 42 entries), a target that three
+attempts have missed, and flat timing, whose setup at SS reads -38.2 ps from `egress_ready[1]` into
+`u_part1/egress_data[89]` in `func` and `bist`, where the sign-off reads +21.7 ps at that pin. Flat timing counts the
+port's input delay from the mean clock arrival of every sink, the partitions' registers among them (586.2 ps at
+SS), and the sign-off from the engine's own sinks. No `signoff run --release` was made on r28.
 
-**r26** (e3b6b66 with the flow of f638706) lays out the mended RTL at both levels from an empty folder, with the
-engine's M8 and M9 straps widened to 1.6 um. **r27** is r26 with the views of 96c904f, the partition's threshold
-swaps for `egress_ready`'s late arrival (stage `5_5_edge`, e1ef74a) and the engine's clock balance, hold ECO and
-swaps run again on the corrected views; it was built in steps on r26's databases. Its partition signs off (SIGNOFF
-PASS, 28 checks: setup +5.4 ps at SS, hold +7.4 ps at FF, 116.46 mW). Its engine passes every check but two: hold at
-`egress_ready[0]` (-13.4 ps at FF) and `[1]` (-2.0 ps), where the hold ECO found room at SS for one and two delay
-buffers (at `[0]` one more, about 12 ps at FF and 32 ps at SS, would still leave hold short), and 86.9 ps of clock slew at TT against 60 ps behind a copied tree buffer that the flow left 83 um from its
-loads. Setup passes (+7.6 ps), and so does IR drop: with each partition's 116.5 mW the top drops 1.18% on VSS with
-the committed bump rows, 1.90% with the rows at r13's offset (from y = 45 um) and 1.95% from y = 47.6 um, where
-every partition's centre line lies half a row pitch from a row, against 2.25% (r26). The own checks on r27 pass but
-for the port budgets (23 of 42 entries miss) and the clock skew (114.2 ps at SS, 126.6 ps at FF against 100 ps);
-flat timing passes in every mode (setup +5.3 ps at SS, hold +5.4 ps at FF). **r24** (06a8204, the RTL before the
-mend) read SIGNOFF PASS at both levels with the earlier views. No build after release 1.1 is released.
+r28 lays out the RTL of e3b6b66, which mends the query lockout of release 1.1 (a query on a bank that takes ticks
+at the full rate, and every host access behind it, waited for as long as the burst lasted). It was built in steps
+on r26's routed databases of both levels, which r26 built from an empty folder, with the clock wire stage of both
+levels, the partition's gate balance and the partition's hold ECO timing `egress_ready` as early as the engine
+delivers it (stages `5_2_wires`, `5_2_balance` and `5_4_hold` in `flow/flow.mk`). The hand-off set (`make
+handoff`), the chain map and the BIST map come from r28.
 
 **RTL freeze** is declared at commit 45cd351, and after freeze an RTL change needs a reason from a report, a review
 or a failing test. The RTL has changed once since, at e3b6b66, for the query lockout above, which the testbench's
@@ -49,31 +38,30 @@ this definition, and is not built; the locked area goals keep its size as the bo
 
 ## Targets
 
-Figures name the run (see `runs/runs.rst`) and the check that gave them; runs before r26 are builds of the RTL
-before e3b6b66. Figures from routed databases rest on
+Figures name the run (see `runs/runs.rst`) and the check that gave them. Figures from routed databases rest on
 typical-only SRAM views with a 10% derate, so they are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, partition routed, SS | 943 ps | r27 and r26: setup +5.4 ps; r16 and r23: +6.1 ps | signoff, r27, r26, r16 and r23 |
-| Hold, partition routed, FF | 0 ps | r27 and r26: +7.4 ps; r16 and r23: +2.0 ps | signoff, r27, r26, r16 and r23 |
-| Core clock, engine routed, SS | 943 ps | r27: setup +7.6 ps, flat +5.3 ps; r26: -24.3 ps through the views of 96c904f (+7.2 ps through its own), flat -19.6 ps; r24: +6.5 ps through the earlier views, flat +1.0 ps | signoff r27, r26 and r24; scripts/check_timing.py, r27, r26 and r24 |
-| Hold, engine, every mode | 0 ps | r27: -13.4 ps at FF at `egress_ready[0]` (missed), flat +5.4 ps (func, FF) and +8.6 ps (shift, FF); r26: -17.3 ps through the views of 96c904f (-3.7 ps through its own); r24: +7.6 ps through the earlier views, flat +2.0 ps | signoff r27, r26 and r24; scripts/check_timing.py, r27, r26 and r24 |
-| Feed throughput | 2.0 cycles per message | 2.0 | bench workload, signoff r27, r26 and r21 |
-| Drain peak | 1 update per cycle per partition | 1.0 | bench drain_peak, signoff r27, r26 and r21 |
-| BIST run, all 106 macros | 24,000 cycles | 20,632 (START to done) | bench bist, signoff r27, r26 and r21 |
-| Latency, feed beat to slot write in u_part7 | 11 cycles | 8 | scripts/check_latency.sh, r27, r26 and r24 |
-| Functional SRAM-path setup slack, SS | 47 ps | r27 and r26: +98.3 ps into partition macros, +71.8 ps into the directory; r24: +89.1 and +68.2 ps | scripts/check_timing.py, r27, r26 and r24 |
-| Utilization per partition | 52% at RTL freeze | 51.8% as the specification defines it (r27, r26 and r16), 54.6% routed (r27 and r26) | scripts/check_utilization.py and scripts/check_timing.py, r27, r26 and r16 |
-| Scan chains within 10% | 12 per partition, 4 at the top | 429 to 449 flops (4.7%) | scripts/check_chains.py, r27, r26 and r24 |
-| SLVT share | 32% | r27: 3.3% of all cells (partition 3.3%, spine 2.5%); r26: 3.1%; r24: 3.2% | scripts/check_timing.py, r27, r26 and r24 |
-| Clock insertion and skew | 600 ps, 100 ps | r27 and r26: SS 598.2 ps and 114.2 ps, FF 471.9 ps and 126.6 ps (skew missed); r24: SS 561.0 ps and 92.6 ps, FF 422.4 ps and 91.4 ps; r23 before the balance: skew 101.1 and 108.2 ps (missed); r21: 95.0 and 91.9 ps | scripts/check_timing.py, r27, r26, r24, r23 and r21 |
-| Clock slew at TT | 60 ps | r27 and r26: partition 48.0 ps, engine 86.9 ps at `u_core_reset` (missed); r24: engine 49.8 ps; r16: partition 38.7 ps | signoff clocks, r27, r26, r24 and r16 |
-| Port skew, engine | 47 ps at SS | r27 and r26: 40.0 ps; r24: 24.4 ps | signoff clocks, r27, r26 and r24 |
-| Coverage | 90% lines and branches | 98.1% and 98.0% partition; 99.0% and 98.7% top | signoff coverage, r27 and r26 |
-| Mutants | 85% all, 70% control | partition 96.7% and 95.0%, engine 93.3% and 90.0% (sign-off's samples) | signoff mutants, r27 and r26 |
-| IR drop | 0.75% partition, 2.25% top | partition 0.63% (r27, r26, r16); top 1.18% (8.3 mV, r27 and r26), 1.90% with the bump rows from y = 45 um and 1.95% from 47.6 um (r26); r13's rows from 45 um read 2.59% with 1.2 um straps | signoff, r27, r26 and r16; make ir-bump-rows, r26 |
-| DRC and LVS | clean | clean at both levels (the deck's sampled windows) | signoff, r27 and r26 |
+| Core clock, partition routed, SS | 943 ps | r28: setup +8.0 ps | signoff, r28 |
+| Hold, partition routed, FF | 0 ps | r28: +5.0 ps | signoff, r28 |
+| Core clock, engine routed, SS | 943 ps | r28: setup +9.1 ps, +21.7 ps at the `egress_ready` pins; flat -38.2 ps at `egress_ready[1]` (missed) | signoff, r28; scripts/check_timing.py, r28 |
+| Hold, engine, every mode | 0 ps | r28: +5.2 ps at FF at `egress_ready[0]`; flat +5.0 ps (func, FF) and +5.5 ps (shift, FF) | signoff, r28; scripts/check_timing.py, r28 |
+| Feed throughput | 2.0 cycles per message | 2.0 | bench workload, signoff r28 |
+| Drain peak | 1 update per cycle per partition | 1.0 | bench drain_peak, signoff r28 |
+| BIST run, all 106 macros | 24,000 cycles | 20,632 (START to done) | bench bist, signoff r28 |
+| Latency, feed beat to slot write in u_part7 | 11 cycles | 8 | scripts/check_latency.sh, r28 |
+| Functional SRAM-path setup slack, SS | 47 ps | +98.5 ps into partition macros, +79.0 ps into the directory | scripts/check_timing.py, r28 |
+| Utilization per partition | 52% at RTL freeze | 51.8% as the specification defines it, 54.6% routed | scripts/check_utilization.py and scripts/check_timing.py, r28 |
+| Scan chains within 10% | 12 per partition, 4 at the top | 429 to 449 flops (4.7%) | scripts/check_chains.py, r28 |
+| SLVT share | 32% | 3.4% of all cells (partition 3.4%, spine 2.6%) | scripts/check_timing.py, r28 |
+| Clock insertion and skew | 600 ps, 100 ps | SS 587.7 ps and 98.7 ps, FF 443.0 ps and 97.3 ps | scripts/check_timing.py, r28 |
+| Clock slew at TT | 60 ps | partition 48.0 ps, engine 30.8 ps | signoff clocks, r28 |
+| Port skew, engine | 47 ps at SS | 33.9 ps | signoff clocks, r28 |
+| Coverage | 90% lines and branches | 98.1% and 98.0% partition; 99.0% and 98.7% top | signoff coverage, r28 |
+| Mutants | 85% all, 70% control | partition 96.7% and 95.0%, engine 93.3% and 90.0% (sign-off's samples) | signoff mutants, r28 |
+| IR drop | 0.75% partition, 2.25% top | partition 0.61%, top 1.18% (8.3 mV) with the committed bump rows; with the rows from y = 45 um 1.90% and from 47.6 um 1.95% (r26, the same grid and 951 mW) | signoff, r28; make ir-bump-rows, r26 |
+| DRC and LVS | clean | clean at both levels (the deck's sampled windows) | signoff, r28 |
 
 ## Building and testing
 
@@ -118,51 +106,38 @@ run --early` at both levels, and `scripts/check_floorplan.py`. Other targets:
 
 ## Status
 
-Figures come from r16, r21, r23, r24, r26 and r27 (see `runs/runs.rst`), built at 8 threads. r16 started from a clean
-checkout with an empty build folder and built both levels; its partition is the released one. The engine of r21 was
-built in steps on r16's stages (r19, r20, r21 from the clock tree or the hold ECO on) and was never rebuilt from an
-empty folder. r23 is the first build of both levels from an empty folder since r18, on a new machine at f743d9e: the
-partition came out as r16 (the same sign-off figures to the last digit), and the engine is r23's own, with partition
-views that now carry an input slew limit. r24 is r23's engine from detailed routing on, with the clock balance stage
-(`flow/eco_clock.tcl`) ahead of the hold ECO, at 06a8204. r26 builds both levels of e3b6b66 from an empty folder with
-the flow of f638706, and its engine's sign-off used the partition views of the build. r27 is built in steps on r26:
-the partition from r26's hold ECO on, with the swap stage of e1ef74a, and the engine from r26's detailed routing on,
-with the views of 96c904f, which add the partition's derates to the views' setup and hold values.
+Every figure above but the drop at other bump offsets (r26) comes from r28 (`runs/runs.rst`), built at 8 threads in
+steps on r26's routed databases: r26 built both levels of e3b6b66 from an empty folder with the flow of f638706, and
+r28 runs the stages after detailed routing at 196a0a7, 950b821 and 40fb400 (`make -o` for the stages before them). The tree stage now places its buffer copies
+halfway to their loads; r28 was routed before that, and its clock wire stage moves the copies the same way on the
+routed databases. A build of r28's flow from an empty folder was not run.
 
 Closed: the specification and interface description, the Murphi models, the full RTL at 16 clients, the testbench
-with its runs, coverage and mutants in CI, and constraints for every mode at both levels. In r27 every check of
-`signoff run` passes at the partition, and at the engine every check but hold (the `egress_ready` pins) and the
-clock slew, setup included: bench, equivalence, gate-level simulation, crossings, constraints, port skew, electrical, power, IR
-drop, the deck, LVS, routing, mutants, the area goals and the levels check. Release 1.1 and r24 passed every check
-at both levels, the engine's slack through the earlier views. The closing steps were V1 keep-outs at the clock gates while routing (the deck's corner
-rule for V1 is not in the technology LEF), split spine gates for the clock slew, a hold ECO at the engine that times
-every mode and corner as sign-off does and mends slew misses at cell pins, threshold swaps after it, and for the
-skew a trunk whose rising spans run 4 um beside the branches that come back down, with a spacing rule on its wires.
-
-The project's own checks on r27 (`make own-checks`): chains, scan shift, reset X, latency, SRAM-path margin, SLVT
-share, utilization, the reset-bypass proof, the BIST injection, clock insertion at SS and FF, and flat timing in every
-mode pass (flat setup +5.3 ps at SS). The port budgets (23 of 42 entries miss) and the clock skew (114.2 ps at SS,
-126.6 ps at FF) miss. On r26 flat setup missed as well (-19.6 ps at SS, the `egress_ready` paths). On r24 every own
-check passed but the port budgets (flat setup +1.0 ps), as on r16 and r21; on r23 the skew missed as well.
+with its runs, coverage and mutants in CI, and constraints for every mode at both levels. At both levels every
+check of `signoff run` passes in every mode: bench, equivalence, gate-level simulation, crossings, constraints,
+slack, clocks, port skew, electrical, power, IR drop, the deck, LVS, routing, mutants, the area goals and the
+levels check. The project's own checks (`make own-checks`) pass on r28 but the port budgets and flat setup: chains,
+scan shift, reset X, latency, SRAM-path margin, SLVT share, utilization, the reset-bypass proof, the BIST injection,
+clock insertion and skew at SS and FF, flat hold in every mode and flat setup in `shift`.
 
 Open, with its figures in `signoff/pending` and the release notes:
 
-- engine hold at `egress_ready` and clock slew in r27 (above and in `signoff/pending`). The partition's swap stage
-  sped up the pin's common segment as well as its setup logic, since it counts the functional SDC's minimum input
-  delay of 0 ps and not the engine's earlier arrival; a stage that keeps that segment and moves the hold delay into
-  the partition ahead of `credit_return` was not run.
-- clock skew in r26 and r27 (above and in `signoff/pending`).
-- port budgets: the budgets do not hold in the eight placements (`make check-port-budgets`, 23 of 42 entries miss
-  in r27, r26 and r24; 27 in r23). The setup excess is spine logic that only has to meet the engine's timing (789.7 ps after
-  `bist_fail` for the OR of all fail bits into `partition_fail_any`, 643.1 ps of reset fan-out before `rst_n`),
-  and the outer edge's window (472 ps for setup, 0 ps for hold) is narrower than the port-to-pin path's spread
-  between SS and FF plus the offset between the engine's and each partition's mean register clock (hold down to
-  -51.7 ps). Three attempts missed: a partition built to budgets derived from r21's figures did not close in five
+- flat setup at SS in `func` and `bist`: -38.2 ps from `egress_ready[1]` into `u_part1/egress_data[89]`, which
+  captures at 515.7 ps against the port's reference of 586.2 ps. The sign-off reads +21.7 ps at the pin. Inside the
+  partition `egress_data` takes `egress_ready` over a short select and over the pop logic, so the hold ECO, timing
+  the pin 60 ps early, found no room for delay on 41 of its bits, and the edge swaps left 11 endpoints under 5 ps at
+  515 ps.
+- port budgets: the budgets do not hold in the eight placements (`make check-port-budgets`, 25 of 42 entries miss
+  in r28). The setup excess is spine logic that only has to meet the engine's timing (754.8 ps after `bist_fail`
+  for the OR of all fail bits into `partition_fail_any`, 550.7 ps before `rst_n`), and the outer edge's window
+  (472 ps for setup, 0 ps for hold) is narrower than the port-to-pin path's spread between SS and FF plus the
+  offset between the engine's and each partition's mean register clock (hold down to -61.1 ps at `egress_ready`).
+  Three attempts missed: a partition built to budgets derived from r21's figures did not close in five
   configurations (r22); the shift budgets derived from the feedthroughs (70% of the period, r24) fit, but not the
-  shift hold; an engine repaired to budget views (r25) reached 23 of 42 on its routed database (`rst_n`
-  465.6 ps, `bist_fail` 592.3 ps) and stopped at its hold ECO (DRT-1231). The rest needs a register stage for the
-  fail bits and status counters at each pair's tap (an RTL change) and the budget views' route through the hold
-  ECO; `runs/runs.rst` gives the figures and causes.
+  shift hold; an engine repaired to budget views (r25) reached 23 of 42 on its routed database (`rst_n` 465.6 ps,
+  `bist_fail` 592.3 ps) and stopped at its hold ECO (DRT-1231). The rest needs a register stage for the fail bits
+  and status counters at each pair's tap (an RTL change) and the budget views' route through the hold ECO;
+  `runs/runs.rst` gives the figures and causes.
 
 Known weaknesses, found by probes and not repaired:
 
@@ -170,24 +145,20 @@ Known weaknesses, found by probes and not repaired:
   so a flush whose list holds an entry in a bank that takes ticks at the full rate ends only after that burst, and a
   `SUB_ACCESS` to its partition waits with it. The host reads `FLUSH_BUSY` first (interface, Subscriptions); the
   `reset_apb` run uses this wait to hold an access across an APB reset.
-
-- seven of the engine's `scan_out` ports read over 300 ps of slew at SS in r23 and r24 (ten in r21), up to 1,213.6 ps at
-  `scan_out[89]`; the ports carry no slew limit. Since r23 the partitions' input pins carry the kit's 320 ps
-  limit in the views, and no partition pin reads over 300 ps (67 in r21, up to 2,171 ps).
+- the partition's latest sinks are the ungated registers below `clkbuf_3_0_0` (306 to 311 ps at SS on the flow's
+  extraction) and the SRAM of `u_lists.g_macro[3]` (313.0 ps): four of the copies that the clock wire stage moved
+  hang their input wires on that buffer's net. The top's skew passes with 1.3 ps to spare at SS and 2.7 ps at FF.
+- seven of the engine's `scan_out` ports read over 300 ps of slew at SS in r23 and r24 (ten in r21), up to
+  1,213.6 ps at `scan_out[89]`; the ports carry no slew limit. The partitions' input pins carry the kit's 320 ps
+  limit in the views. r28 was not probed for this.
 - flat and hierarchical timing take different reference registers for a port's input delay, since the mean clock
-  arrival that picks the register counts the partitions' registers in flat timing only (at FF 276.8 ps flat against
-  322.2 ps in r26), so hold at `egress_ready` reads about 30 ps better flat than in the sign-off.
-- the flow copies a clock-tree buffer whose loads lie far from it (`copy_long_wire_drivers` in
-  `flow/clock_tree.tcl`) but places the copy at the original driver, so the long wire stays: in r26's and r27's
-  engine `clkbuf_copy_1` drives the reset synchronizer 83 um away at 86.9 ps of slew, and r26's first partition
-  route gave `clknet_copy_1` 82 fF. Not repaired: a repeater halfway along such a net was tried on r26's database and
-  its detailed route was stopped unfinished after 30 minutes.
+  arrival that picks the register counts the partitions' registers in flat timing only; at `egress_ready` the flat
+  figure is the lower one for setup in r28 and was the higher one for hold in r26 (about 30 ps).
 - the hold ECO's detailed route has no recovery from DRT-1231 (a pin without an access point on a net the ECO did
   not touch); r25 stopped there.
-- up to 96c904f the partition's timing views left out the derates inside the partition (r14 split 51.6 ps between
-  hierarchical and flat timing into 29.0 ps of reference register and 22.6 ps of derate). The views now carry them
-  in their setup and hold values; their delay arcs take the top's derates, as before. Every engine verdict before r27
-  used views without them.
+- the partition's timing views carry the partition's own derates in their setup and hold values and take the top's
+  derates on their delay arcs; the engine verdicts of release 1.1 and r24 were timed through views without them and
+  were not timed again.
 
 CLIENTS stays 16: the partition maps to 23,775 cells at 16 clients (the estimate is 24,000). Generic synthesis
 gives 21,965 cells at 12 clients, 26,556 at 16 and 33,842 at 20, so 16 is the nearest setting. The top holds 7,258
