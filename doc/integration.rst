@@ -194,56 +194,23 @@ The external delays in the engine's constraints count from the mean clock arriva
 from the ``clk`` pin. A neighbour's budget therefore holds only if its port registers are clocked at the same
 insertion as the engine's registers on that port group, measured from the point where the chip's tree drives the
 engine's ``clk`` pin. The feed handler is built to the feed group and each egress block to the slices it serves.
-Sign-off keeps every port register within 47 ps (5% of the period) of the mean at SS, 23.1 ps in r21.
-The table gives r21's figures from the routed engine with its extraction. A feed or APB figure is the clock arrival
-at the registers that the group's inputs reach. An egress figure is the partition's clock pin in that placement plus
-the partition's mean register arrival at that corner (229.9 ps at SS from its timing view, 167.6 ps at FF from its
-sign-off run).
+Sign-off keeps every port register within 47 ps (5% of the period) of the mean at SS.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 34 33 33
+The table is written from the delivered layout by ``make insertion-table`` (``scripts/port_insertion.py``), which
+times the routed engine and partition with their extraction at SS and FF. A feed or APB figure is the clock arrival
+at the first registers that the group's inputs reach, with their spread in parentheses. An egress figure is the
+partition's clock pin in that placement plus the partition's mean register arrival at that corner, measured in the
+partition alone, and the parentheses give the spread of the partition's registers in that placement. Each figure is
+the mean of the early and late arrival of the rising edge, as the constraints count their reference.
 
-   * - Port group
-     - Insertion at SS
-     - Insertion at FF
-   * - Feed, spine's south end
-     - 498.7 ps (495.9 to 504.7)
-     - 342.6 ps (340.7 to 346.4)
-   * - APB, spine's south end (``apb_clk``)
-     - 154.0 ps (152.1 to 158.8)
-     - 93.2 ps (91.5 to 96.9)
-   * - Egress slice 0, west
-     - 480.1 ps
-     - 357.7 ps
-   * - Egress slice 1, east
-     - 479.8 ps
-     - 357.5 ps
-   * - Egress slice 2, west
-     - 479.2 ps
-     - 356.8 ps
-   * - Egress slice 3, east
-     - 478.3 ps
-     - 356.0 ps
-   * - Egress slice 4, west
-     - 463.5 ps
-     - 343.2 ps
-   * - Egress slice 5, east
-     - 464.7 ps
-     - 344.4 ps
-   * - Egress slice 6, west
-     - 466.0 ps
-     - 344.9 ps
-   * - Egress slice 7, east
-     - 466.4 ps
-     - 345.4 ps
+.. include:: insertion_table.rst
 
 The specification planned 500 ps of insertion (250 ps of trunk and 250 ps inside the partition). In r28 every
 flop and SRAM clock pin sits between 489.0 and 587.7 ps after the ``clk`` pin at SS (98.7 ps of skew), and between
 345.7 and 443.0 ps at FF (97.3 ps), within the specification's 600 ps and 100 ps. The trunk's two sides are
 balanced after routing by threshold swaps (``flow/eco_clock.tcl``). The partition's own sinks spread over 243.3 to
 313.0 ps at SS on the flow's extraction, the larger part of the skew, so an integrator has little room to add
-clock latency differences between engines. The table above gives r21's figures.
+clock latency differences between engines.
 
 Port timing
 -----------

@@ -32,6 +32,7 @@ parser.add_argument("--period", type=float, default=943.0)
 parser.add_argument("--setup-uncertainty", type=float, default=28.0)
 parser.add_argument("--hold-uncertainty", type=float, default=8.0)
 parser.add_argument("--mode", default="func")
+parser.add_argument("--pins", nargs="+", default=["*"], help="patterns of the pins whose arcs move (default every pin)")
 args = parser.parse_args()
 
 
@@ -91,7 +92,9 @@ for line in lines:
     match = re.match(r"\s*timing_type : (\w+);", line)
     if match:
         timing_type = match.group(1)
-    budget = budget_of(budgets, pin, direction) if pin and direction in ("input", "output") and pin != "clk" else None
+    budget = None
+    if pin and direction in ("input", "output") and pin != "clk" and any(fnmatch.fnmatchcase(pin, name) for name in args.pins):
+        budget = budget_of(budgets, pin, direction)
     values = re.match(r'^(\s*values\(")([^"]*)("\);.*)$', line)
     if values and budget is not None:
         numbers = [float(value) for value in values.group(2).split(",")]

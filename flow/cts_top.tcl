@@ -218,9 +218,12 @@ estimate_parasitics -placement
 # Delay lines
 # The spine's registers of a pair should arrive one partition insertion after the tap, as the partitions' own
 # registers do. A line of delay buffers ahead of each kind's tree closes the gap, never below a branch point, so a
-# spine register and a partition register share the trunk down to the tap.
+# spine register and a partition register share the trunk down to the tap. The ungated registers aim
+# CLOCK_SPINE_LAG_PS later: in r28 the spine's registers met the partitions' here on estimated wires and came out
+# 33 ps before them at SS and 35 ps at FF on the routed extraction, and their mean is the reference of every port.
 set line_buffer $::env(CLOCK_DELAY_BUFFER)
 set buffer_delay $::env(CLOCK_DELAY_BUFFER_PS)
+set spine_lag $::env(CLOCK_SPINE_LAG_PS)
 set report [open $reports/4_1_tree_trunk.rpt w]
 for { set pair 0 } { $pair < 4 } { incr pair } {
   set tap_arrival [clock_arrival_ps [sta_pin [dict get $partition_pins [expr { 2 * $pair }]]]]
@@ -234,7 +237,8 @@ for { set pair 0 } { $pair < 4 } { incr pair } {
     set net [lindex [dict get $pair_roots $pair] $index]
     incr index
     set arrival [expr { $kind eq "registers" ? [mean_register_arrival_ps $net] : [mean_gated_arrival_ps [dict get $kinds $kind]] }]
-    set count [expr { max(0, int(floor(($target - $arrival + 8.0) / $buffer_delay))) }]
+    set lag [expr { $kind eq "registers" ? $spine_lag : 0.0 }]
+    set count [expr { max(0, int(floor(($target + $lag - $arrival + 8.0) / $buffer_delay))) }]
     if { $count > 0 } {
       delay_line spine_${pair}_${kind}_delay [[[net_driver $net] getInst] findITerm A] $count $line_buffer
     }

@@ -174,6 +174,14 @@ if { $balance } {
   }
 }
 close $report
+
+# Nothing to change: the routed wires stand
+if { ![llength $touched] } {
+  puts "no net touched: the routed database stands"
+  write_db $::env(OUTPUT_DB)
+  exit
+}
+
 legalize_except $old_insts $moved
 
 foreach net [lsort -unique $touched] {

@@ -153,6 +153,13 @@ foreach entry $entries {
 }
 close $report
 
+# Nothing to change: the routed wires stand
+if { ![llength $touched] } {
+  puts "no net touched: the routed database stands"
+  write_db $::env(OUTPUT_DB)
+  exit
+}
+
 # Only the new buffers move in legalization. They are known by name: a destroyed buffer's handle can come back for a
 # new one.
 set locked {}

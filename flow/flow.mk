@@ -155,12 +155,18 @@ $(PART_DIR)/2_floorplan.odb: $(PART_DIR)/2_2_scan.odb $(FLOW_DIR)/pdn_partition.
 	$(call logged,$(part_env) INPUT_DB=$< OUTPUT_DB=$@ \
 	  $(openroad_tcl) $(FLOW_DIR)/pdn_partition.tcl,$(@D)/logs/2_3_pdn.log)
 
+# Repair sessions of the partition: the sign-off SDC with egress_ready's window as the engine delivers it
+# (EDGE_READY_MAX_PS and EDGE_READY_MIN_PS, below), which is narrower than its budget on both sides
+part_repair_env = $(part_env) SDC=$(FLOW_DIR)/partition_edge.sdc EDGE_READY_MAX_PS=$(EDGE_READY_MAX_PS) \
+  EDGE_READY_MIN_PS=$(EDGE_READY_MIN_PS)
+
 # Placement
 # The placer packs logic to 60% locally, above the partition's overall 52%, to keep nets short.
 PART_PLACE_DENSITY ?= 0.60
 
-$(PART_DIR)/3_1_global_place.odb: $(PART_DIR)/2_floorplan.odb $(FLOW_DIR)/global_place.tcl $(PARTITION_SDC)
-	$(call logged,$(part_env) INPUT_DB=$< OUTPUT_DB=$@ PLACE_DENSITY=$(PART_PLACE_DENSITY) \
+$(PART_DIR)/3_1_global_place.odb: $(PART_DIR)/2_floorplan.odb $(FLOW_DIR)/global_place.tcl $(PARTITION_SDC) \
+    $(FLOW_DIR)/partition_edge.sdc
+	$(call logged,$(part_repair_env) INPUT_DB=$< OUTPUT_DB=$@ PLACE_DENSITY=$(PART_PLACE_DENSITY) \
 	  $(openroad_tcl) $(FLOW_DIR)/global_place.tcl,$(@D)/logs/3_1_global_place.log)
 
 $(PART_DIR)/3_2_scan.odb: $(PART_DIR)/3_1_global_place.odb $(FLOW_DIR)/scan_stitch.py
@@ -169,8 +175,8 @@ $(PART_DIR)/3_2_scan.odb: $(PART_DIR)/3_1_global_place.odb $(FLOW_DIR)/scan_stit
 	  $(openroad_python) $(FLOW_DIR)/scan_stitch.py,$(@D)/logs/3_2_scan.log)
 	cat $(@D)/reports/scan_chains.rpt
 
-$(PART_DIR)/3_place.odb: $(PART_DIR)/3_2_scan.odb $(FLOW_DIR)/place.tcl
-	$(call logged,$(part_env) INPUT_DB=$< OUTPUT_DB=$@ STAGE=3_place \
+$(PART_DIR)/3_place.odb: $(PART_DIR)/3_2_scan.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/partition_edge.sdc
+	$(call logged,$(part_repair_env) INPUT_DB=$< OUTPUT_DB=$@ STAGE=3_place \
 	  $(openroad_tcl) $(FLOW_DIR)/place.tcl,$(@D)/logs/3_3_place.log)
 	cat $(@D)/reports/3_place_summary.rpt
 
@@ -185,8 +191,8 @@ partition-eco: $(PART_DIR)/5_3_eco.odb
 partition-final: $(PART_DIR)/6_final.odb $(PART_DIR)/6_final.gds
 partition-reports: $(foreach s,3_place 6_final,$(foreach c,slow fast,$(PART_DIR)/reports/$(s)_$(c)_summary.rpt))
 
-$(PART_DIR)/4_1_tree.odb: $(PART_DIR)/3_place.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_tree.tcl
-	$(call logged,$(part_env) INPUT_DB=$< OUTPUT_DB=$@ \
+$(PART_DIR)/4_1_tree.odb: $(PART_DIR)/3_place.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/partition_edge.sdc
+	$(call logged,$(part_repair_env) INPUT_DB=$< OUTPUT_DB=$@ \
 	  $(openroad_tcl) $(FLOW_DIR)/cts.tcl,$(@D)/logs/4_1_tree.log)
 	cat $(@D)/reports/4_1_tree.rpt; grep '^tree' $(@D)/logs/4_1_tree.log
 	$(call clock_picture,$(@D))
@@ -197,12 +203,13 @@ $(PART_DIR)/4_2_scan.odb: $(PART_DIR)/4_1_tree.odb $(FLOW_DIR)/scan_reorder.py
 	  $(openroad_python) $(FLOW_DIR)/scan_reorder.py,$(@D)/logs/4_2_scan.log)
 	cat $(@D)/reports/scan_reorder.rpt
 
-$(PART_DIR)/4_cts.odb: $(PART_DIR)/4_2_scan.odb $(FLOW_DIR)/cts_repair.tcl $(FAST_LIBS) $(TYPICAL_LIBS)
-	$(call logged,$(part_env) CORNERS="$(REPAIR_CORNERS)" INPUT_DB=$< OUTPUT_DB=$@ \
+$(PART_DIR)/4_cts.odb: $(PART_DIR)/4_2_scan.odb $(FLOW_DIR)/cts_repair.tcl $(FAST_LIBS) $(TYPICAL_LIBS) \
+    $(FLOW_DIR)/partition_edge.sdc
+	$(call logged,$(part_repair_env) CORNERS="$(REPAIR_CORNERS)" INPUT_DB=$< OUTPUT_DB=$@ \
 	  $(openroad_tcl) $(FLOW_DIR)/cts_repair.tcl,$(@D)/logs/4_cts.log)
 
-$(PART_DIR)/5_1_grt.odb: $(PART_DIR)/4_cts.odb $(FLOW_DIR)/global_route.tcl
-	$(call logged,$(part_env) CORNERS="$(REPAIR_CORNERS)" INPUT_DB=$< OUTPUT_DB=$@ \
+$(PART_DIR)/5_1_grt.odb: $(PART_DIR)/4_cts.odb $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/partition_edge.sdc
+	$(call logged,$(part_repair_env) CORNERS="$(REPAIR_CORNERS)" INPUT_DB=$< OUTPUT_DB=$@ \
 	  $(openroad_tcl) $(FLOW_DIR)/global_route.tcl,$(@D)/logs/5_1_grt.log)
 
 $(PART_DIR)/5_2_route.odb: $(PART_DIR)/5_1_grt.odb $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/via_keepout.tcl
@@ -235,8 +242,8 @@ $(PART_DIR)/5_2_balance.odb: $(PART_DIR)/5_2_wires.odb $(FLOW_DIR)/eco_gate_bala
 ECO_HOLD_MARGIN := 8
 ECO_SETUP_MARGIN := 5
 
-$(PART_DIR)/5_3_eco.odb: $(PART_DIR)/5_2_balance.odb $(FLOW_DIR)/eco_swap.tcl
-	$(call logged,$(part_env) CORNERS="$(REPAIR_CORNERS)" INPUT_DB=$< OUTPUT_DB=$@ SWAP_LIST=$(@D)/5_3_eco.swaps \
+$(PART_DIR)/5_3_eco.odb: $(PART_DIR)/5_2_balance.odb $(FLOW_DIR)/eco_swap.tcl $(FLOW_DIR)/partition_edge.sdc
+	$(call logged,$(part_repair_env) CORNERS="$(REPAIR_CORNERS)" INPUT_DB=$< OUTPUT_DB=$@ SWAP_LIST=$(@D)/5_3_eco.swaps \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  $(openroad_tcl) $(FLOW_DIR)/eco_swap.tcl,$(@D)/logs/5_3_eco.log)
 	$(call logged,$(part_env) INPUT_DB=$< OUTPUT_DB=$@ SWAP_LIST=$(@D)/5_3_eco.swaps APPLY_SWAPS=1 \
@@ -273,16 +280,18 @@ $(PART_DIR)/5_4_hold.odb: $(PART_DIR)/5_3_eco.odb $(FLOW_DIR)/eco_hold.tcl $(FLO
 
 # Threshold swaps for egress_ready's window as the engine delivers it
 # The partition's input from the top's egress port has a budget of 0 to 472 ps (constraints), but the engine's
-# port path reaches the partition's pin outside it, since the partitions' registers take their clock about 40 ps
-# before the spine's mean: in r26 up to 522.8 ps after the partition's mean register clock at SS, and in r27 44.5 ps
-# before it at FF (make check-port-budgets). Inside the partition the pin feeds the egress registers over about
-# 390 ps of logic, early in the partition's tree, and credit_return over about 56 ps, late in it, and the engine
-# can only delay the pin for both. So the swaps make the egress logic faster under a later arrival
-# (EDGE_READY_MAX_PS), and the hold ECO's functional sessions and these swaps hold every path from the pin for an
-# earlier one (EDGE_READY_MIN_PS, r27's arrival less 15 ps for the layout to move), which puts the hold delay on
-# the short paths alone. No wire moves here.
-EDGE_READY_MAX_PS := 515
-EDGE_READY_MIN_PS := -60
+# port path reaches the partition's pin outside it. Flat timing counts the port's 424 ps from the mean of every
+# register, the partitions' among them, and in r28 the pin arrived about 507 ps after the partition's reference
+# register at SS without the engine's hold delay, and about 82 ps before it at FF. Inside the partition the pin
+# reaches the egress registers over two gates and a fan-out of about 100 at both corners, and egress_valid and
+# credit_return over less, so hold delay on those paths costs about 2.5 times as much setup at SS. Every repair
+# stage of the partition therefore times the pin in that window (flow/partition_edge.sdc). Its hold repair adds
+# what setup at EDGE_READY_MAX_PS leaves room for, against the early arrival at EDGE_READY_MIN_PS, and the engine's
+# hold ECO adds only the rest at the pin, where it lengthens the flat setup path too. r28 held the window only
+# after routing, and two delay buffers of the engine ahead of the pin and two of the partition's tree stage on its
+# net gave flat setup -38.2 ps. This swap stage closes what the routed wires leave. No wire moves here.
+EDGE_READY_MAX_PS := 510
+EDGE_READY_MIN_PS := -90
 EDGE_ECO_HOLD_MARGIN := 5
 $(PART_DIR)/5_5_edge.odb: $(PART_DIR)/5_4_hold.odb $(FLOW_DIR)/eco_swap.tcl $(FLOW_DIR)/partition_edge.sdc
 	$(call logged,$(part_env) CORNERS="$(REPAIR_CORNERS)" INPUT_DB=$< OUTPUT_DB=$@ SWAP_LIST=$(@D)/5_5_edge.swaps \
@@ -426,6 +435,8 @@ top-route: $(TOP_DIR)/5_2_route.odb
 top-final: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds $(PART_DIR)/tfe_partition_typical.lib
 top-reports: $(foreach s,3_place 6_final,$(foreach c,slow fast,$(TOP_DIR)/reports/$(s)_$(c)_summary.rpt))
 CLOCK_TRUNK_BUFFER := BUFx16f_ASAP7_75t_SL
+# Two delay buffers at SS, about 25 ps at FF (flow/cts_top.tcl)
+CLOCK_SPINE_LAG_PS := 48
 CLOCK_TRUNK_SPAN := 150
 CLOCK_TRUNK_OFFSET := 4
 # Spacing of the trunk's non-default rule: a multiple of each layer's minimum spacing
@@ -435,6 +446,7 @@ top_repair_env = $(top_env) CORNERS="$(REPAIR_CORNERS)"
 $(TOP_DIR)/4_1_tree.odb: $(TOP_DIR)/3_place.odb $(FLOW_DIR)/cts_top.tcl $(FLOW_DIR)/clock_tree.tcl \
     $(PART_DIR)/tfe_partition_insertion.txt $(PART_DIR)/tfe_partition_slow.lib
 	$(call logged,$(top_env) INPUT_DB=$< OUTPUT_DB=$@ BLOCK_INSERTION=$(PART_DIR)/tfe_partition_insertion.txt \
+	  CLOCK_SPINE_LAG_PS=$(CLOCK_SPINE_LAG_PS) \
 	  CLOCK_TRUNK_BUFFER=$(CLOCK_TRUNK_BUFFER) CLOCK_TRUNK_SPAN=$(CLOCK_TRUNK_SPAN) CLOCK_TRUNK_OFFSET=$(CLOCK_TRUNK_OFFSET) CLOCK_TRUNK_SPACING="$(CLOCK_TRUNK_SPACING)" \
 	  $(openroad_tcl) $(FLOW_DIR)/cts_top.tcl,$(@D)/logs/4_1_tree.log)
 	cat $(@D)/reports/4_1_tree_trunk.rpt
@@ -500,12 +512,26 @@ eco_corner_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1))
 top_eco_env = $(top_env) INPUT_DB=$(TOP_DIR)/5_2_clock.odb OUTPUT_DB=$(TOP_DIR)/5_3_eco.odb \
   ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=10 ECO_BUFFER=BUFx2_ASAP7_75t_R ECO_BUFFER_PS=10 \
   ECO_BUFFER_SETUP_PS=30 ECO_SLEW_LIMIT=290 ECO_SLEW_BUFFER=BUFx4_ASAP7_75t_L
+eco_block_lib = $(if $(filter fast,$(1)),$(PART_DIR)/tfe_partition_hold_fast.lib,$(PART_DIR)/tfe_partition_$(1).lib)
 eco_session = $(call logged,$(top_eco_env) ECO_STEP=$(1) ECO_MODE=$(2) ECO_CORNER=$(3) \
   SDC=constraints/tfe_engine_$(2).sdc CORNER_LIBS="$(call eco_corner_libs,$(3))" \
-  CORNER_BLOCK_LIBS=$(PART_DIR)/tfe_partition_$(3).lib $(openroad_tcl) $(FLOW_DIR)/eco_hold.tcl,$(TOP_DIR)/logs/5_3_eco_$(1)_$(2)_$(3).log)
+  CORNER_BLOCK_LIBS=$(call eco_block_lib,$(3)) $(openroad_tcl) $(FLOW_DIR)/eco_hold.tcl,$(TOP_DIR)/logs/5_3_eco_$(1)_$(2)_$(3).log)
 top-eco: $(TOP_DIR)/5_4_swap.odb
 
-$(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_2_clock.odb $(FLOW_DIR)/eco_hold.tcl $(FLOW_DIR)/via_keepout.tcl
+# Hold budgets of the spine inputs
+# The partition's fast view asks only for the hold that the partition itself needs, a few ps under its port budget
+# of 0 ps after its mean register clock. r28 delivered tick_payload[61] to u_part2 0.3 ps before that mean and
+# cfg_valid to u_part3 6.2 ps before it (make check-port-budgets), so the hold ECO reads a fast view whose spine
+# inputs hold to the budget. The inputs on the outer edge keep their own figures, since delay there lengthens
+# their setup path in flat timing, and so does scan_in, whose hold misses its budget by up to 67 ps.
+TOP_HOLD_BUDGET_PINS := tick_* cfg_* bist_* rst_n
+$(PART_DIR)/tfe_partition_hold_fast.lib: $(PART_DIR)/tfe_partition_fast.lib $(PART_DIR)/tfe_partition_insertion_fast.txt \
+    $(FLOW_DIR)/budget_views.py signoff/tfe_partition.toml
+	python3 $(FLOW_DIR)/budget_views.py --view $< --out $@ --side hold --insertion $$(cat $(PART_DIR)/tfe_partition_insertion_fast.txt) \
+	  --pins $(foreach pin,$(TOP_HOLD_BUDGET_PINS),'$(pin)')
+
+$(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_2_clock.odb $(FLOW_DIR)/eco_hold.tcl $(FLOW_DIR)/via_keepout.tcl \
+    $(PART_DIR)/tfe_partition_hold_fast.lib
 	rm -f $(TOP_DIR)/5_3_eco.hold $(TOP_DIR)/5_3_eco.room $(TOP_DIR)/5_3_eco.slew
 	$(call logged,$(top_eco_env) ECO_STEP=extract $(openroad_tcl) $(FLOW_DIR)/eco_hold.tcl,$(TOP_DIR)/logs/5_3_eco_extract.log)
 	$(foreach m,$(ECO_MODES),$(foreach c,slow fast typical,$(call eco_session,find,$(m),$(c));))

@@ -9,7 +9,8 @@ import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from checklib import Results, describe, find_database  # noqa: E402
+from checklib import CORNER_NAMES, Results, describe, find_database, find_spef, partition_constants_tcl  # noqa: E402
+from checklib import cell_libraries as kit_libraries  # noqa: E402
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--stage", help="stage name, e.g. 3_place; default the latest that exists")
@@ -35,47 +36,17 @@ args = parser.parse_args()
 results = Results("check_timing")
 flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 platform = os.path.join(flow_home, "platforms", "asap7")
-nldm = os.path.join(platform, "lib", "NLDM")
 work = os.path.abspath(args.work)
 os.makedirs(work, exist_ok=True)
-CORNER_NAMES = {"ss": ("SS", "slow"), "ff": ("FF", "fast")}
-PARTITION_MACROS = ["fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64"]
-TOP_MACROS = ["fakeram7_2048x39"]
 
 
-# Kit views
-# The Liberty files ship gzipped, so plain copies go under the work folder.
+# Kit views and extraction
 def cell_libraries(corner):
-    tag = CORNER_NAMES[corner][0]
-    libraries = []
-    for vt in ("LVT", "RVT", "SLVT"):
-        for group, date in (("AO", "211120"), ("INVBUF", "220122"), ("OA", "211120"), ("SIMPLE", "211120")):
-            name = f"asap7sc7p5t_{group}_{vt}_{tag}_nldm_{date}.lib"
-            plain_copy = os.path.join(work, "lib", name)
-            if not os.path.isfile(plain_copy):
-                packed = os.path.join(nldm, name + ".gz")
-                os.makedirs(os.path.dirname(plain_copy), exist_ok=True)
-                with open(plain_copy + ".tmp", "wb") as out:
-                    subprocess.run(["gzip", "-dc", packed], stdout=out, check=True)
-                os.replace(plain_copy + ".tmp", plain_copy)
-            libraries.append(plain_copy)
-        libraries.append(os.path.join(nldm, f"asap7sc7p5t_SEQ_{vt}_{tag}_nldm_220123.lib"))
-    macros = [os.path.join(nldm, f"{name}.lib") for name in PARTITION_MACROS + TOP_MACROS]
-    return libraries + macros
+    return kit_libraries(corner, work)
 
 
 def spef_for(level, corner, stage):
-    name = CORNER_NAMES[corner][1]
-    candidates = []
-    if args.spef_dir:
-        candidates += [os.path.join(args.spef_dir, f"{level}_{name}.spef"), os.path.join(args.spef_dir, f"{level}_{corner}.spef")]
-    folder = os.path.join(args.build, level)
-    candidates += [os.path.join(folder, f"{stage}_{name}.spef"), os.path.join(folder, f"{stage}_{corner}.spef"),
-                   os.path.join(folder, f"{stage}.spef"), os.path.join(args.build, "signoff", level, "parasitics", f"{name}.spef")]
-    for path in candidates:
-        if os.path.isfile(path):
-            return os.path.abspath(path)
-    return None
+    return find_spef(args.build, level, corner, stage, args.spef_dir)
 
 
 def run(tool, script, log, env_extra=None):
@@ -230,13 +201,7 @@ def level_session(level, database, corner, stage):
             return None, f"no partition view {view}"
         libraries.append(os.path.abspath(view))
         constants = os.path.join(views, "tfe_partition_constants.txt")
-        block_constants = ""
-        if os.path.isfile(constants):
-            block_constants = (f"foreach line [split [read [open {os.path.abspath(constants)}]] \"\\n\"] {{\n"
-                               "  if {[llength $line] == 2} {\n"
-                               "    foreach pin [get_pins -quiet -of_objects [get_cells -filter \"ref_name == tfe_partition\"] "
-                               "-filter \"lib_pin_name == [lindex $line 0]\"] { set_case_analysis [lindex $line 1] $pin }\n"
-                               "  }\n}")
+        block_constants = partition_constants_tcl(constants) if os.path.isfile(constants) else ""
     else:
         # The partition's insertion is taken from its clock pin, which the top drives, so the SDC leaves the pin undriven.
         env["TFE_TIMING_VIEWS"] = "1"

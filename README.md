@@ -85,6 +85,7 @@ run --early` at both levels, and `scripts/check_floorplan.py`. Other targets:
 | `make signoff` | every level to GDS, the sign-off command and the own checks |
 | `make handoff`, `make handoff-check` | the hand-off set under `build/handoff` with its manifest, and its check |
 | `make chain-map`, `make bist-map` | the chain map and the BIST map in `doc/`, from the routed databases |
+| `make insertion-table RUN=rNN` | the clock insertion of each port group in `doc/insertion_table.rst`, which the integration notes include, from the routed databases |
 | `make timing-excerpts RUN=rNN` | short timing excerpts for `runs/`, after `make check-timing` and `make check-port-budgets` |
 | `make route-pictures RUN=rNN` | the routed levels' pictures for `runs/`, from the built databases |
 | `make ir-bump-rows` | the sign-off's power and IR checks on the routed engine with the bump rows from other offsets (`BUMP_ROWS`, in um), after both levels' sign-off runs |
