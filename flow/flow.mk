@@ -203,12 +203,12 @@ $(PART_DIR)/4_2_scan.odb: $(PART_DIR)/4_1_tree.odb $(FLOW_DIR)/scan_reorder.py
 	  $(openroad_python) $(FLOW_DIR)/scan_reorder.py,$(@D)/logs/4_2_scan.log)
 	cat $(@D)/reports/scan_reorder.rpt
 
-$(PART_DIR)/4_cts.odb: $(PART_DIR)/4_2_scan.odb $(FLOW_DIR)/cts_repair.tcl $(FAST_LIBS) $(TYPICAL_LIBS) \
+$(PART_DIR)/4_cts.odb: $(PART_DIR)/4_2_scan.odb $(FLOW_DIR)/cts_repair.tcl $(FLOW_DIR)/hold_skip.tcl $(FAST_LIBS) $(TYPICAL_LIBS) \
     $(FLOW_DIR)/partition_edge.sdc
 	$(call logged,$(part_repair_env) CORNERS="$(REPAIR_CORNERS)" INPUT_DB=$< OUTPUT_DB=$@ \
 	  $(openroad_tcl) $(FLOW_DIR)/cts_repair.tcl,$(@D)/logs/4_cts.log)
 
-$(PART_DIR)/5_1_grt.odb: $(PART_DIR)/4_cts.odb $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/partition_edge.sdc
+$(PART_DIR)/5_1_grt.odb: $(PART_DIR)/4_cts.odb $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/hold_skip.tcl $(FLOW_DIR)/partition_edge.sdc
 	$(call logged,$(part_repair_env) CORNERS="$(REPAIR_CORNERS)" INPUT_DB=$< OUTPUT_DB=$@ \
 	  $(openroad_tcl) $(FLOW_DIR)/global_route.tcl,$(@D)/logs/5_1_grt.log)
 
@@ -435,13 +435,16 @@ top-route: $(TOP_DIR)/5_2_route.odb
 top-final: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds $(PART_DIR)/tfe_partition_typical.lib
 top-reports: $(foreach s,3_place 6_final,$(foreach c,slow fast,$(TOP_DIR)/reports/$(s)_$(c)_summary.rpt))
 CLOCK_TRUNK_BUFFER := BUFx16f_ASAP7_75t_SL
-# Two delay buffers at SS, about 25 ps at FF (flow/cts_top.tcl)
-CLOCK_SPINE_LAG_PS := 48
+# About 2.5 delay buffers at SS, 30 ps at FF (flow/cts_top.tcl)
+CLOCK_SPINE_LAG_PS := 60
 CLOCK_TRUNK_SPAN := 150
 CLOCK_TRUNK_OFFSET := 4
 # Spacing of the trunk's non-default rule: a multiple of each layer's minimum spacing
 CLOCK_TRUNK_SPACING := M2:M5 *2 M6:M7 *3
-top_repair_env = $(top_env) CORNERS="$(REPAIR_CORNERS)"
+# The hold at the partitions' egress_ready pins is left to the hold ECO on extracted wires. A delay buffer there
+# lengthens every path from the pin, the flat setup path into the egress registers among them, by about 29 ps at
+# SS, and the repair margins of the tree and global-route stages (10 and 15 ps) exceed the pin's own slack.
+top_repair_env = $(top_env) CORNERS="$(REPAIR_CORNERS)" HOLD_REPAIR_SKIP_PINS="u_part*/egress_ready"
 
 $(TOP_DIR)/4_1_tree.odb: $(TOP_DIR)/3_place.odb $(FLOW_DIR)/cts_top.tcl $(FLOW_DIR)/clock_tree.tcl \
     $(PART_DIR)/tfe_partition_insertion.txt $(PART_DIR)/tfe_partition_slow.lib
@@ -458,12 +461,12 @@ $(TOP_DIR)/4_2_scan.odb: $(TOP_DIR)/4_1_tree.odb $(FLOW_DIR)/scan_reorder.py
 	  $(openroad_python) $(FLOW_DIR)/scan_reorder.py,$(@D)/logs/4_2_scan.log)
 	cat $(@D)/reports/scan_reorder.rpt
 
-$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_2_scan.odb $(FLOW_DIR)/cts_repair.tcl $(PART_DIR)/tfe_partition_fast.lib $(FAST_LIBS) $(TYPICAL_LIBS) \
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_2_scan.odb $(FLOW_DIR)/cts_repair.tcl $(FLOW_DIR)/hold_skip.tcl $(PART_DIR)/tfe_partition_fast.lib $(FAST_LIBS) $(TYPICAL_LIBS) \
     $(PART_DIR)/tfe_partition_typical.lib $(budget_views)
 	$(call logged,$(top_repair_env) $(top_budget_env) INPUT_DB=$< OUTPUT_DB=$@ \
 	  $(openroad_tcl) $(FLOW_DIR)/cts_repair.tcl,$(@D)/logs/4_cts.log)
 
-$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_cts.odb $(FLOW_DIR)/global_route.tcl $(budget_views)
+$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_cts.odb $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/hold_skip.tcl $(budget_views)
 	$(call logged,$(top_repair_env) $(top_budget_env) INPUT_DB=$< OUTPUT_DB=$@ \
 	  $(openroad_tcl) $(FLOW_DIR)/global_route.tcl,$(@D)/logs/5_1_grt.log)
 

@@ -1,6 +1,7 @@
 # Global route, repair on its parasitics and the antenna check
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/views.tcl
+source $::env(FLOW_DIR)/hold_skip.tcl
 load_stage $::env(INPUT_DB)
 free_test_controls
 set reports $::env(REPORT_DIR)
@@ -29,7 +30,9 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_cong
 estimate_parasitics -global_routing
 
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+hold_repair_skip 1
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 30
+hold_repair_skip 0
 
 # Timing repair can leave a weak driver on a long routed net, so slew and load are checked once more.
 repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin 10
