@@ -155,10 +155,13 @@ $(PART_DIR)/2_floorplan.odb: $(PART_DIR)/2_2_scan.odb $(FLOW_DIR)/pdn_partition.
 	$(call logged,$(part_env) INPUT_DB=$< OUTPUT_DB=$@ \
 	  $(openroad_tcl) $(FLOW_DIR)/pdn_partition.tcl,$(@D)/logs/2_3_pdn.log)
 
-# Repair sessions of the partition: the sign-off SDC with egress_ready's window as the engine delivers it
-# (EDGE_READY_MAX_PS and EDGE_READY_MIN_PS, below), which is narrower than its budget on both sides
+# Repair sessions of the partition: the sign-off SDC with egress_ready's late arrival as the engine delivers it
+# (EDGE_READY_MAX_PS, below). Its early end stays at the budget of 0 ps here, since an endpoint whose worst hold path
+# comes from the pin is given up by the hold repair, and its other paths with it: with -90 ps in these stages, 33
+# egress registers kept hold misses of up to 23.8 ps from the egress entries, which the hold ECO could not lengthen
+# without delaying the pin's paths too.
 part_repair_env = $(part_env) SDC=$(FLOW_DIR)/partition_edge.sdc EDGE_READY_MAX_PS=$(EDGE_READY_MAX_PS) \
-  EDGE_READY_MIN_PS=$(EDGE_READY_MIN_PS)
+  EDGE_READY_MIN_PS=0
 
 # Placement
 # The placer packs logic to 60% locally, above the partition's overall 52%, to keep nets short.
@@ -284,14 +287,13 @@ $(PART_DIR)/5_4_hold.odb: $(PART_DIR)/5_3_eco.odb $(FLOW_DIR)/eco_hold.tcl $(FLO
 # register, the partitions' among them, and in r28 the pin arrived about 507 ps after the partition's reference
 # register at SS without the engine's hold delay, and about 82 ps before it at FF. Inside the partition the pin
 # reaches the egress registers over two gates and a fan-out of about 100 at both corners, and egress_valid and
-# credit_return over less, so hold delay on those paths costs about 2.5 times as much setup at SS. Every repair
-# stage of the partition therefore times the pin in that window (flow/partition_edge.sdc). Its hold repair adds
-# what setup at EDGE_READY_MAX_PS leaves room for, against the early arrival at EDGE_READY_MIN_PS, and the engine's
-# hold ECO adds only the rest at the pin, where it lengthens the flat setup path too. r28 held the window only
-# after routing, and two delay buffers of the engine ahead of the pin and two of the partition's tree stage on its
-# net gave flat setup -38.2 ps. This swap stage closes what the routed wires leave. No wire moves here.
+# credit_return over less, so hold delay on those paths costs about 2.5 times as much setup at SS, and the window
+# that the partition takes at the pin stays about 575 ps wide wherever the repair places it (r29). The repair
+# stages make the egress logic fast for the late arrival (EDGE_READY_MAX_PS), and the hold ECO's functional
+# sessions and these swaps add delay on the short paths alone for the early one (EDGE_READY_MIN_PS, r27's arrival
+# less 15 ps for the layout to move). This swap stage closes what the routed wires leave. No wire moves here.
 EDGE_READY_MAX_PS := 510
-EDGE_READY_MIN_PS := -90
+EDGE_READY_MIN_PS := -60
 EDGE_ECO_HOLD_MARGIN := 5
 $(PART_DIR)/5_5_edge.odb: $(PART_DIR)/5_4_hold.odb $(FLOW_DIR)/eco_swap.tcl $(FLOW_DIR)/partition_edge.sdc
 	$(call logged,$(part_env) CORNERS="$(REPAIR_CORNERS)" INPUT_DB=$< OUTPUT_DB=$@ SWAP_LIST=$(@D)/5_5_edge.swaps \
@@ -435,8 +437,8 @@ top-route: $(TOP_DIR)/5_2_route.odb
 top-final: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds $(PART_DIR)/tfe_partition_typical.lib
 top-reports: $(foreach s,3_place 6_final,$(foreach c,slow fast,$(TOP_DIR)/reports/$(s)_$(c)_summary.rpt))
 CLOCK_TRUNK_BUFFER := BUFx16f_ASAP7_75t_SL
-# About 2.5 delay buffers at SS, 30 ps at FF (flow/cts_top.tcl)
-CLOCK_SPINE_LAG_PS := 60
+# One or two delay buffers a line at SS, about 19 ps at FF (flow/cts_top.tcl)
+CLOCK_SPINE_LAG_PS := 36
 CLOCK_TRUNK_SPAN := 150
 CLOCK_TRUNK_OFFSET := 4
 # Spacing of the trunk's non-default rule: a multiple of each layer's minimum spacing
