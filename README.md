@@ -113,6 +113,14 @@ r28 runs the stages after detailed routing at 196a0a7, 950b821 and 40fb400 (`mak
 halfway to their loads; r28 was routed before that, and its clock wire stage moves the copies the same way on the
 routed databases. A build of r28's flow from an empty folder was not run.
 
+The flow at this commit differs from r28's, and no layout of it is complete yet (r29 in `runs/runs.rst`). The
+partition's repair stages time `egress_ready` against its late arrival as the engine delivers it (510 ps), the
+engine's spine registers aim one or two delay buffers behind the partitions' registers, the engine's repair
+leaves the hold at the partitions' `egress_ready` pins to its hold ECO, and that ECO holds the spine inputs to the
+partition's port budget. A first partition of this work, built from an empty folder, failed its sign-off on hold
+(-23.8 ps at FF inside the partition) and was built again from its tree repair stage with the rule that
+`flow/flow.mk` now gives; the engine has not been built on it.
+
 Closed: the specification and interface description, the Murphi models, the full RTL at 16 clients, the testbench
 with its runs, coverage and mutants in CI, and constraints for every mode at both levels. At both levels every
 check of `signoff run` passes in every mode: bench, equivalence, gate-level simulation, crossings, constraints,
@@ -127,7 +135,9 @@ Open, with its figures in `signoff/pending` and the release notes:
   captures at 515.7 ps against the port's reference of 586.2 ps. The sign-off reads +21.7 ps at the pin. Inside the
   partition `egress_data` takes `egress_ready` over a short select and over the pop logic, so the hold ECO, timing
   the pin 60 ps early, found no room for delay on 41 of its bits, and the edge swaps left 11 endpoints under 5 ps at
-  515 ps.
+  515 ps. The engine's own registers, whose mean the sign-off counts from, sit 33 ps before the partitions' at SS
+  and 35 ps at FF in r28, so the engine's hold ECO delays the pin, and the window that the partition takes at the
+  pin is about 575 ps wide wherever its repair places it (r29).
 - port budgets: the budgets do not hold in the eight placements (`make check-port-budgets`, 25 of 42 entries miss
   in r28). The setup excess is spine logic that only has to meet the engine's timing (754.8 ps after `bist_fail`
   for the OR of all fail bits into `partition_fail_any`, 550.7 ps before `rst_n`), and the outer edge's window
