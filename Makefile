@@ -12,13 +12,15 @@ include scripts/handoff.mk
 SIGNOFF ?= signoff
 LEVELS := tfe_partition tfe_engine
 
-.PHONY: help model bench early early-partition early-top ci floorplan-check floorplan-check-demo signoff ir-bump-rows clean
+.PHONY: help model bench early early-partition early-top ci floorplan-check floorplan-check-demo legalize-demo signoff \
+  ir-bump-rows clean
 
 help:
 	@echo "make bench            signoff lock, design and bench at both levels"
 	@echo "make ci               what CI runs (.ci/run); CI_MUTANTS= leaves the mutants out"
 	@echo "make early            signoff --early on the placed partition and the synthesized top"
 	@echo "make floorplan-check  utilization, keep-outs, pin sides, channels, scan chains and routing layers"
+	@echo "make legalize-demo    legalization of cells far from a free site, and its failure with none"
 	@echo "make model            Murphi models of the tick and pop ordering"
 	@echo "make partition-place  the partition through placement (flow/flow.mk lists the stages)"
 	@echo "make top-place        the top through placement"
@@ -60,11 +62,15 @@ floorplan-check: $(PART_DIR)/3_1_global_place.odb $(TOP_DIR)/1_synth.v
 floorplan-check-demo: $(PART_DIR)/3_1_global_place.odb $(TOP_DIR)/1_synth.v
 	PART_DB=$< TOP_NETLIST=$(TOP_DIR)/1_synth.v BUILD_DIR=$(BUILD_DIR) tests/floorplan_guards.sh
 
+# Legalization far from a free site and with none at all (tests/legalize_demo.sh, on the kit's cells alone)
+legalize-demo:
+	OPENROAD=$(OPENROAD) PLATFORM_DIR=$(PLATFORM_DIR) WORK=$(BUILD_DIR)/checks/legalize/demo tests/legalize_demo.sh
+
 # Continuous integration
 # Every step runs even after one fails, so that a landing shows all its failures. Each step adds its verdict
 # and time to $(CI_STEPS). The bench steps include coverage and, unless CI_MUTANTS is empty, the mutants.
 CI_MUTANTS ?= 1
-CI_FLOW_THREADS ?= 8
+CI_FLOW_THREADS ?= $(NUM_THREADS)
 CI_STEP_SECONDS ?= 3600
 CI_STEPS := $(BUILD_DIR)/ci_steps.txt
 SIGNOFF_JOBS ?= 12
@@ -87,20 +93,32 @@ ci:
 	@$(call ci_step,top-synth,$(MAKE) --no-print-directory top-synth)
 	@$(call ci_step,top-early,$(early_top))
 	@$(call ci_step,floorplan-check,$(floorplan_check))
+	@$(call ci_step,legalize-demo,$(MAKE) --no-print-directory legalize-demo)
 	@echo "CI steps"
 	@while read -r verdict step seconds; do printf '  %-4s  %-16s %5d s\n' $$verdict $$step $$seconds; done < $(CI_STEPS)
 	@passed=$$(grep -c '^PASS' $(CI_STEPS)); failed=$$(grep -c '^FAIL' $(CI_STEPS)); \
 	  echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 # Sign-off
-# Both levels are built to GDS with their hand-off views, then each level goes through the sign-off command in
-# every mode and the own checks run on the routed databases. Every step runs even after one fails.
-signoff: views
+# The partition is built to GDS with its views and goes through the sign-off command, then the engine is built on it
+# and goes through the command, then the own checks run on the routed databases. Each step runs even after another
+# fails, so a failed engine build still leaves the partition's verdict; a failed build names the level and what it
+# left without a verdict, and the target fails if any step did.
+signoff:
 	@failed=""; \
-	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$level || failed="$$failed $$level"; \
-	done; \
-	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	if $(MAKE) --no-print-directory partition-abstract $(PART_DIR)/6_final.gds; then \
+	  $(SIGNOFF) run signoff/tfe_partition.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/tfe_partition \
+	    || failed="$$failed tfe_partition"; \
+	  if $(MAKE) --no-print-directory views; then \
+	    $(SIGNOFF) run signoff/tfe_engine.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/tfe_engine \
+	      || failed="$$failed tfe_engine"; \
+	    $(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	  else \
+	    failed="$$failed tfe_engine-build (no engine sign-off, no own checks)"; \
+	  fi; \
+	else \
+	  failed="$$failed tfe_partition-build (no sign-off of either level, no own checks)"; \
+	fi; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
 
 # Drop with the bump rows at other offsets against the partitions' centre lines

@@ -1,6 +1,7 @@
 # Partition clock tree: a root at the clock pin, separate trees for registers and clock gates from the core's
 # centre, and the SRAMs hung on the registers' tree
 source $::env(FLOW_DIR)/views.tcl
+source $::env(FLOW_DIR)/legalize.tcl
 source $::env(FLOW_DIR)/clock_tree.tcl
 load_stage $::env(INPUT_DB)
 set block [ord::get_db_block]
@@ -32,7 +33,7 @@ foreach iterm [dict get $kinds split_gates] {
 lassign [centre_um [$clock_port getBBox]] pin_x pin_y
 set root [place_clock_buffer partition_root $::env(CTS_MACRO_BUFFER) [expr { $pin_x - 4.0 }] $pin_y $clock_net]
 set roots [sink_roots $root partition $pin_x $pin_y $kinds $::env(CTS_ROOT_BUFFER)]
-detailed_placement
+legalize_placement
 
 # Trees
 estimate_parasitics -placement
@@ -48,7 +49,7 @@ set roots [lmap net $roots { remove_branch_root $net }]
 set registers_root [lindex $roots 0]
 hang_macro_clocks $registers_root [dict get $kinds srams]
 puts "driver copies on long tree wires: [copy_long_wire_drivers [tree_nets $roots] $::env(CTS_MAX_WIRE)]"
-detailed_placement
+legalize_placement
 estimate_parasitics -placement
 
 # Kinds balanced
@@ -67,7 +68,7 @@ foreach kind $kind_names net $roots arrival $arrivals {
   }
   puts $report [format "%-12s %7.1f ps before balancing, %d delay buffers" $kind $arrival $count]
 }
-detailed_placement
+legalize_placement
 estimate_parasitics -placement
 foreach kind $kind_names net $roots {
   set arrival [expr { $kind eq "registers" ? [mean_register_arrival_ps $net] : [mean_gated_arrival_ps [dict get $kinds $kind]] }]

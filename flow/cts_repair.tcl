@@ -2,6 +2,7 @@
 # The SDC is read with the clock propagated, so port budgets count from the registers' mean arrival.
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/views.tcl
+source $::env(FLOW_DIR)/legalize.tcl
 source $::env(FLOW_DIR)/hold_skip.tcl
 load_stage $::env(INPUT_DB)
 set reports $::env(REPORT_DIR)
@@ -13,7 +14,7 @@ hold_repair_skip 1
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 30
 hold_repair_skip 0
 repair_design -slew_margin 20 -cap_margin 20
-detailed_placement
+legalize_placement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

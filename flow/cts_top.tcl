@@ -1,5 +1,6 @@
 # Engine clock: the spine trunk to the four pair taps, spine trees balanced to the partitions, the APB tree
 source $::env(FLOW_DIR)/views.tcl
+source $::env(FLOW_DIR)/legalize.tcl
 source $::env(FLOW_DIR)/clock_tree.tcl
 load_stage $::env(INPUT_DB)
 set block [ord::get_db_block]
@@ -177,7 +178,7 @@ for { set pair 0 } { $pair < 4 } { incr pair } {
   dict set pair_roots $pair $roots
   set all_roots [concat $all_roots $roots]
 }
-detailed_placement
+legalize_placement
 
 # Spine and APB trees
 # The APB clock's gates keep their place on its net, and their branches are listed, since only listed nets get a
@@ -212,7 +213,7 @@ for { set pair 0 } { $pair < 4 } { incr pair } {
   set nets [tree_nets $roots]
   puts "pair $pair: driver copies on long tree wires: [copy_long_wire_drivers [lrange $nets [llength $roots] end] $::env(CTS_MAX_WIRE)]"
 }
-detailed_placement
+legalize_placement
 estimate_parasitics -placement
 
 # Delay lines
@@ -246,7 +247,7 @@ for { set pair 0 } { $pair < 4 } { incr pair } {
                     $pair $kind $tap_arrival $target $arrival $count]
   }
 }
-detailed_placement
+legalize_placement
 estimate_parasitics -placement
 for { set pair 0 } { $pair < 4 } { incr pair } {
   set tap_arrival [clock_arrival_ps [sta_pin [dict get $partition_pins [expr { 2 * $pair }]]]]

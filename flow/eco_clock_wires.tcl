@@ -9,6 +9,7 @@
 # makes the same moves and the listed delay lines on the routed database, and routes the touched nets again.
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/views.tcl
+source $::env(FLOW_DIR)/legalize.tcl
 source $::env(FLOW_DIR)/clock_tree.tcl
 source $::env(FLOW_DIR)/via_keepout.tcl
 set stem [file rootname $::env(OUTPUT_DB)]
@@ -77,7 +78,7 @@ proc legalize_except { old_insts free } {
       $inst setPlacementStatus LOCKED
     }
   }
-  detailed_placement
+  legalize_placement
   foreach inst $old_insts {
     if { [$inst getPlacementStatus] eq "LOCKED" } {
       $inst setPlacementStatus PLACED

@@ -8,6 +8,7 @@
 # ECO_STEP selects the session: extract, find (the changes into $stem.gates) or apply.
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/views.tcl
+source $::env(FLOW_DIR)/legalize.tcl
 source $::env(FLOW_DIR)/clock_tree.tcl
 source $::env(FLOW_DIR)/via_keepout.tcl
 set stem [file rootname $::env(OUTPUT_DB)]
@@ -169,7 +170,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+legalize_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -12,6 +12,7 @@
 # drove 29 fF over 133 um to a repair buffer, whose input read 369.9 ps against sign-off's 320 ps.
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/views.tcl
+source $::env(FLOW_DIR)/legalize.tcl
 set stem [file rootname $::env(OUTPUT_DB)]
 set spef $stem.routed.spef
 set step $::env(ECO_STEP)
@@ -241,7 +242,7 @@ foreach inst $old_insts {
     $inst setPlacementStatus LOCKED
   }
 }
-detailed_placement
+legalize_placement
 foreach inst $old_insts {
   if { [$inst getPlacementStatus] eq "LOCKED" } {
     $inst setPlacementStatus PLACED

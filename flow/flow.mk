@@ -3,7 +3,10 @@
 FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 BUILD_DIR ?= build
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-NUM_THREADS ?= 4
+# Thread count of every OpenROAD run. Placement, timing repair and routing repeat exactly only at the same thread
+# count, so the flow fixes it: a build at another count gives another layout than the one that runs/ records, and
+# may fail where that one passed. Give NUM_THREADS on the command line only for an experiment.
+NUM_THREADS := 14
 OPENROAD ?= openroad
 YOSYS ?= yosys
 PYTHON ?= python3
@@ -178,7 +181,7 @@ $(PART_DIR)/3_2_scan.odb: $(PART_DIR)/3_1_global_place.odb $(FLOW_DIR)/scan_stit
 	  $(openroad_python) $(FLOW_DIR)/scan_stitch.py,$(@D)/logs/3_2_scan.log)
 	cat $(@D)/reports/scan_chains.rpt
 
-$(PART_DIR)/3_place.odb: $(PART_DIR)/3_2_scan.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/partition_edge.sdc
+$(PART_DIR)/3_place.odb: $(PART_DIR)/3_2_scan.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/legalize.tcl $(FLOW_DIR)/partition_edge.sdc
 	$(call logged,$(part_repair_env) INPUT_DB=$< OUTPUT_DB=$@ STAGE=3_place \
 	  $(openroad_tcl) $(FLOW_DIR)/place.tcl,$(@D)/logs/3_3_place.log)
 	cat $(@D)/reports/3_place_summary.rpt
@@ -194,7 +197,7 @@ partition-eco: $(PART_DIR)/5_3_eco.odb
 partition-final: $(PART_DIR)/6_final.odb $(PART_DIR)/6_final.gds
 partition-reports: $(foreach s,3_place 6_final,$(foreach c,slow fast,$(PART_DIR)/reports/$(s)_$(c)_summary.rpt))
 
-$(PART_DIR)/4_1_tree.odb: $(PART_DIR)/3_place.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/partition_edge.sdc
+$(PART_DIR)/4_1_tree.odb: $(PART_DIR)/3_place.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/legalize.tcl $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/partition_edge.sdc
 	$(call logged,$(part_repair_env) INPUT_DB=$< OUTPUT_DB=$@ \
 	  $(openroad_tcl) $(FLOW_DIR)/cts.tcl,$(@D)/logs/4_1_tree.log)
 	cat $(@D)/reports/4_1_tree.rpt; grep '^tree' $(@D)/logs/4_1_tree.log
@@ -206,12 +209,12 @@ $(PART_DIR)/4_2_scan.odb: $(PART_DIR)/4_1_tree.odb $(FLOW_DIR)/scan_reorder.py
 	  $(openroad_python) $(FLOW_DIR)/scan_reorder.py,$(@D)/logs/4_2_scan.log)
 	cat $(@D)/reports/scan_reorder.rpt
 
-$(PART_DIR)/4_cts.odb: $(PART_DIR)/4_2_scan.odb $(FLOW_DIR)/cts_repair.tcl $(FLOW_DIR)/hold_skip.tcl $(FAST_LIBS) $(TYPICAL_LIBS) \
+$(PART_DIR)/4_cts.odb: $(PART_DIR)/4_2_scan.odb $(FLOW_DIR)/cts_repair.tcl $(FLOW_DIR)/legalize.tcl $(FLOW_DIR)/hold_skip.tcl $(FAST_LIBS) $(TYPICAL_LIBS) \
     $(FLOW_DIR)/partition_edge.sdc
 	$(call logged,$(part_repair_env) CORNERS="$(REPAIR_CORNERS)" INPUT_DB=$< OUTPUT_DB=$@ \
 	  $(openroad_tcl) $(FLOW_DIR)/cts_repair.tcl,$(@D)/logs/4_cts.log)
 
-$(PART_DIR)/5_1_grt.odb: $(PART_DIR)/4_cts.odb $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/hold_skip.tcl $(FLOW_DIR)/partition_edge.sdc
+$(PART_DIR)/5_1_grt.odb: $(PART_DIR)/4_cts.odb $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/legalize.tcl $(FLOW_DIR)/hold_skip.tcl $(FLOW_DIR)/partition_edge.sdc
 	$(call logged,$(part_repair_env) CORNERS="$(REPAIR_CORNERS)" INPUT_DB=$< OUTPUT_DB=$@ \
 	  $(openroad_tcl) $(FLOW_DIR)/global_route.tcl,$(@D)/logs/5_1_grt.log)
 
@@ -224,7 +227,7 @@ $(PART_DIR)/5_2_route.odb: $(PART_DIR)/5_1_grt.odb $(FLOW_DIR)/detail_route.tcl 
 # lines, timed on global routes at SS: in r27 the gates' registers arrived from 232 to 317 ps on average in
 # sign-off, against 272 ps for the ungated registers. The balance stage then corrects each line on the extracted
 # wires (flow/eco_gate_balance.tcl), since global routes read the nets of a moved copy short.
-$(PART_DIR)/5_2_wires.odb: $(PART_DIR)/5_2_route.odb $(FLOW_DIR)/eco_clock_wires.tcl $(FLOW_DIR)/clock_tree.tcl
+$(PART_DIR)/5_2_wires.odb: $(PART_DIR)/5_2_route.odb $(FLOW_DIR)/eco_clock_wires.tcl $(FLOW_DIR)/legalize.tcl $(FLOW_DIR)/clock_tree.tcl
 	$(call logged,$(part_env) INPUT_DB=$< OUTPUT_DB=$@ ECO_STEP=find GATE_BALANCE=1 \
 	  $(openroad_tcl) $(FLOW_DIR)/eco_clock_wires.tcl,$(@D)/logs/5_2_wires_find.log)
 	$(call logged,$(part_env) INPUT_DB=$< OUTPUT_DB=$@ ECO_STEP=apply GATE_BALANCE=1 \
@@ -232,7 +235,7 @@ $(PART_DIR)/5_2_wires.odb: $(PART_DIR)/5_2_route.odb $(FLOW_DIR)/eco_clock_wires
 	grep -h "^gates against" $(@D)/logs/5_2_wires_find.log
 	cat $(@D)/reports/5_2_wires.rpt
 
-$(PART_DIR)/5_2_balance.odb: $(PART_DIR)/5_2_wires.odb $(FLOW_DIR)/eco_gate_balance.tcl $(FLOW_DIR)/clock_tree.tcl
+$(PART_DIR)/5_2_balance.odb: $(PART_DIR)/5_2_wires.odb $(FLOW_DIR)/eco_gate_balance.tcl $(FLOW_DIR)/legalize.tcl $(FLOW_DIR)/clock_tree.tcl
 	$(foreach s,extract find apply,$(call logged,$(part_env) INPUT_DB=$< OUTPUT_DB=$@ ECO_STEP=$(s) \
 	  $(openroad_tcl) $(FLOW_DIR)/eco_gate_balance.tcl,$(@D)/logs/5_2_balance_$(s).log);)
 	grep -h "^gates against" $(@D)/logs/5_2_balance_find.log
@@ -268,7 +271,7 @@ part_eco_session = $(call logged,$(part_eco_env) ECO_STEP=$(1) ECO_MODE=$(2) ECO
   CORNER_LIBS="$(call eco_corner_libs,$(3))" \
   $(openroad_tcl) $(FLOW_DIR)/eco_hold.tcl,$(PART_DIR)/logs/5_4_hold_$(1)_$(2)_$(3).log)
 
-$(PART_DIR)/5_4_hold.odb: $(PART_DIR)/5_3_eco.odb $(FLOW_DIR)/eco_hold.tcl $(FLOW_DIR)/via_keepout.tcl \
+$(PART_DIR)/5_4_hold.odb: $(PART_DIR)/5_3_eco.odb $(FLOW_DIR)/eco_hold.tcl $(FLOW_DIR)/legalize.tcl $(FLOW_DIR)/via_keepout.tcl \
     $(FLOW_DIR)/partition_edge.sdc
 	rm -f $(PART_DIR)/5_4_hold.hold $(PART_DIR)/5_4_hold.room $(PART_DIR)/5_4_hold.slew
 	$(call logged,$(part_eco_env) ECO_STEP=extract $(openroad_tcl) $(FLOW_DIR)/eco_hold.tcl,$(PART_DIR)/logs/5_4_hold_extract.log)
@@ -422,7 +425,7 @@ $(TOP_DIR)/3_2_scan.odb: $(TOP_DIR)/3_1_global_place.odb $(FLOW_DIR)/scan_stitch
 	  $(openroad_python) $(FLOW_DIR)/scan_stitch.py,$(@D)/logs/3_2_scan.log)
 	cat $(@D)/reports/scan_chains.rpt
 
-$(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_2_scan.odb $(FLOW_DIR)/place.tcl $(budget_views)
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_2_scan.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/legalize.tcl $(budget_views)
 	$(call logged,$(top_env) $(top_budget_env) INPUT_DB=$< OUTPUT_DB=$@ STAGE=3_place \
 	  $(openroad_tcl) $(FLOW_DIR)/place.tcl,$(@D)/logs/3_3_place.log)
 	cat $(@D)/reports/3_place_summary.rpt
@@ -448,7 +451,7 @@ CLOCK_TRUNK_SPACING := M2:M5 *2 M6:M7 *3
 # SS, and the repair margins of the tree and global-route stages (10 and 15 ps) exceed the pin's own slack.
 top_repair_env = $(top_env) CORNERS="$(REPAIR_CORNERS)" HOLD_REPAIR_SKIP_PINS="u_part*/egress_ready"
 
-$(TOP_DIR)/4_1_tree.odb: $(TOP_DIR)/3_place.odb $(FLOW_DIR)/cts_top.tcl $(FLOW_DIR)/clock_tree.tcl \
+$(TOP_DIR)/4_1_tree.odb: $(TOP_DIR)/3_place.odb $(FLOW_DIR)/cts_top.tcl $(FLOW_DIR)/legalize.tcl $(FLOW_DIR)/clock_tree.tcl \
     $(PART_DIR)/tfe_partition_insertion.txt $(PART_DIR)/tfe_partition_slow.lib
 	$(call logged,$(top_env) INPUT_DB=$< OUTPUT_DB=$@ BLOCK_INSERTION=$(PART_DIR)/tfe_partition_insertion.txt \
 	  CLOCK_SPINE_LAG_PS=$(CLOCK_SPINE_LAG_PS) \
@@ -463,12 +466,12 @@ $(TOP_DIR)/4_2_scan.odb: $(TOP_DIR)/4_1_tree.odb $(FLOW_DIR)/scan_reorder.py
 	  $(openroad_python) $(FLOW_DIR)/scan_reorder.py,$(@D)/logs/4_2_scan.log)
 	cat $(@D)/reports/scan_reorder.rpt
 
-$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_2_scan.odb $(FLOW_DIR)/cts_repair.tcl $(FLOW_DIR)/hold_skip.tcl $(PART_DIR)/tfe_partition_fast.lib $(FAST_LIBS) $(TYPICAL_LIBS) \
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_2_scan.odb $(FLOW_DIR)/cts_repair.tcl $(FLOW_DIR)/legalize.tcl $(FLOW_DIR)/hold_skip.tcl $(PART_DIR)/tfe_partition_fast.lib $(FAST_LIBS) $(TYPICAL_LIBS) \
     $(PART_DIR)/tfe_partition_typical.lib $(budget_views)
 	$(call logged,$(top_repair_env) $(top_budget_env) INPUT_DB=$< OUTPUT_DB=$@ \
 	  $(openroad_tcl) $(FLOW_DIR)/cts_repair.tcl,$(@D)/logs/4_cts.log)
 
-$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_cts.odb $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/hold_skip.tcl $(budget_views)
+$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_cts.odb $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/legalize.tcl $(FLOW_DIR)/hold_skip.tcl $(budget_views)
 	$(call logged,$(top_repair_env) $(top_budget_env) INPUT_DB=$< OUTPUT_DB=$@ \
 	  $(openroad_tcl) $(FLOW_DIR)/global_route.tcl,$(@D)/logs/5_1_grt.log)
 
@@ -477,7 +480,7 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb $(FLOW_DIR)/detail_route.tcl $(
 	  $(openroad_tcl) $(FLOW_DIR)/detail_route.tcl,$(@D)/logs/5_2_route.log)
 
 # Clock wire ECO on the routed engine: tree buffer copies on long wires move halfway to their loads
-$(TOP_DIR)/5_2_wires.odb: $(TOP_DIR)/5_2_route.odb $(FLOW_DIR)/eco_clock_wires.tcl $(FLOW_DIR)/clock_tree.tcl
+$(TOP_DIR)/5_2_wires.odb: $(TOP_DIR)/5_2_route.odb $(FLOW_DIR)/eco_clock_wires.tcl $(FLOW_DIR)/legalize.tcl $(FLOW_DIR)/clock_tree.tcl
 	$(call logged,$(top_env) INPUT_DB=$< OUTPUT_DB=$@ ECO_STEP=apply GATE_BALANCE=0 \
 	  $(openroad_tcl) $(FLOW_DIR)/eco_clock_wires.tcl,$(@D)/logs/5_2_wires_apply.log)
 	cat $(@D)/reports/5_2_wires.rpt
@@ -535,7 +538,7 @@ $(PART_DIR)/tfe_partition_hold_fast.lib: $(PART_DIR)/tfe_partition_fast.lib $(PA
 	python3 $(FLOW_DIR)/budget_views.py --view $< --out $@ --side hold --insertion $$(cat $(PART_DIR)/tfe_partition_insertion_fast.txt) \
 	  --pins $(foreach pin,$(TOP_HOLD_BUDGET_PINS),'$(pin)')
 
-$(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_2_clock.odb $(FLOW_DIR)/eco_hold.tcl $(FLOW_DIR)/via_keepout.tcl \
+$(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_2_clock.odb $(FLOW_DIR)/eco_hold.tcl $(FLOW_DIR)/legalize.tcl $(FLOW_DIR)/via_keepout.tcl \
     $(PART_DIR)/tfe_partition_hold_fast.lib
 	rm -f $(TOP_DIR)/5_3_eco.hold $(TOP_DIR)/5_3_eco.room $(TOP_DIR)/5_3_eco.slew
 	$(call logged,$(top_eco_env) ECO_STEP=extract $(openroad_tcl) $(FLOW_DIR)/eco_hold.tcl,$(TOP_DIR)/logs/5_3_eco_extract.log)

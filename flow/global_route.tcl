@@ -1,6 +1,7 @@
 # Global route, repair on its parasitics and the antenna check
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/views.tcl
+source $::env(FLOW_DIR)/legalize.tcl
 source $::env(FLOW_DIR)/hold_skip.tcl
 load_stage $::env(INPUT_DB)
 free_test_controls
@@ -25,7 +26,7 @@ estimate_parasitics -global_routing
 # of five gates 47 fF of wire where the full route gave it 17 fF, and the gates' clock then read 690 ps of slew and
 # 111 ps of hold miss at FF, which the repair that followed timed against.
 repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin 10
-detailed_placement
+legalize_placement
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion_repair.rpt
 estimate_parasitics -global_routing
 
@@ -36,7 +37,7 @@ hold_repair_skip 0
 
 # Timing repair can leave a weak driver on a long routed net, so slew and load are checked once more.
 repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin 10
-detailed_placement
+legalize_placement
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion_timing.rpt
 check_placement -verbose
 estimate_parasitics -global_routing

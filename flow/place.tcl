@@ -1,5 +1,6 @@
 # Repair, legalization and placed timing
 source $::env(FLOW_DIR)/views.tcl
+source $::env(FLOW_DIR)/legalize.tcl
 load_stage $::env(INPUT_DB)
 free_test_controls
 set reports $::env(REPORT_DIR)
@@ -8,12 +9,12 @@ set reports $::env(REPORT_DIR)
 buffer_bare_ports $::env(PORT_BUFFER)
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
-detailed_placement
+legalize_placement
 estimate_parasitics -placement
 
 # Setup repair
 repair_timing -setup -setup_margin 10
-detailed_placement
+legalize_placement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
