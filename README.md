@@ -74,7 +74,8 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs `signoff run --only lock,design,bench` at both levels, the partition through global placement, `signoff
-run --early` at both levels, and `scripts/check_floorplan.py`. Other targets:
+run --early` at both levels, `scripts/check_floorplan.py` and the legalization demonstration (`make
+legalize-demo`). Other targets:
 
 | Target | What it does |
 |---|---|
@@ -82,13 +83,21 @@ run --early` at both levels, and `scripts/check_floorplan.py`. Other targets:
 | `make model` | the Murphi models of the tick and pop ordering |
 | `make own-checks` | the project's own checks: chains, scan shift, reset X, latency, timing, insertion and skew, SRAM margin, utilization, port budgets and the BIST injection |
 | `make check-clients` | lint and a short run at CLIENTS = 12 and 20 |
-| `make signoff` | every level to GDS, the sign-off command and the own checks |
+| `make signoff` | the partition to GDS and its sign-off, then the engine to GDS and its sign-off, then the own checks; each step runs after another fails, and the target names what failed |
+| `make legalize-demo` | legalization of two cells 60 um from a free site, which must be placed and named, and of cells with no free site, which must stop the stage (`tests/legalize_demo.sh`) |
 | `make handoff`, `make handoff-check` | the hand-off set under `build/handoff` with its manifest, and its check |
 | `make chain-map`, `make bist-map` | the chain map and the BIST map in `doc/`, from the routed databases |
 | `make insertion-table RUN=rNN` | the clock insertion of each port group in `doc/insertion_table.rst`, which the integration notes include, from the routed databases |
 | `make timing-excerpts RUN=rNN` | short timing excerpts for `runs/`, after `make check-timing` and `make check-port-budgets` |
 | `make route-pictures RUN=rNN` | the routed levels' pictures for `runs/`, from the built databases |
 | `make ir-bump-rows` | the sign-off's power and IR checks on the routed engine with the bump rows from other offsets (`BUMP_ROWS`, in um), after both levels' sign-off runs |
+
+Every OpenROAD run of the flow takes 14 threads (`NUM_THREADS` in `flow/flow.mk`). Placement, timing repair and
+routing repeat exactly only at one thread count, so a build at another count gives another layout than the one that
+`runs/runs.rst` records, and can fail where that one passed; give another count only for an experiment. r28 was built
+at 8 threads, r29 and r30 at 14. Every legalization goes through `flow/legalize.tcl`, which searches the whole core
+for a free site, names in the stage's log each cell moved beyond the detailed placer's default window of 27 um, and
+on a failure writes the database and the failed cells beside the stage's output before the stage stops.
 
 ## Repository
 
