@@ -258,10 +258,71 @@ foreach net [lsort -unique $touched] {
 }
 global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
 set keepouts [add_gate_via_keepouts]
-detailed_route \
-  -output_drc $reports/${stage}_route_drc.rpt \
-  -droute_end_iter 64 \
-  -verbose 1
+
+# The detailed route can stop with DRT-1231, a pin without an access point, on a net that the ECO did not touch (r25
+# and r30 at the engine, u_stash.entry[114]/D in r30), or end with spacing violations that its iterations do not
+# clear (r30 at the engine: 70 on M1 and M2 between clock nets and the rails, far from the new buffers). Then the
+# wires of the nets concerned are destroyed, their global routes kept, and the route runs again, up to four rounds
+# in all: for DRT-1231 every signal net on the named pin's cell, for violations every net that the report names
+# but the supplies. Any other error, or DRT-1231 in the fourth round, stops the stage; violations left after it stop
+# the stage below.
+proc eco_detailed_route { drc_report } {
+  set block [ord::get_db_block]
+  for { set round 1 } { $round <= 4 } { incr round } {
+    utl::teeStringBegin
+    set failed [catch { detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1 } msg]
+    set output [utl::teeStringEnd]
+    set nets {}
+    if { $failed } {
+      if { ![string match "*DRT-1231*" $msg] || $round == 4 } {
+        utl::error FLW 41 "ECO detailed route failed in round $round: $msg"
+      }
+      set pins {}
+      foreach {match pin} [regexp -all -inline -line {Pin (\S+) does not have access point} $output] {
+        lappend pins $pin
+      }
+      foreach pin [lsort -unique $pins] {
+        set inst [$block findInst [string range $pin 0 [expr { [string last "/" $pin] - 1 }]]]
+        if { $inst eq "NULL" } {
+          utl::error FLW 42 "DRT-1231 names pin $pin, whose cell is not in the block"
+        }
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" } {
+            lappend nets $net
+          }
+        }
+      }
+      set cause "DRT-1231 at [join [lsort -unique $pins] {, }]"
+    } else {
+      set report [exec cat $drc_report]
+      set violations [regexp -all -line {^\s*violation type} $report]
+      if { $violations == 0 || $round == 4 } {
+        return
+      }
+      foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
+        set net [$block findNet $name]
+        if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+          lappend nets $net
+        }
+      }
+      set cause "$violations violations"
+    }
+    set nets [lsort -unique $nets]
+    if { ![llength $nets] } {
+      utl::error FLW 43 "ECO detailed route round $round ended with $cause on no net that can be routed again"
+    }
+    puts "ECO route round $round ended with $cause: destroying the wires of [llength $nets] nets\
+      ([join [lrange [lmap net $nets { $net getName }] 0 9] {, }][expr { [llength $nets] > 10 ? ", ..." : "" }])"
+    foreach net $nets {
+      if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
+
+eco_detailed_route $reports/${stage}_route_drc.rpt
 set violations [regexp -all -line {^\s*violation type} [exec cat $reports/${stage}_route_drc.rpt]]
 puts "detailed route violations after the ECO: $violations"
 if { $violations > 0 } {
