@@ -260,27 +260,38 @@ global_route -end_incremental -congestion_report_file $reports/${stage}_congesti
 set keepouts [add_gate_via_keepouts]
 
 # The detailed route can stop with DRT-1231, a pin without an access point, on a net that the ECO did not touch (r25
-# and r30 at the engine, u_stash.entry[114]/D in r30), or end with spacing violations that its iterations do not
-# clear (r30 at the engine: 70 on M1 and M2 between clock nets and the rails, far from the new buffers). Then the
-# wires of the nets concerned are destroyed, their global routes kept, and the route runs again, up to four rounds
-# in all: for DRT-1231 every signal net on the named pin's cell, for violations every net that the report names
-# but the supplies. Any other error, or DRT-1231 in the fourth round, stops the stage; violations left after it stop
-# the stage below.
+# and r30 at the engine, u_stash.entry[114]/D in r30), or end with violations that its iterations do not clear (r30
+# at the engine: 70 on M1 and M2 between 25 clock nets and the rails at BUFx12 pins, far from the new buffers, which
+# came back each time those 25 nets alone were routed again). After DRT-1231 in the first round the wires of every
+# signal net on the named pin's cell are destroyed and the route runs again. After violations, or DRT-1231 in the
+# second round, every wire but the supplies' is destroyed and the whole level is routed once more along its global
+# routes, as its detailed routing stage routed it. Any other error, or a failure of that last round, stops the
+# stage; violations left after it stop the stage below.
 proc eco_detailed_route { drc_report } {
   set block [ord::get_db_block]
-  for { set round 1 } { $round <= 4 } { incr round } {
+  set whole 0
+  for { set round 1 } { 1 } { incr round } {
     utl::teeStringBegin
     set failed [catch { detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1 } msg]
     set output [utl::teeStringEnd]
-    set nets {}
     if { $failed } {
-      if { ![string match "*DRT-1231*" $msg] || $round == 4 } {
+      if { ![string match "*DRT-1231*" $msg] || $whole } {
         utl::error FLW 41 "ECO detailed route failed in round $round: $msg"
       }
       set pins {}
       foreach {match pin} [regexp -all -inline -line {Pin (\S+) does not have access point} $output] {
         lappend pins $pin
       }
+      set cause "DRT-1231 at [join [lsort -unique $pins] {, }]"
+    } else {
+      set violations [regexp -all -line {^\s*violation type} [exec cat $drc_report]]
+      if { $violations == 0 || $whole } {
+        return
+      }
+      set cause "$violations violations"
+    }
+    set nets {}
+    if { $failed && $round == 1 } {
       foreach pin [lsort -unique $pins] {
         set inst [$block findInst [string range $pin 0 [expr { [string last "/" $pin] - 1 }]]]
         if { $inst eq "NULL" } {
@@ -293,27 +304,22 @@ proc eco_detailed_route { drc_report } {
           }
         }
       }
-      set cause "DRT-1231 at [join [lsort -unique $pins] {, }]"
-    } else {
-      set report [exec cat $drc_report]
-      set violations [regexp -all -line {^\s*violation type} $report]
-      if { $violations == 0 || $round == 4 } {
-        return
+      set nets [lsort -unique $nets]
+      if { ![llength $nets] } {
+        utl::error FLW 43 "ECO detailed route round $round ended with $cause on no signal net"
       }
-      foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
-        set net [$block findNet $name]
-        if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+      puts "ECO route round $round ended with $cause: destroying the wires of [llength $nets] nets\
+        ([join [lmap net $nets { $net getName }] {, }])"
+    } else {
+      foreach net [$block getNets] {
+        if { [$net getSigType] ni {POWER GROUND} } {
           lappend nets $net
         }
       }
-      set cause "$violations violations"
+      set whole 1
+      puts "ECO route round $round ended with $cause: destroying every wire but the supplies' ([llength $nets]\
+        nets) and routing the level again along its global routes"
     }
-    set nets [lsort -unique $nets]
-    if { ![llength $nets] } {
-      utl::error FLW 43 "ECO detailed route round $round ended with $cause on no net that can be routed again"
-    }
-    puts "ECO route round $round ended with $cause: destroying the wires of [llength $nets] nets\
-      ([join [lrange [lmap net $nets { $net getName }] 0 9] {, }][expr { [llength $nets] > 10 ? ", ..." : "" }])"
     foreach net $nets {
       if { [$net getWire] ne "NULL" } {
         odb::dbWire_destroy [$net getWire]
