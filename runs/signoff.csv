@@ -27,15 +27,15 @@ tfe_partition,bench_feed_cycles_per_msg,2
 tfe_partition,bench_feed_end_ns,17200.8
 tfe_partition,bench_feed_start_ns,9656.8
 tfe_partition,bench_hot_bank_cold_drain_cycles,30
-tfe_partition,cell_area_um2,4465.81
+tfe_partition,cell_area_um2,4485.84
 tfe_partition,core_area_um2,28237.6
 tfe_partition,die_area_um2,28978.4
 tfe_partition,excepted_endpoints,0
 tfe_partition,exceptions,6
-tfe_partition,hold_slack_ns,0.005008
+tfe_partition,hold_slack_ns,0.005059
 tfe_partition,period_ns,0.943
-tfe_partition,power_mw,116.411
-tfe_partition,setup_slack_ns,0.008037
+tfe_partition,power_mw,116.398
+tfe_partition,setup_slack_ns,0.005449
 tfe_partition,synth_cells,23585
 tfe_partition,timed_endpoints,36681
-tfe_partition,wire_length_um,332826
+tfe_partition,wire_length_um,332243

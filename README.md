@@ -9,7 +9,9 @@ SRAMs and full scan in 100 chains.
 
 ![Routed engine (r28): spine in the middle, four pairs of partitions, feed and test pins at the south end](runs/r28_engine_route.png)
 
-**The design is not signed off.** r28 is the newest build and the hand-off, release 1.2. `signoff run` in every
+**The design is not signed off.** r28 is the hand-off, release 1.2. The newest build, r30, is this commit's flow
+from an empty folder: its partition reads SIGNOFF PASS and its engine stops in the hold ECO stage (see Status), so
+`make signoff` does not reproduce r28's figures. On r28, `signoff run` in every
 mode reads SIGNOFF PASS at `tfe_partition` (28 checks) and at `tfe_engine` (29 checks), but two of
 the project's own checks miss (`signoff/pending`): the port budgets (25 of 42 entries), a target that three
 attempts have missed, and flat timing, whose setup at SS reads -38.2 ps from `egress_ready[1]` into
@@ -122,13 +124,16 @@ r28 runs the stages after detailed routing at 196a0a7, 950b821 and 40fb400 (`mak
 halfway to their loads; r28 was routed before that, and its clock wire stage moves the copies the same way on the
 routed databases. A build of r28's flow from an empty folder was not run.
 
-The flow at this commit differs from r28's, and no layout of it is complete yet (r29 in `runs/runs.rst`). The
-partition's repair stages time `egress_ready` against its late arrival as the engine delivers it (510 ps), the
-engine's spine registers aim one or two delay buffers behind the partitions' registers, the engine's repair
-leaves the hold at the partitions' `egress_ready` pins to its hold ECO, and that ECO holds the spine inputs to the
-partition's port budget. A first partition of this work, built from an empty folder, failed its sign-off on hold
-(-23.8 ps at FF inside the partition) and was built again from its tree repair stage with the rule that
-`flow/flow.mk` now gives; the engine has not been built on it.
+The flow at this commit differs from r28's. The partition's repair stages time `egress_ready` against its late
+arrival as the engine delivers it (510 ps), the engine's spine registers aim one or two delay buffers behind the
+partitions' registers, the engine's repair leaves the hold at the partitions' `egress_ready` pins to its hold ECO,
+and that ECO holds the spine inputs to the partition's port budget. r30 (`runs/runs.rst`) built it from an empty
+folder at 14 threads: the partition reads SIGNOFF PASS (28 checks; setup +5.4 ps at SS, hold +5.1 ps at FF), and
+the engine stops in its hold ECO stage (`5_3_eco`), whose detailed route leaves 70 spacing violations on M1 and M2
+between 25 of the top's clock nets and the rails at BUFx12 clock buffers' pins, in every round that the stage
+allows, a full reroute of the level among them. So `make signoff` at this commit gives the partition's verdict and
+no engine sign-off, no own checks and no hand-off set. r28, built in steps with earlier flows, stays the hand-off
+(release 1.2) and the source of the figures above.
 
 Closed: the specification and interface description, the Murphi models, the full RTL at 16 clients, the testbench
 with its runs, coverage and mutants in CI, and constraints for every mode at both levels. At both levels every
