@@ -131,7 +131,9 @@ and that ECO holds the spine inputs to the partition's port budget. r30 (`runs/r
 folder at 14 threads: the partition reads SIGNOFF PASS (28 checks; setup +5.4 ps at SS, hold +5.1 ps at FF), and
 the engine stops in its hold ECO stage (`5_3_eco`), whose detailed route leaves 70 spacing violations on M1 and M2
 between 25 of the top's clock nets and the rails at BUFx12 clock buffers' pins, in every round that the stage
-allows, a full reroute of the level among them. So `make signoff` at this commit gives the partition's verdict and
+allows, a full reroute of the level among them; a new router session on the engine's routed database, before any
+ECO, reads the same 70, while the routing stage's own session ended clean, and the cause was not found. So `make
+signoff` at this commit gives the partition's verdict and
 no engine sign-off, no own checks and no hand-off set. r28, built in steps with earlier flows, stays the hand-off
 (release 1.2) and the source of the figures above.
 
