@@ -11,6 +11,7 @@ source $::env(FLOW_DIR)/views.tcl
 source $::env(FLOW_DIR)/legalize.tcl
 source $::env(FLOW_DIR)/clock_tree.tcl
 source $::env(FLOW_DIR)/via_keepout.tcl
+source $::env(FLOW_DIR)/route_rules.tcl
 set stem [file rootname $::env(OUTPUT_DB)]
 set stage [file tail $stem]
 set spef $stem.routed.spef
@@ -183,6 +184,7 @@ foreach net [lsort -unique $touched] {
 }
 global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
 set keepouts [add_gate_via_keepouts]
+set released [release_wired_ndrs]
 detailed_route \
   -output_drc $reports/${stage}_route_drc.rpt \
   -droute_end_iter 64 \
@@ -192,5 +194,6 @@ puts "detailed route violations after the gate balance: $violations"
 if { $violations > 0 } {
   utl::error FLW 41 "$violations routing violations remain, see $reports/${stage}_route_drc.rpt"
 }
+restore_ndrs $released
 remove_gate_via_keepouts $keepouts
 write_db $::env(OUTPUT_DB)

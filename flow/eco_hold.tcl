@@ -124,6 +124,7 @@ if { $step ne "apply" } {
   utl::error FLW 13 "unknown ECO_STEP $step"
 }
 source $::env(FLOW_DIR)/via_keepout.tcl
+source $::env(FLOW_DIR)/route_rules.tcl
 source $::env(FLOW_DIR)/clock_tree.tcl
 set reports $::env(REPORT_DIR)
 set margin $::env(ECO_HOLD_MARGIN)
@@ -259,21 +260,22 @@ foreach net [lsort -unique $touched] {
 global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
 set keepouts [add_gate_via_keepouts]
 
-# The detailed route can stop with DRT-1231, a pin without an access point, on a net that the ECO did not touch (r25
-# and r30 at the engine, u_stash.entry[114]/D in r30), or end with violations that its iterations do not clear (r30
-# at the engine: 70 on M1 and M2 between 25 clock nets and the rails at BUFx12 pins, far from the new buffers, which
-# came back each time those 25 nets alone were routed again). After DRT-1231 in the first round the wires of every
-# signal net on the named pin's cell are destroyed and the route runs again. After violations, or DRT-1231 in the
-# second round, every wire but the supplies' is destroyed and the whole level is routed once more along its global
-# routes, as its detailed routing stage routed it. Any other error, or a failure of that last round, stops the
-# stage; violations left after it stop the stage below.
+# The detailed route can stop with DRT-1231, a pin without an access point, on a net that the ECO did not touch (the
+# engine's u_stash.entry[114]/D was one), or end with violations that its iterations do not clear. Each round routes
+# with the non-default rules off the nets that keep their wires (flow/route_rules.tcl). After DRT-1231 in the first
+# round the wires of every signal net on the named pin's cell are destroyed and the route runs again. After
+# violations, or DRT-1231 in the second round, every wire but the supplies' is destroyed and the whole level is
+# routed once more along its global routes, as its detailed routing stage routed it. Any other error, or a failure
+# of that last round, stops the stage; violations left after it stop the stage below.
 proc eco_detailed_route { drc_report } {
   set block [ord::get_db_block]
   set whole 0
   for { set round 1 } { 1 } { incr round } {
     utl::teeStringBegin
+    set released [release_wired_ndrs]
     set failed [catch { detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1 } msg]
     set output [utl::teeStringEnd]
+    restore_ndrs $released
     if { $failed } {
       if { ![string match "*DRT-1231*" $msg] || $whole } {
         utl::error FLW 41 "ECO detailed route failed in round $round: $msg"

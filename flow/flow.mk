@@ -227,7 +227,7 @@ $(PART_DIR)/5_2_route.odb: $(PART_DIR)/5_1_grt.odb $(FLOW_DIR)/detail_route.tcl 
 # lines, timed on global routes at SS: in r27 the gates' registers arrived from 232 to 317 ps on average in
 # sign-off, against 272 ps for the ungated registers. The balance stage then corrects each line on the extracted
 # wires (flow/eco_gate_balance.tcl), since global routes read the nets of a moved copy short.
-$(PART_DIR)/5_2_wires.odb: $(PART_DIR)/5_2_route.odb $(FLOW_DIR)/eco_clock_wires.tcl $(FLOW_DIR)/legalize.tcl $(FLOW_DIR)/clock_tree.tcl
+$(PART_DIR)/5_2_wires.odb: $(PART_DIR)/5_2_route.odb $(FLOW_DIR)/eco_clock_wires.tcl $(FLOW_DIR)/route_rules.tcl $(FLOW_DIR)/legalize.tcl $(FLOW_DIR)/clock_tree.tcl
 	$(call logged,$(part_env) INPUT_DB=$< OUTPUT_DB=$@ ECO_STEP=find GATE_BALANCE=1 \
 	  $(openroad_tcl) $(FLOW_DIR)/eco_clock_wires.tcl,$(@D)/logs/5_2_wires_find.log)
 	$(call logged,$(part_env) INPUT_DB=$< OUTPUT_DB=$@ ECO_STEP=apply GATE_BALANCE=1 \
@@ -235,7 +235,7 @@ $(PART_DIR)/5_2_wires.odb: $(PART_DIR)/5_2_route.odb $(FLOW_DIR)/eco_clock_wires
 	grep -h "^gates against" $(@D)/logs/5_2_wires_find.log
 	cat $(@D)/reports/5_2_wires.rpt
 
-$(PART_DIR)/5_2_balance.odb: $(PART_DIR)/5_2_wires.odb $(FLOW_DIR)/eco_gate_balance.tcl $(FLOW_DIR)/legalize.tcl $(FLOW_DIR)/clock_tree.tcl
+$(PART_DIR)/5_2_balance.odb: $(PART_DIR)/5_2_wires.odb $(FLOW_DIR)/eco_gate_balance.tcl $(FLOW_DIR)/route_rules.tcl $(FLOW_DIR)/legalize.tcl $(FLOW_DIR)/clock_tree.tcl
 	$(foreach s,extract find apply,$(call logged,$(part_env) INPUT_DB=$< OUTPUT_DB=$@ ECO_STEP=$(s) \
 	  $(openroad_tcl) $(FLOW_DIR)/eco_gate_balance.tcl,$(@D)/logs/5_2_balance_$(s).log);)
 	grep -h "^gates against" $(@D)/logs/5_2_balance_find.log
@@ -271,7 +271,7 @@ part_eco_session = $(call logged,$(part_eco_env) ECO_STEP=$(1) ECO_MODE=$(2) ECO
   CORNER_LIBS="$(call eco_corner_libs,$(3))" \
   $(openroad_tcl) $(FLOW_DIR)/eco_hold.tcl,$(PART_DIR)/logs/5_4_hold_$(1)_$(2)_$(3).log)
 
-$(PART_DIR)/5_4_hold.odb: $(PART_DIR)/5_3_eco.odb $(FLOW_DIR)/eco_hold.tcl $(FLOW_DIR)/legalize.tcl $(FLOW_DIR)/via_keepout.tcl \
+$(PART_DIR)/5_4_hold.odb: $(PART_DIR)/5_3_eco.odb $(FLOW_DIR)/eco_hold.tcl $(FLOW_DIR)/legalize.tcl $(FLOW_DIR)/via_keepout.tcl $(FLOW_DIR)/route_rules.tcl \
     $(FLOW_DIR)/partition_edge.sdc
 	rm -f $(PART_DIR)/5_4_hold.hold $(PART_DIR)/5_4_hold.room $(PART_DIR)/5_4_hold.slew
 	$(call logged,$(part_eco_env) ECO_STEP=extract $(openroad_tcl) $(FLOW_DIR)/eco_hold.tcl,$(PART_DIR)/logs/5_4_hold_extract.log)
@@ -480,7 +480,7 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb $(FLOW_DIR)/detail_route.tcl $(
 	  $(openroad_tcl) $(FLOW_DIR)/detail_route.tcl,$(@D)/logs/5_2_route.log)
 
 # Clock wire ECO on the routed engine: tree buffer copies on long wires move halfway to their loads
-$(TOP_DIR)/5_2_wires.odb: $(TOP_DIR)/5_2_route.odb $(FLOW_DIR)/eco_clock_wires.tcl $(FLOW_DIR)/legalize.tcl $(FLOW_DIR)/clock_tree.tcl
+$(TOP_DIR)/5_2_wires.odb: $(TOP_DIR)/5_2_route.odb $(FLOW_DIR)/eco_clock_wires.tcl $(FLOW_DIR)/route_rules.tcl $(FLOW_DIR)/legalize.tcl $(FLOW_DIR)/clock_tree.tcl
 	$(call logged,$(top_env) INPUT_DB=$< OUTPUT_DB=$@ ECO_STEP=apply GATE_BALANCE=0 \
 	  $(openroad_tcl) $(FLOW_DIR)/eco_clock_wires.tcl,$(@D)/logs/5_2_wires_apply.log)
 	cat $(@D)/reports/5_2_wires.rpt
@@ -538,7 +538,7 @@ $(PART_DIR)/tfe_partition_hold_fast.lib: $(PART_DIR)/tfe_partition_fast.lib $(PA
 	python3 $(FLOW_DIR)/budget_views.py --view $< --out $@ --side hold --insertion $$(cat $(PART_DIR)/tfe_partition_insertion_fast.txt) \
 	  --pins $(foreach pin,$(TOP_HOLD_BUDGET_PINS),'$(pin)')
 
-$(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_2_clock.odb $(FLOW_DIR)/eco_hold.tcl $(FLOW_DIR)/legalize.tcl $(FLOW_DIR)/via_keepout.tcl \
+$(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_2_clock.odb $(FLOW_DIR)/eco_hold.tcl $(FLOW_DIR)/legalize.tcl $(FLOW_DIR)/via_keepout.tcl $(FLOW_DIR)/route_rules.tcl \
     $(PART_DIR)/tfe_partition_hold_fast.lib
 	rm -f $(TOP_DIR)/5_3_eco.hold $(TOP_DIR)/5_3_eco.room $(TOP_DIR)/5_3_eco.slew
 	$(call logged,$(top_eco_env) ECO_STEP=extract $(openroad_tcl) $(FLOW_DIR)/eco_hold.tcl,$(TOP_DIR)/logs/5_3_eco_extract.log)
