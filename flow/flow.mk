@@ -360,23 +360,30 @@ $(PART_DIR)/tfe_partition_typical.lib: $(abstract_source) $(FLOW_DIR)/abstract.t
 	  $(openroad_tcl) $(FLOW_DIR)/abstract.tcl,$(PART_DIR)/logs/7_abstract_typical.log)
 
 # Budget views for the engine's repair stages (flow/budget_views.py), with TOP_REPAIR_VIEWS=budget
-# Each boundary arc of the partition's views moves to the partition's port budget, counted from its mean register
-# clock at the corner, so that the engine's placement, tree and global-route repair work every boundary path to the
+# The arcs of the pins that match TOP_BUDGET_PINS move to the partition's port budget, counted from its mean register
+# clock at the corner, so that the engine's placement, tree and global-route repair work those boundary paths to the
 # budget and not only to what the partition itself needs. Sign-off, the ECOs and the own checks read the real views.
-# r25 built the engine so to global route and detailed route; its hold ECO's reroute stopped on DRT-1231, so the
-# default stays the real views (runs/runs.rst).
-TOP_REPAIR_VIEWS ?= real
+# The default moves the tick inputs alone: the spine's registers take their clock CLOCK_SPINE_LAG_PS behind the
+# partitions' registers, which brings the stations' tick outputs that much later to the partitions, and the engine's
+# own check, at the partition's real view, leaves them past their 424 ps budget. The other inputs' budgets are listed
+# misses that the engine's repair cannot close (TOP_BUDGET_PINS='*' repairs every pin to its budget), and
+# TOP_REPAIR_VIEWS=real repairs to the real views alone.
+TOP_REPAIR_VIEWS ?= budget
+TOP_BUDGET_PINS ?= tick_*
+budget_pins = $(foreach pin,$(TOP_BUDGET_PINS),'$(pin)')
 $(PART_DIR)/tfe_partition_insertion_fast.txt: $(abstract_source) $(FLOW_DIR)/partition_insertion.tcl $(PARTITION_SDC)
 	$(call logged,$(part_env) TFE_TIMING_VIEWS=1 INPUT_DB=$(abstract_source) SPEF=$(PART_DIR)/6_final.spef INSERTION=$@ \
 	  CORNER_LIBS="$(FAST_LIBS)" $(openroad_tcl) $(FLOW_DIR)/partition_insertion.tcl,$(PART_DIR)/logs/7_insertion_fast.log)
 
 $(PART_DIR)/tfe_partition_budget_slow.lib: $(PART_DIR)/tfe_partition_slow.lib $(PART_DIR)/tfe_partition_insertion.txt \
     $(FLOW_DIR)/budget_views.py signoff/tfe_partition.toml
-	python3 $(FLOW_DIR)/budget_views.py --view $< --out $@ --side setup --insertion $$(cat $(PART_DIR)/tfe_partition_insertion.txt)
+	python3 $(FLOW_DIR)/budget_views.py --view $< --out $@ --side setup --insertion $$(cat $(PART_DIR)/tfe_partition_insertion.txt) \
+	  --pins $(budget_pins)
 
 $(PART_DIR)/tfe_partition_budget_fast.lib: $(PART_DIR)/tfe_partition_fast.lib $(PART_DIR)/tfe_partition_insertion_fast.txt \
     $(FLOW_DIR)/budget_views.py signoff/tfe_partition.toml
-	python3 $(FLOW_DIR)/budget_views.py --view $< --out $@ --side hold --insertion $$(cat $(PART_DIR)/tfe_partition_insertion_fast.txt)
+	python3 $(FLOW_DIR)/budget_views.py --view $< --out $@ --side hold --insertion $$(cat $(PART_DIR)/tfe_partition_insertion_fast.txt) \
+	  --pins $(budget_pins)
 
 ifeq ($(TOP_REPAIR_VIEWS),budget)
 budget_views = $(PART_DIR)/tfe_partition_budget_slow.lib $(PART_DIR)/tfe_partition_budget_fast.lib
