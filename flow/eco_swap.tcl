@@ -27,16 +27,21 @@ if { [info exists ::env(APPLY_SWAPS)] } {
   exit
 }
 
-load_stage $::env(INPUT_DB)
+# Routed parasitics, then the constraints
+# The port delays count from the register nearest the mean clock arrival, which the SDC picks when it is read, so
+# the extracted wires are read first, as sign-off reads them.
+read_db $::env(INPUT_DB)
 set reports $::env(REPORT_DIR)
 set stem [file rootname $::env(OUTPUT_DB)]
-
-# Routed parasitics
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $stem.routed.spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $stem.routed.spef
 }
+read_constraints $::env(SDC)
+set_block_constants
+set_flow_parasitics
+set_dont_use $::env(DONT_USE_CELLS)
 
 # Other flavour of a cell: one step slower (SLVT to LVT, LVT to RVT) or faster (RVT to LVT, LVT to SLVT)
 proc other_master { master direction } {
