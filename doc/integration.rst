@@ -205,12 +205,12 @@ the mean of the early and late arrival of the rising edge, as the constraints co
 
 .. include:: insertion_table.rst
 
-The specification planned 500 ps of insertion (250 ps of trunk and 250 ps inside the partition). In r28 every
-flop and SRAM clock pin sits between 489.0 and 587.7 ps after the ``clk`` pin at SS (98.7 ps of skew), and between
-345.7 and 443.0 ps at FF (97.3 ps), within the specification's 600 ps and 100 ps. The trunk's two sides are
-balanced after routing by threshold swaps (``flow/eco_clock.tcl``). The partition's own sinks spread over 243.3 to
-313.0 ps at SS on the flow's extraction, the larger part of the skew, so an integrator has little room to add
-clock latency differences between engines.
+The specification planned 500 ps of insertion (250 ps of trunk and 250 ps inside the partition). In r31 every
+flop and SRAM clock pin sits between 512.1 and 598.6 ps after the ``clk`` pin at SS (86.5 ps of skew), and between
+366.2 and 452.4 ps at FF (86.2 ps), within the specification's 600 ps and 100 ps. The trunk's two sides are
+balanced after routing by threshold swaps (``flow/eco_clock.tcl``). The partition's own sinks spread over 257.9 to
+334.0 ps at SS on the flow's extraction, the larger part of the skew, and the insertion at SS is 1.4 ps under its
+limit, so an integrator has little room to add clock latency differences between engines.
 
 Port timing
 -----------
@@ -273,19 +273,19 @@ which the hand-off set carries.
    * - Spine edge inputs (tick, configuration, BIST, ``rst_n``, ``scan_in``)
      - 424 ps
      - 491 ps
-     - Setup 681.5 ps (``u_part6/rst_n``), 578.9 ps for the rest (``u_part6/cfg_index[3]``); hold -32.8 ps (``u_part0/scan_in[8]``). Misses
+     - Setup 607.2 ps (``u_part6/cfg_index[3]``), 519.0 ps at ``rst_n`` and 491.6 ps at ``bist_start`` (``u_part6``), which miss, 379.3 ps for the tick inputs (``u_part6/tick_payload[30]``), which fits; hold -45.6 ps at ``scan_in`` (``u_part0/scan_in[10]``), which misses, +12.8 ps or more for the rest
    * - Spine edge outputs (configuration results, ``cfg_overflow_count``, BIST, ``scan_out``)
      - 377 ps
      - 538 ps
-     - Setup 717.0 ps (``u_part7/cfg_overflow_count[6]``), 694.2 ps for BIST results (``u_part0/bist_fail[5]``); hold +53.1 ps. Misses setup
+     - Setup 680.9 ps (``u_part0/cfg_init_done``), 756.6 ps for BIST results (``u_part0/bist_fail[5]``), which miss; hold +30.3 ps, which fits
    * - Outer edge, ``egress_*`` and ``client_ready``, both directions
      - 472 ps
      - 443 ps
-     - Inputs setup 551.3 ps (``u_part0/client_ready[1]``) and hold -40.7 ps (``u_part1/client_ready[0]``), which miss; outputs 451.2 ps and +46.1 ps, which fit
+     - Inputs setup 553.3 ps (``u_part6/client_ready[8]``), 518.4 ps at ``egress_ready`` (``u_part2``), and hold -53.3 ps (``u_part0/client_ready[3]``), -47.6 ps at ``egress_ready`` (``u_part3``), which miss; outputs setup 490.1 ps (``u_part0/egress_valid``), which misses, and hold +61.8 ps, which fits
    * - Every pin in ``shift``
      - 3.5 ns (70% of 5 ns) since 06a8204; 2.5 ns before
      - 1,472 ps
-     - r24: inputs setup 3,126.8 ps (``u_part0/rst_n``) and outputs 3,020.8 ps (``u_part7/scan_out[5]``), which fit; hold -51.7 ps (``u_part2/client_ready[3]``), which misses
+     - Inputs setup 3,003.6 ps (``u_part6/rst_n``) and outputs 3,006.1 ps (``u_part7/scan_out[7]``), which fit; hold -37.2 ps (``u_part0/client_ready[3]``), which misses
 
 The outer-edge budget is the engine's 424 ps plus about 48 ps for the buffer strip. In ``shift`` the engine gives
 its own ports half the period, and ``scan_in``, ``scan_out`` and ``rst_n`` (which test mode hands straight to the
@@ -293,26 +293,15 @@ registers) run between those ports and the partitions' pins through the top's wi
 565.8 ps in r23; the partition's pins therefore get 70% of the period in that mode, and the partition keeps
 1,472 ps for its side.
 
-The last column is r21's ``make check-port-budgets``. r23's gives the same count, 15 of 42, with an input's figure
-now counted against the clock at the partition's pin as the engine's own check sees it: inputs ``rst_n`` 657.5 ps,
-``cfg_index[9]`` 586.8 ps and ``bist_start`` 482.1 ps against 424 ps, ``client_ready[5]`` 553.9 ps and
-``egress_ready`` 525.3 ps against 472 ps; outputs ``bist_fail[5]`` 789.7 ps, ``cfg_init_done`` 658.1 ps against
-377 ps and ``egress_data[74]`` 481.1 ps against 472 ps; input hold down to -39.3 ps; in shift 3,065.8 ps in and
-3,058.5 ps out against 2,500 ps. A partition built to budgets derived from r21's figures did not close (r22 in the
-run record), so the budgets above are still the ones that the partition is built and signed off to. r24 (not
-released) fits 19 of 42 entries, the shift setup entries among them; an engine repaired to budget views (r25)
-reached 23 of 42 on its routed database and stopped at its hold ECO.
-The budgets were set by hand before the engine was laid out, and the engine's paths take what its timing leaves
-them. Most of the setup
-excess is spine logic that only has to meet the engine's own timing, such as the OR of all fail bits into
-``partition_fail_any`` behind ``bist_fail`` and the reset fan-out from the south end behind ``rst_n``, and the
-negative hold figures compare the late clock at a partition's pin with early data, without the removal of the
-common trunk's pessimism that the engine's own hold check applies. Through
-views that carry the partition's own derates (since 96c904f) the engine misses at the outer edge: at
-``egress_ready`` r26 read setup -24.3 ps and hold -17.3 ps, and r27, after threshold swaps on the pin's logic inside
-the partition, hold -13.4 ps at FF. The earlier views left those derates out, and the engine met timing through them
-(r21, r24). The set is not yet one that every placement fits. Rebuilding the partition to budgets derived from these
-figures, or constraining the engine to the budgets, is open.
+The last column is r31's ``make check-port-budgets``: 19 of 42 entries fit. The budgets were set by hand before
+the engine was laid out, and the engine's paths take what its timing leaves them; the engine's repair reads budget
+views for the tick inputs alone, which fit. Most of the setup excess is spine logic that only has to meet the
+engine's own timing, such as the OR of all fail bits into ``partition_fail_any`` behind ``bist_fail`` and the reset
+fan-out from the south end behind ``rst_n``, and the outer edge's window (472 ps for setup, 0 ps for hold) is
+narrower than the port-to-pin path's spread between SS and FF plus the offset between the engine's and each
+partition's mean register clock. The set is not one that every placement fits; the run record gives the attempts
+(r22, r24, r25) and their figures. Rebuilding the partition to budgets derived from these figures, or a register
+stage for the fail bits and status counters at each pair's tap, is open.
 
 Reset and initialization
 ------------------------
@@ -650,7 +639,7 @@ supply connection. Inside, the mesh drops onto the partitions' M7 straps and the
      - Source
    * - ``func``
      - 951 mW
-     - Sign-off power with the bench's sustained workload, r28 (950.8 mW). A partition alone reads 116.4 mW (r28)
+     - Sign-off power with the bench's sustained workload, r31 (950.7 mW). A partition alone reads 116.4 mW (r31)
    * - ``bist``
      - Not measured
      - The sign-off's power check runs the ``func`` workload only. The IR analysis adds the specification's macro
@@ -659,10 +648,10 @@ supply connection. Inside, the mesh drops onto the partitions' M7 straps and the
      - Not measured
      - No shift workload is simulated for power
 
-The IR analysis draws the ``func`` workload's power: in r28 950.8 mW in all, each partition with the 116.4 mW of its
+The IR analysis draws the ``func`` workload's power: in r31 950.7 mW in all, each partition with the 116.4 mW of its
 own sign-off run. Each macro counts with its Liberty power plus the specification's estimate for its type, 474 mW
-over the engine (58 mW a partition and 10 mW for the directory), which covers the macros' load under BIST. In r28
-the power report's macro figure is 108.3 mW in a partition (50.3 mW from Liberty) and 947.3 mW over the engine.
+over the engine (58 mW a partition and 10 mW for the directory), which covers the macros' load under BIST. In r31
+the power report's macro figure is 108.3 mW in a partition and 947.2 mW over the engine.
 Static IR drop must stay within 3% per rail. The drops of the two levels add, so the specification gives 0.75% to the
 partition and 2.25% to the top.
 
@@ -672,16 +661,16 @@ partition and 2.25% to the top.
 
    * - Level
      - Limit
-     - Worst rail, r28 (offsets: r26)
+     - Worst rail, r31 (offsets: r26)
    * - Partition
      - 0.75%
-     - 0.61% (4.3 mV)
+     - 0.51% (3.6 mV)
    * - Top
      - 2.25%
      - 1.18% (8.3 mV) with the committed rows, 1.95% with the rows at their worst offset (r26)
    * - Both levels
      - 3%
-     - 2.56% at most, as the sum of the two
+     - 2.46% at most, as the sum of the two
 
 The top figures rest on modelled bumps, written by ``flow/power_bumps.py`` from the engine's M9 straps. Each rail has
 its own array, one bump column on every M9 strap of the rail at least 50 um from the last and 20 um from the die
@@ -824,10 +813,10 @@ level and the flow's chain report, but without the manifest or the port budgets.
 Open items
 ----------
 
-Release 1.2 (both levels of r28) is the released hand-off, and it is not signed off, because two of the project's
-own checks miss: the partition's port budgets do not hold in every placement, and flat setup at SS reads -38.2 ps
-at ``egress_ready[1]``, where the sign-off reads +21.7 ps. ``signoff run`` reads SIGNOFF PASS in every mode at
-both levels. Clock skew (98.7 ps at SS, 97.3 ps at FF) and hold (+5.2 ps at FF) pass with little margin, which a
-feed and egress design should allow for. The status section of the README and ``signoff/pending`` give the current
+Release 1.3 (both levels of r31) is the released hand-off, and it is not signed off, because one of the project's
+own checks misses: the partition's port budgets do not hold in every placement (23 of 42 entries miss).
+``signoff run`` reads SIGNOFF PASS in every mode at both levels, and flat timing passes in every mode. Clock
+insertion at SS (598.6 ps against 600 ps) and hold (+4.8 ps at FF at the engine, +4.4 ps in the partition) pass
+with little margin, which a feed and egress design should allow for. The status section of the README and ``signoff/pending`` give the current
 list with its figures, the release notes add the misses of the project's own checks, and the run record gives each
 run's lines and figures.

@@ -7,24 +7,17 @@ each of 2,048 instruments and a first-pending list per client, and drains up to 
 egress port, so a slow client sees fewer updates but never a stale one. The engine carries memory BIST on all 106
 SRAMs and full scan in 100 chains.
 
-![Routed engine (r28): spine in the middle, four pairs of partitions, feed and test pins at the south end](runs/r28_engine_route.png)
+![Routed engine (r31): spine in the middle, four pairs of partitions, feed and test pins at the south end](runs/r31_engine_route.png)
 
-**The design is not signed off.** r28 is the hand-off, release 1.2. The newest build, r30, is this commit's flow
-from an empty folder: its partition reads SIGNOFF PASS and its engine stops in the hold ECO stage (see Status), so
-`make signoff` does not reproduce r28's figures. On r28, `signoff run` in every
-mode reads SIGNOFF PASS at `tfe_partition` (28 checks) and at `tfe_engine` (29 checks), but two of
-the project's own checks miss (`signoff/pending`): the port budgets (25 of 42 entries), a target that three
-attempts have missed, and flat timing, whose setup at SS reads -38.2 ps from `egress_ready[1]` into
-`u_part1/egress_data[89]` in `func` and `bist`, where the sign-off reads +21.7 ps at that pin. Flat timing counts the
-port's input delay from the mean clock arrival of every sink, the partitions' registers among them (586.2 ps at
-SS), and the sign-off from the engine's own sinks. No `signoff run --release` was made on r28.
+**The design is not signed off.** r31 is what `make signoff` builds at this commit: both levels of the RTL of
+e3b6b66 from an empty folder at 14 threads. `signoff run` in every mode reads SIGNOFF PASS at `tfe_partition` (28
+checks) and at `tfe_engine` (29 checks), and the project's own checks (`make own-checks`) pass but
+one: the port budgets, a target that three attempts have missed, where 23 of 42 entries do not hold in the eight
+placements (`signoff/pending`). No `signoff run --release` was made on r31. r31 is the hand-off, release 1.3; the
+hand-off set (`make handoff`), the chain map, the BIST map and the insertion table come from it.
 
-r28 lays out the RTL of e3b6b66, which mends the query lockout of release 1.1 (a query on a bank that takes ticks
-at the full rate, and every host access behind it, waited for as long as the burst lasted). It was built in steps
-on r26's routed databases of both levels, which r26 built from an empty folder, with the clock wire stage of both
-levels, the partition's gate balance and the partition's hold ECO timing `egress_ready` as early as the engine
-delivers it (stages `5_2_wires`, `5_2_balance` and `5_4_hold` in `flow/flow.mk`). The hand-off set (`make
-handoff`), the chain map and the BIST map come from r28.
+r31 lays out the RTL of e3b6b66, which mends the query lockout of release 1.1 (a query on a bank that takes ticks
+at the full rate, and every host access behind it, waited for as long as the burst lasted).
 
 **RTL freeze** is declared at commit 45cd351, and after freeze an RTL change needs a reason from a report, a review
 or a failing test. The RTL has changed once since, at e3b6b66, for the query lockout above, which the testbench's
@@ -45,25 +38,25 @@ typical-only SRAM views with a 10% derate, so they are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, partition routed, SS | 943 ps | r28: setup +8.0 ps | signoff, r28 |
-| Hold, partition routed, FF | 0 ps | r28: +5.0 ps | signoff, r28 |
-| Core clock, engine routed, SS | 943 ps | r28: setup +9.1 ps, +21.7 ps at the `egress_ready` pins; flat -38.2 ps at `egress_ready[1]` (missed) | signoff, r28; scripts/check_timing.py, r28 |
-| Hold, engine, every mode | 0 ps | r28: +5.2 ps at FF at `egress_ready[0]`; flat +5.0 ps (func, FF) and +5.5 ps (shift, FF) | signoff, r28; scripts/check_timing.py, r28 |
-| Feed throughput | 2.0 cycles per message | 2.0 | bench workload, signoff r28 |
-| Drain peak | 1 update per cycle per partition | 1.0 | bench drain_peak, signoff r28 |
-| BIST run, all 106 macros | 24,000 cycles | 20,632 (START to done) | bench bist, signoff r28 |
-| Latency, feed beat to slot write in u_part7 | 11 cycles | 8 | scripts/check_latency.sh, r28 |
-| Functional SRAM-path setup slack, SS | 47 ps | +98.5 ps into partition macros, +79.0 ps into the directory | scripts/check_timing.py, r28 |
-| Utilization per partition | 52% at RTL freeze | 51.8% as the specification defines it, 54.6% routed | scripts/check_utilization.py and scripts/check_timing.py, r28 |
-| Scan chains within 10% | 12 per partition, 4 at the top | 429 to 449 flops (4.7%) | scripts/check_chains.py, r28 |
-| SLVT share | 32% | 3.4% of all cells (partition 3.4%, spine 2.6%) | scripts/check_timing.py, r28 |
-| Clock insertion and skew | 600 ps, 100 ps | SS 587.7 ps and 98.7 ps, FF 443.0 ps and 97.3 ps | scripts/check_timing.py, r28 |
-| Clock slew at TT | 60 ps | partition 48.0 ps, engine 30.8 ps | signoff clocks, r28 |
-| Port skew, engine | 47 ps at SS | 33.9 ps | signoff clocks, r28 |
-| Coverage | 90% lines and branches | 98.1% and 98.0% partition; 99.0% and 98.7% top | signoff coverage, r28 |
-| Mutants | 85% all, 70% control | partition 96.7% and 95.0%, engine 93.3% and 90.0% (sign-off's samples) | signoff mutants, r28 |
-| IR drop | 0.75% partition, 2.25% top | partition 0.61%, top 1.18% (8.3 mV) with the committed bump rows; with the rows from y = 45 um 1.90% and from 47.6 um 1.95% (r26, the same grid and 951 mW) | signoff, r28; make ir-bump-rows, r26 |
-| DRC and LVS | clean | clean at both levels (the deck's sampled windows) | signoff, r28 |
+| Core clock, partition routed, SS | 943 ps | r31: setup +5.4 ps | signoff, r31 |
+| Hold, partition routed, FF | 0 ps | r31: +4.4 ps | signoff, r31 |
+| Core clock, engine routed, SS | 943 ps | r31: setup +15.7 ps, +36.3 ps or more at the `egress_ready` pins; flat +5.4 ps (inside `u_part0`), +27.6 ps from `egress_ready` (`[2]` into `u_part2/egress_data[15]`) | signoff, r31; scripts/check_timing.py, r31 |
+| Hold, engine, every mode | 0 ps | r31: +4.8 ps at FF, the least of them at `u_part3/egress_ready`; flat +4.4 ps (func, FF) and +6.7 ps (shift, FF), +27.2 ps from `egress_ready` | signoff, r31; scripts/check_timing.py, r31 |
+| Feed throughput | 2.0 cycles per message | 2.0 | bench workload, signoff r31 |
+| Drain peak | 1 update per cycle per partition | 1.0 | bench drain_peak, signoff r31 |
+| BIST run, all 106 macros | 24,000 cycles | 20,632 (START to done) | bench bist, signoff r31 |
+| Latency, feed beat to slot write in u_part7 | 11 cycles | 8 | scripts/check_latency.sh, r31 |
+| Functional SRAM-path setup slack, SS | 47 ps | +59.4 ps into partition macros, +137.8 ps into the directory | scripts/check_timing.py, r31 |
+| Utilization per partition | 52% at RTL freeze | 51.8% as the specification defines it, 54.7% routed | scripts/check_utilization.py and scripts/check_timing.py, r31 |
+| Scan chains within 10% | 12 per partition, 4 at the top | 429 to 449 flops (4.7%) | scripts/check_chains.py, r31 |
+| SLVT share | 32% | 2.7% of all cells (partition 2.7%, spine 2.8%) | scripts/check_timing.py, r31 |
+| Clock insertion and skew | 600 ps, 100 ps | SS 598.6 ps and 86.5 ps, FF 452.4 ps and 86.2 ps | scripts/check_timing.py, r31 |
+| Clock slew at TT | 60 ps | partition 44.4 ps, engine 36.1 ps | signoff clocks, r31 |
+| Port skew, engine | 47 ps at SS | 32.2 ps | signoff clocks, r31 |
+| Coverage | 90% lines and branches | 98.1% and 98.0% partition; 99.0% and 98.7% top | signoff coverage, r31 |
+| Mutants | 85% all, 70% control | partition 96.7% and 95.0%, engine 93.3% and 90.0% (sign-off's samples) | signoff mutants, r31 |
+| IR drop | 0.75% partition, 2.25% top | partition 0.51%, top 1.18% (8.3 mV) with the committed bump rows; with the rows from y = 45 um 1.90% and from 47.6 um 1.95% (r26, the same grid and 951 mW) | signoff, r31; make ir-bump-rows, r26 |
+| DRC and LVS | clean | clean at both levels (the deck's sampled windows) | signoff, r31 |
 
 ## Building and testing
 
@@ -97,7 +90,7 @@ legalize-demo`). Other targets:
 Every OpenROAD run of the flow takes 14 threads (`NUM_THREADS` in `flow/flow.mk`). Placement, timing repair and
 routing repeat exactly only at one thread count, so a build at another count gives another layout than the one that
 `runs/runs.rst` records, and can fail where that one passed; give another count only for an experiment. r28 was built
-at 8 threads, r29 and r30 at 14. Every legalization goes through `flow/legalize.tcl`, which searches the whole core
+at 8 threads, r29, r30 and r31 at 14. Every legalization goes through `flow/legalize.tcl`, which searches the whole core
 for a free site, names in the stage's log each cell moved beyond the detailed placer's default window of 27 um, and
 on a failure writes the database and the failed cells beside the stage's output before the stage stops.
 
@@ -118,53 +111,41 @@ on a failure writes the database and the failed cells beside the stage's output 
 
 ## Status
 
-Every figure above but the drop at other bump offsets (r26) comes from r28 (`runs/runs.rst`), built at 8 threads in
-steps on r26's routed databases: r26 built both levels of e3b6b66 from an empty folder with the flow of f638706, and
-r28 runs the stages after detailed routing at 196a0a7, 950b821 and 40fb400 (`make -o` for the stages before them). The tree stage now places its buffer copies
-halfway to their loads; r28 was routed before that, and its clock wire stage moves the copies the same way on the
-routed databases. A build of r28's flow from an empty folder was not run.
-
-The flow at this commit differs from r28's. The partition's repair stages time `egress_ready` against its late
-arrival as the engine delivers it (510 ps), the engine's spine registers aim one or two delay buffers behind the
-partitions' registers, the engine's repair leaves the hold at the partitions' `egress_ready` pins to its hold ECO,
-and that ECO holds the spine inputs to the partition's port budget. r30 (`runs/runs.rst`) built it from an empty
-folder at 14 threads: the partition reads SIGNOFF PASS (28 checks; setup +5.4 ps at SS, hold +5.1 ps at FF), and
-the engine stops in its hold ECO stage (`5_3_eco`), whose detailed route leaves 70 spacing violations on M1 and M2
-between 25 of the top's clock nets and the rails at BUFx12 clock buffers' pins, in every round that the stage
-allows, a full reroute of the level among them; a new router session on the engine's routed database, before any
-ECO, reads the same 70, while the routing stage's own session ended clean, and the cause was not found. So `make
-signoff` at this commit gives the partition's verdict and
-no engine sign-off, no own checks and no hand-off set. r28, built in steps with earlier flows, stays the hand-off
-(release 1.2) and the source of the figures above.
+Every figure above but the drop at other bump offsets (r26) comes from r31 (`runs/runs.rst`), and
+`runs/signoff.csv` holds its sign-off figures. r31 built both levels of e3b6b66 from an empty folder at 14 threads
+with the flow of 78f3b56. Its partition stages up to the clock gate balance (`5_2_balance`) were built by the flow
+of 0ca7ee0, whose files for those stages are this commit's; the stages from the swap ECO (`5_3_eco`) on and the
+whole engine were built by this commit's flow. Release 1.2 (r28) was built in steps with earlier flows; r31
+replaces it.
 
 Closed: the specification and interface description, the Murphi models, the full RTL at 16 clients, the testbench
 with its runs, coverage and mutants in CI, and constraints for every mode at both levels. At both levels every
 check of `signoff run` passes in every mode: bench, equivalence, gate-level simulation, crossings, constraints,
 slack, clocks, port skew, electrical, power, IR drop, the deck, LVS, routing, mutants, the area goals and the
-levels check. The project's own checks (`make own-checks`) pass on r28 but the port budgets and flat setup: chains,
-scan shift, reset X, latency, SRAM-path margin, SLVT share, utilization, the reset-bypass proof, the BIST injection,
-clock insertion and skew at SS and FF, flat hold in every mode and flat setup in `shift`.
+levels check. The project's own checks (`make own-checks`) pass on r31 but the port budgets: chains, scan shift,
+reset X, latency, clock insertion and skew at SS and FF, SRAM-path margin, SLVT share, flat setup and hold in every
+mode, the reset-bypass proof, utilization and the BIST injection.
 
 Open, with its figures in `signoff/pending` and the release notes:
 
-- flat setup at SS in `func` and `bist`: -38.2 ps from `egress_ready[1]` into `u_part1/egress_data[89]`, which
-  captures at 515.7 ps against the port's reference of 586.2 ps. The sign-off reads +21.7 ps at the pin. Inside the
-  partition `egress_data` takes `egress_ready` over a short select and over the pop logic, so the hold ECO, timing
-  the pin 60 ps early, found no room for delay on 41 of its bits, and the edge swaps left 11 endpoints under 5 ps at
-  515 ps. The engine's own registers, whose mean the sign-off counts from, sit 33 ps before the partitions' at SS
-  and 35 ps at FF in r28, so the engine's hold ECO delays the pin, and the window that the partition takes at the
-  pin is about 575 ps wide wherever its repair places it (r29).
-- port budgets: the budgets do not hold in the eight placements (`make check-port-budgets`, 25 of 42 entries miss
-  in r28). The setup excess is spine logic that only has to meet the engine's timing (754.8 ps after `bist_fail`
-  for the OR of all fail bits into `partition_fail_any`, 550.7 ps before `rst_n`), and the outer edge's window
-  (472 ps for setup, 0 ps for hold) is narrower than the port-to-pin path's spread between SS and FF plus the
-  offset between the engine's and each partition's mean register clock (hold down to -61.1 ps at `egress_ready`).
-  Three attempts missed: a partition built to budgets derived from r21's figures did not close in five
-  configurations (r22); the shift budgets derived from the feedthroughs (70% of the period, r24) fit, but not the
-  shift hold; an engine repaired to budget views (r25) reached 23 of 42 on its routed database (`rst_n` 465.6 ps,
-  `bist_fail` 592.3 ps) and stopped at its hold ECO (DRT-1231). The rest needs a register stage for the fail bits
-  and status counters at each pair's tap (an RTL change) and the budget views' route through the hold ECO;
-  `runs/runs.rst` gives the figures and causes.
+- port budgets: the budgets do not hold in the eight placements (`make check-port-budgets`, 23 of 42 entries miss
+  in r31, the 23 that r24 missed; r28 missed 25). The setup excess is spine logic that only has to meet the
+  engine's timing (756.6 ps after `bist_fail` for the OR of all fail bits into `partition_fail_any`, 519.0 ps
+  before `rst_n`), and the outer edge's window (472 ps for setup, 0 ps for hold) is narrower than the port-to-pin
+  path's spread between SS and FF plus the offset between the engine's and each partition's mean register clock
+  (hold down to -53.3 ps at `client_ready`). Three attempts missed: a partition built to budgets derived from r21's
+  figures did not close in five configurations (r22); the shift budgets derived from the feedthroughs (70% of the
+  period, r24) fit, but not the shift hold; an engine repaired to budget views (r25) reached 23 of 42 on its routed
+  database (`rst_n` 465.6 ps, `bist_fail` 592.3 ps) and stopped at its hold ECO (DRT-1231). The engine's repair now
+  reads budget views for the tick inputs alone, which the spine's later registers would otherwise deliver past their
+  budget (442.1 ps at `u_part6/tick_valid` in a probe of r30's engine, 379.3 ps in r31). The rest needs a register
+  stage for the fail bits and status counters at each pair's tap (an RTL change); `runs/runs.rst` gives the figures
+  and causes.
+
+Figures of r31 that read worse than r28's, each within its limit: the partition's hold at FF (+4.4 ps against
++5.0 ps) and flat hold at FF (+4.4 ps against +5.0 ps), the SRAM-path margin into the partition's macros (+59.4 ps
+against +98.5 ps), the clock insertion at SS (598.6 ps against 587.7 ps), the engine's hold at FF (+4.8 ps at
+`u_part3/egress_ready` against +5.2 ps) and the engine's clock slew at TT (36.1 ps against 30.8 ps).
 
 Known weaknesses, found by probes and not repaired:
 
@@ -172,17 +153,24 @@ Known weaknesses, found by probes and not repaired:
   so a flush whose list holds an entry in a bank that takes ticks at the full rate ends only after that burst, and a
   `SUB_ACCESS` to its partition waits with it. The host reads `FLUSH_BUSY` first (interface, Subscriptions); the
   `reset_apb` run uses this wait to hold an access across an APB reset.
-- the partition's latest sinks are the ungated registers below `clkbuf_3_0_0` (306 to 311 ps at SS on the flow's
-  extraction) and the SRAM of `u_lists.g_macro[3]` (313.0 ps): four of the copies that the clock wire stage moved
-  hang their input wires on that buffer's net. The top's skew passes with 1.3 ps to spare at SS and 2.7 ps at FF.
+- the engine's clock insertion at SS reads 598.6 ps against the 600 ps limit in r31, 1.4 ps to spare: the latest
+  sink is in `u_part0`, whose clock pin the clock reaches at 264.6 ps, and the partition's own sinks spread over
+  257.9 to 334.0 ps at SS.
 - seven of the engine's `scan_out` ports read over 300 ps of slew at SS in r23 and r24 (ten in r21), up to
   1,213.6 ps at `scan_out[89]`; the ports carry no slew limit. The partitions' input pins carry the kit's 320 ps
-  limit in the views. r28 was not probed for this.
+  limit in the views. r31 was not probed for this.
 - flat and hierarchical timing take different reference registers for a port's input delay, since the mean clock
-  arrival that picks the register counts the partitions' registers in flat timing only; at `egress_ready` the flat
-  figure is the lower one for setup in r28 and was the higher one for hold in r26 (about 30 ps).
-- the hold ECO's detailed route has no recovery from DRT-1231 (a pin without an access point on a net the ECO did
-  not touch); r25 stopped there.
+  arrival that picks the register counts the partitions' registers in flat timing only. In r31 flat timing reads
+  +27.6 ps of setup at SS and +27.2 ps of hold at FF from the `egress_ready` ports, where the sign-off reads +36.3 ps
+  or more and +4.8 ps at the partitions' pins.
+- the ECO stages' detailed routes take the non-default spacing rules off every net that keeps its wires
+  (`flow/route_rules.tcl`), since the database keeps a clock net's rule but not the taper to the kit's rules at its
+  pins; a net that an ECO routes beside the trunk or a tree root may then come closer than the doubled spacing that
+  the routing stage kept, which the kit's rules allow. The coupling that this can add was not measured.
+- the placement, tree and global-route stages read the constraints before any parasitics, so the register that
+  picks their port reference can differ from sign-off's, which picks it on the extracted wires (17.7 ps later at SS
+  at the partition's `scan_in` in r31). The routed ECO stages read the extracted wires first and pick sign-off's
+  register.
 - the partition's timing views carry the partition's own derates in their setup and hold values and take the top's
   derates on their delay arcs; the engine verdicts of release 1.1 and r24 were timed through views without them and
   were not timed again.
