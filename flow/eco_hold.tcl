@@ -164,8 +164,17 @@ dict for {pin need} $needs {
   set room [expr { min([dict get $rooms $pin], 1e5) }]
   # Where the room is short, as many buffers go in as it allows: the buffer estimate is low by a few ps, and the
   # margin is not all needed (r16: egress_ready into u_part0 missed by 8.2 ps with room for one buffer, not two).
+  # An SRAM's data input keeps the swap stages' SRAM setup margin (flow/eco_swap.tcl).
+  set setup_margin $::env(ECO_SETUP_MARGIN)
+  set sta_pin [get_pins -quiet $pin]
+  if { $sta_pin ne "" } {
+    set load_master [[[sta::sta_to_db_pin $sta_pin] getInst] getMaster]
+    if { [lsearch -exact $::env(SRAM_MASTERS) [$load_master getName]] >= 0 } {
+      set setup_margin $::env(ECO_SRAM_SETUP_MARGIN)
+    }
+  }
   set count [expr { max(1, int(ceil($need / $::env(ECO_BUFFER_PS)))) }]
-  set allowed [expr { int(floor(($room - $::env(ECO_SETUP_MARGIN)) / $::env(ECO_BUFFER_SETUP_PS))) }]
+  set allowed [expr { int(floor(($room - $setup_margin) / $::env(ECO_BUFFER_SETUP_PS))) }]
   if { $allowed < 1 } {
     puts $report [format "left   %-60s needs %5.1f ps, setup room %7.1f ps" $pin $need $room]
     continue

@@ -67,16 +67,40 @@ proc worst_slack_ps { pin side } {
 # cells while setup keeps ECO_SETUP_MARGIN. Flip-flops, clock cells and macros are left alone. The paths are read
 # out before any swap, since a swap updates the timer and leaves the path objects stale (reading them afterwards
 # stopped the session in r14).
+#
+# The SRAMs' data inputs keep ECO_SRAM_SETUP_MARGIN of setup, since the specification asks at least 47 ps of every
+# functional SRAM path at SS where the repair stages aim at a few ps for all paths. Their round comes after the hold
+# swaps, so that no hold swap takes the margin back, and its swaps keep ECO_HOLD_MARGIN of hold like the others.
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set setup_margin $::env(ECO_SETUP_MARGIN)
+set sram_margin $::env(ECO_SRAM_SETUP_MARGIN)
+set sram_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [lsearch -exact $::env(SRAM_MASTERS) [[$inst getMaster] getName]] < 0 } {
+    continue
+  }
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+    lappend sram_pins $pin
+  }
+}
 set log [open $reports/[file tail $stem]_swaps.rpt w]
 set swaps_file [open $swap_list w]
-set swaps [dict create setup 0 hold 0]
+set swaps [dict create setup 0 hold 0 sram 0]
 foreach {check side other direction margin other_margin} [list setup max min faster $setup_margin $hold_margin \
-                                                            hold min max slower $hold_margin $setup_margin] {
+                                                            hold min max slower $hold_margin $setup_margin \
+                                                            sram max min faster $sram_margin $hold_margin] {
+  if { $check eq "sram" && ![llength $sram_pins] } {
+    puts "sram: no SRAM data input in this design"
+    continue
+  }
   for { set round 1 } { $round <= 10 } { incr round } {
-    set ends [find_timing_paths -path_delay $side -group_path_count 200 -slack_max $margin]
-    puts "$check round $round: [llength $ends] endpoints under $margin ps of $check slack"
+    if { $check eq "sram" } {
+      set ends [find_timing_paths -to $sram_pins -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                  -slack_max $margin]
+    } else {
+      set ends [find_timing_paths -path_delay $side -group_path_count 200 -slack_max $margin]
+    }
+    puts "$check round $round: [llength $ends] endpoints under $margin ps of [expr { $check eq "hold" ? "hold" : "setup" }] slack"
     if { ![llength $ends] } {
       break
     }
@@ -126,4 +150,4 @@ foreach {check side other direction margin other_margin} [list setup max min fas
 }
 close $log
 close $swaps_file
-puts "threshold swaps: [dict get $swaps setup] for setup, [dict get $swaps hold] for hold"
+puts "threshold swaps: [dict get $swaps setup] for setup, [dict get $swaps hold] for hold, [dict get $swaps sram] for SRAM inputs"

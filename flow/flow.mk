@@ -247,6 +247,13 @@ $(PART_DIR)/5_2_balance.odb: $(PART_DIR)/5_2_wires.odb $(FLOW_DIR)/eco_gate_bala
 # alone and this session for all corners together: input ports read 4 ps worse at FF in sign-off in r14.
 ECO_HOLD_MARGIN := 8
 ECO_SETUP_MARGIN := 5
+# Every functional SRAM path keeps at least 47 ps of setup at SS (specification). The repair stages aim at
+# SETUP_MARGIN for all paths, so the SRAMs' data inputs get a margin of their own in the swap stages and in the hold
+# ECO's setup room: 100 ps, the least that release 1.2 (r28) gave into the partition's SRAMs (98.5 ps), where r31's
+# layout gave 59.4 ps on one long select wire into u_store.g_bank[3].
+ECO_SRAM_SETUP_MARGIN := 100
+SRAM_MASTERS := $(MACROS)
+export ECO_SRAM_SETUP_MARGIN SRAM_MASTERS
 
 $(PART_DIR)/5_3_eco.odb: $(PART_DIR)/5_2_balance.odb $(FLOW_DIR)/eco_swap.tcl $(FLOW_DIR)/partition_edge.sdc
 	$(call logged,$(part_repair_env) CORNERS="$(REPAIR_CORNERS)" INPUT_DB=$< OUTPUT_DB=$@ SWAP_LIST=$(@D)/5_3_eco.swaps \
@@ -260,7 +267,9 @@ $(PART_DIR)/5_3_eco.odb: $(PART_DIR)/5_2_balance.odb $(FLOW_DIR)/eco_swap.tcl $(
 # The swaps cannot lengthen a scan hop whose hold the global-route repair left short: the partition of e3b6b66 read
 # -23.2 ps at FF in sign-off on six hops between client lists' head registers, and eight cell pins over the 320 ps
 # slew limit at SS.
-PART_ECO_HOLD_MARGIN := 5
+# The margin covers what the ECO's own route and the edge swaps move: r31's sign-off read +4.4 ps at FF on a scan
+# hop (u_drain.u_arbiter.above[12] to u_egress.entry[0]/SI) that this stage, at a margin of 5 ps, had not listed.
+PART_ECO_HOLD_MARGIN := 8
 part_eco_env = $(part_env) INPUT_DB=$(PART_DIR)/5_3_eco.odb OUTPUT_DB=$(PART_DIR)/5_4_hold.odb \
   ECO_HOLD_MARGIN=$(PART_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=10 ECO_BUFFER=BUFx2_ASAP7_75t_R ECO_BUFFER_PS=10 \
   ECO_BUFFER_SETUP_PS=30 ECO_SLEW_LIMIT=290 ECO_SLEW_BUFFER=BUFx4_ASAP7_75t_L
@@ -520,13 +529,16 @@ $(TOP_DIR)/5_2_clock.odb: $(TOP_DIR)/5_2_wires.odb $(FLOW_DIR)/eco_clock.tcl $(P
 # The routed engine is timed in one session for each mode and corner, as sign-off times it, and every hold miss
 # under the margin gets delay buffers ahead of its pin. A BUFx2 in RVT takes about 12 ps at FF and up to 30 ps at
 # SS (r15), so the ECO counts 10 ps of hold and 30 ps of setup for each. The margin covers the router's changes
-# to nearby wires.
+# to nearby wires. At the partitions' pins a buffer costs less: in r31 one ahead of u_part2/egress_ready took its
+# setup from 40.1 ps (the ECO's room) to 15.7 ps in sign-off, 24.4 ps, while u_part3/egress_ready, with 39.7 ps of
+# room, was left at +4.8 ps of hold, so the engine counts 25 ps.
 ECO_MODES := func bist shift
 TOP_ECO_HOLD_MARGIN := 5
+TOP_ECO_BUFFER_SETUP_PS := 25
 eco_corner_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)),$(FAST_LIBS),$(TYPICAL_LIBS)))
 top_eco_env = $(top_env) INPUT_DB=$(TOP_DIR)/5_2_clock.odb OUTPUT_DB=$(TOP_DIR)/5_3_eco.odb \
   ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=10 ECO_BUFFER=BUFx2_ASAP7_75t_R ECO_BUFFER_PS=10 \
-  ECO_BUFFER_SETUP_PS=30 ECO_SLEW_LIMIT=290 ECO_SLEW_BUFFER=BUFx4_ASAP7_75t_L
+  ECO_BUFFER_SETUP_PS=$(TOP_ECO_BUFFER_SETUP_PS) ECO_SLEW_LIMIT=290 ECO_SLEW_BUFFER=BUFx4_ASAP7_75t_L
 eco_block_lib = $(if $(filter fast,$(1)),$(PART_DIR)/tfe_partition_hold_fast.lib,$(PART_DIR)/tfe_partition_$(1).lib)
 eco_session = $(call logged,$(top_eco_env) ECO_STEP=$(1) ECO_MODE=$(2) ECO_CORNER=$(3) \
   SDC=constraints/tfe_engine_$(2).sdc CORNER_LIBS="$(call eco_corner_libs,$(3))" \
