@@ -205,11 +205,11 @@ the mean of the early and late arrival of the rising edge, as the constraints co
 
 .. include:: insertion_table.rst
 
-The specification planned 500 ps of insertion (250 ps of trunk and 250 ps inside the partition). In r31 every
-flop and SRAM clock pin sits between 512.1 and 598.6 ps after the ``clk`` pin at SS (86.5 ps of skew), and between
-366.2 and 452.4 ps at FF (86.2 ps), within the specification's 600 ps and 100 ps. The trunk's two sides are
+The specification planned 500 ps of insertion (250 ps of trunk and 250 ps inside the partition). In r32 every
+flop and SRAM clock pin sits between 508.2 and 588.2 ps after the ``clk`` pin at SS (80.0 ps of skew), and between
+361.3 and 442.9 ps at FF (81.6 ps), within the specification's 600 ps and 100 ps. The trunk's two sides are
 balanced after routing by threshold swaps (``flow/eco_clock.tcl``). The partition's own sinks spread over 257.9 to
-334.0 ps at SS on the flow's extraction, the larger part of the skew, and the insertion at SS is 1.4 ps under its
+334.1 ps at SS on the flow's extraction, the larger part of the skew, and the insertion at SS is 11.8 ps under its
 limit, so an integrator has little room to add clock latency differences between engines.
 
 Port timing
@@ -273,19 +273,19 @@ which the hand-off set carries.
    * - Spine edge inputs (tick, configuration, BIST, ``rst_n``, ``scan_in``)
      - 424 ps
      - 491 ps
-     - Setup 607.2 ps (``u_part6/cfg_index[3]``), 519.0 ps at ``rst_n`` and 491.6 ps at ``bist_start`` (``u_part6``), which miss, 379.3 ps for the tick inputs (``u_part6/tick_payload[30]``), which fits; hold -45.6 ps at ``scan_in`` (``u_part0/scan_in[10]``), which misses, +12.8 ps or more for the rest
+     - Setup 628.9 ps (``u_part6/cfg_index[2]``), 612.2 ps at ``rst_n`` and 517.7 ps at ``bist_start`` (``u_part6``), which miss, 387.2 ps for the tick inputs (``u_part6/tick_valid``), which fits; hold -40.5 ps at ``scan_in`` (``u_part0/scan_in[6]``), which misses, +16.8 ps or more for the rest
    * - Spine edge outputs (configuration results, ``cfg_overflow_count``, BIST, ``scan_out``)
      - 377 ps
      - 538 ps
-     - Setup 680.9 ps (``u_part0/cfg_init_done``), 756.6 ps for BIST results (``u_part0/bist_fail[5]``), which miss; hold +30.3 ps, which fits
+     - Setup 631.3 ps (``u_part6/cfg_overflow_count[3]``), 707.1 ps for BIST results (``u_part0/bist_fail[5]``), which miss; hold +23.6 ps, which fits
    * - Outer edge, ``egress_*`` and ``client_ready``, both directions
      - 472 ps
      - 443 ps
-     - Inputs setup 553.3 ps (``u_part6/client_ready[8]``), 518.4 ps at ``egress_ready`` (``u_part2``), and hold -53.3 ps (``u_part0/client_ready[3]``), -47.6 ps at ``egress_ready`` (``u_part3``), which miss; outputs setup 490.1 ps (``u_part0/egress_valid``), which misses, and hold +61.8 ps, which fits
+     - Inputs setup 571.8 ps (``u_part3/client_ready[4]``), 521.7 ps at ``egress_ready`` (``u_part3``), and hold -48.9 ps (``u_part0/client_ready[3]``), -47.4 ps at ``egress_ready`` (``u_part0``), which miss; outputs setup 464.2 ps (``u_part0/egress_valid``) and hold +60.1 ps, which fit
    * - Every pin in ``shift``
      - 3.5 ns (70% of 5 ns) since 06a8204; 2.5 ns before
      - 1,472 ps
-     - Inputs setup 3,003.6 ps (``u_part6/rst_n``) and outputs 3,006.1 ps (``u_part7/scan_out[7]``), which fit; hold -37.2 ps (``u_part0/client_ready[3]``), which misses
+     - Inputs setup 3,065.1 ps (``u_part6/rst_n``) and outputs 2,902.9 ps (``u_part6/scan_out[6]``), which fit; hold -34.5 ps (``u_part0/client_ready[3]``), which misses
 
 The outer-edge budget is the engine's 424 ps plus about 48 ps for the buffer strip. In ``shift`` the engine gives
 its own ports half the period, and ``scan_in``, ``scan_out`` and ``rst_n`` (which test mode hands straight to the
@@ -293,7 +293,7 @@ registers) run between those ports and the partitions' pins through the top's wi
 565.8 ps in r23; the partition's pins therefore get 70% of the period in that mode, and the partition keeps
 1,472 ps for its side.
 
-The last column is r31's ``make check-port-budgets``: 19 of 42 entries fit. The budgets were set by hand before
+The last column is r32's ``make check-port-budgets``: 21 of 42 entries fit. The budgets were set by hand before
 the engine was laid out, and the engine's paths take what its timing leaves them; the engine's repair reads budget
 views for the tick inputs alone, which fit. Most of the setup excess is spine logic that only has to meet the
 engine's own timing, such as the OR of all fail bits into ``partition_fail_any`` behind ``bist_fail`` and the reset
@@ -639,7 +639,7 @@ supply connection. Inside, the mesh drops onto the partitions' M7 straps and the
      - Source
    * - ``func``
      - 951 mW
-     - Sign-off power with the bench's sustained workload, r31 (950.7 mW). A partition alone reads 116.4 mW (r31)
+     - Sign-off power with the bench's sustained workload, r32 (950.7 mW). A partition alone reads 116.4 mW (r32)
    * - ``bist``
      - Not measured
      - The sign-off's power check runs the ``func`` workload only. The IR analysis adds the specification's macro
@@ -648,9 +648,9 @@ supply connection. Inside, the mesh drops onto the partitions' M7 straps and the
      - Not measured
      - No shift workload is simulated for power
 
-The IR analysis draws the ``func`` workload's power: in r31 950.7 mW in all, each partition with the 116.4 mW of its
+The IR analysis draws the ``func`` workload's power: in r32 950.7 mW in all, each partition with the 116.4 mW of its
 own sign-off run. Each macro counts with its Liberty power plus the specification's estimate for its type, 474 mW
-over the engine (58 mW a partition and 10 mW for the directory), which covers the macros' load under BIST. In r31
+over the engine (58 mW a partition and 10 mW for the directory), which covers the macros' load under BIST. In r32
 the power report's macro figure is 108.3 mW in a partition and 947.2 mW over the engine.
 Static IR drop must stay within 3% per rail. The drops of the two levels add, so the specification gives 0.75% to the
 partition and 2.25% to the top.
@@ -661,7 +661,7 @@ partition and 2.25% to the top.
 
    * - Level
      - Limit
-     - Worst rail, r31 (offsets: r26)
+     - Worst rail, r32 (offsets: r26)
    * - Partition
      - 0.75%
      - 0.51% (3.6 mV)
@@ -813,10 +813,10 @@ level and the flow's chain report, but without the manifest or the port budgets.
 Open items
 ----------
 
-Release 1.3 (both levels of r31) is the released hand-off, and it is not signed off, because one of the project's
-own checks misses: the partition's port budgets do not hold in every placement (23 of 42 entries miss).
+Release 1.4 (both levels of r32) is the released hand-off, and it is not signed off, because one of the project's
+own checks misses: the partition's port budgets do not hold in every placement (21 of 42 entries miss).
 ``signoff run`` reads SIGNOFF PASS in every mode at both levels, and flat timing passes in every mode. Clock
-insertion at SS (598.6 ps against 600 ps) and hold (+4.8 ps at FF at the engine, +4.4 ps in the partition) pass
+insertion at SS (588.2 ps against 600 ps) and hold (+7.8 ps at FF at the engine, +6.5 ps in the partition) pass
 with little margin, which a feed and egress design should allow for. The status section of the README and ``signoff/pending`` give the current
 list with its figures, the release notes add the misses of the project's own checks, and the run record gives each
 run's lines and figures.

@@ -1,16 +1,29 @@
-Sumbing-TFE release 1.3
+Sumbing-TFE release 1.4
 =======================
 
-Release 1.3 hands the ``tfe_engine`` hard block to chip integration: the engine with eight mirrored
+Release 1.4 hands the ``tfe_engine`` hard block to chip integration: the engine with eight mirrored
 ``tfe_partition`` instances of 16 clients each, at 943 ps in ASAP7 (SS, 0.63 V, 100 C). Both levels come from run
-r31, the RTL of e3b6b66, built from an empty folder at 14 threads with the flow of 78f3b56, which is what ``make
-signoff`` builds at the release commit. The run record says which commit made each stage.
+r32, the RTL of e3b6b66 at 14 threads with the flow of c0913eb, which is what ``make signoff`` builds at the
+release commit. The run record says which stages r32 took from r31's build folder and why they are the same.
 
-Release 1.3 is not signed off: the sign-off command passes at both levels in every mode, and one of the project's
+Release 1.4 is not signed off: the sign-off command passes at both levels in every mode, and one of the project's
 own checks misses, the port budgets (below).
 
-Changes since release 1.2
+Changes since release 1.3
 -------------------------
+
+- The swap stages keep 100 ps of setup at SS on every SRAM data input, and the hold ECO keeps that margin in an
+  SRAM input's setup room: the least SRAM-path margin into the partition's macros reads +102.3 ps (release 1.3:
+  +59.4 ps; the specification asks 47 ps).
+- The partition's hold ECO repairs to 8 ps: the partition's hold at FF reads +6.5 ps (release 1.3: +4.4 ps), and
+  so does the flat hold.
+- The engine's hold ECO counts 25 ps of setup for each delay buffer, as r31 measured one at a partition's pin: the
+  engine's hold at FF reads +7.8 ps (release 1.3: +4.8 ps).
+- The port budgets miss 21 of 42 entries (release 1.3: 23): the outputs at the outer edge now fit in ``func`` and
+  ``bist``.
+
+Changes in release 1.3
+----------------------
 
 - Both levels are built by one flow from an empty folder; release 1.2 (r28) was built in steps on r26's routed
   databases with earlier flows.
@@ -18,8 +31,7 @@ Changes since release 1.2
   time ``egress_ready`` against its late arrival as the engine delivers it, the engine's spine registers take their
   clock behind the partitions' registers, and the engine's hold ECO delays the pin only where the sign-off's hold
   needs it.
-- The port budgets miss 23 of 42 entries (release 1.2: 25), the entries that r24 missed: the engine's repair works
-  the tick inputs to their budget.
+- The engine's repair works the tick inputs to their budget.
 - Every legalization searches the whole core, names each cell it moves beyond 27 um and stops with the failed cells
   written beside the stage's output; a clean build of 267f921 stopped in legalization (DPL-0036).
 - The ECO stages' routes check the wires they keep against the kit's spacing rules and route the nets they destroy
@@ -43,9 +55,9 @@ Contents
        both levels, SDC per mode of both levels, the partition's port budgets as SDC and table, the chain and BIST
        maps, and a manifest with sha256 sums
      - ``make signoff`` then ``make handoff`` (``build/handoff``), checked by ``make handoff-check``
-       (28 items pass on r31)
+       (28 items pass on r32)
    * - Chain map and BIST map
-     - ``doc/chain_map.csv`` and ``doc/bist_map.rst``, generated from r31's routed databases
+     - ``doc/chain_map.csv`` and ``doc/bist_map.rst``, generated from r32's routed databases
    * - Run record, layout pictures and timing excerpts
      - ``runs/``
 
@@ -61,16 +73,16 @@ Sign-off
    * - Level
      - Verdict
      - Figures
-   * - ``tfe_partition`` (r31)
+   * - ``tfe_partition`` (r32)
      - SIGNOFF PASS
-     - 28 checks pass. Setup +5.4 ps at SS, hold +4.4 ps at FF, clock slew 44.4 ps at TT, IR drop 0.51%,
+     - 28 checks pass. Setup +5.4 ps at SS, hold +6.5 ps at FF, clock slew 44.4 ps at TT, IR drop 0.51%,
        116.4 mW
-   * - ``tfe_engine`` (r31)
+   * - ``tfe_engine`` (r32)
      - SIGNOFF PASS
-     - 29 checks pass, levels among them. Setup +15.7 ps at SS, hold +4.8 ps at FF, clock slew 36.1 ps at TT,
-       port skew 32.2 ps, IR drop 1.18% (8.3 mV), 950.7 mW
+     - 29 checks pass, levels among them. Setup +11.1 ps at SS, hold +7.8 ps at FF, clock slew 34.1 ps at TT,
+       port skew 17.6 ps, IR drop 1.18% (8.3 mV), 950.7 mW
 
-No ``signoff run --release`` was made on r31. ``make own-checks`` on r31 passes every check but the port budgets.
+No ``signoff run --release`` was made on r32. ``make own-checks`` on r32 passes every check but the port budgets.
 
 Pending rows
 ------------
@@ -84,7 +96,8 @@ Pending rows
    * - Row
      - Figure and cause
    * - ``own:port_budgets``
-     - 23 of 42 budget entries do not hold in the eight placements (r31; 25 in r28, 23 in r24 to r27, 27 in r21)
+     - 21 of 42 budget entries do not hold in the eight placements (r32; 23 in r31 and r24 to r27, 25 in r28, 27 in
+       r21)
 
 Listed misses
 -------------
@@ -100,7 +113,7 @@ Each target below was attempted and missed, with its best figure and what limits
      - What limits it
    * - One set of port budgets for all placements
      - 17 of 42 entries fit (r15), 15 in r17, r21 and r23, 19 in r24 to r27, 23 on r25's routed database (budget
-       views, no sign-off), 17 in r28, 19 in r31
+       views, no sign-off), 17 in r28, 19 in r31, 21 in r32
      - The budgets were set by hand before the engine existed. A partition built to budgets derived from r21's
        figures did not close (r22). The setup excess is spine logic that only has to meet the engine's timing; the
        outer edge's hold figures come from the engine's own input budget against the partitions' later registers.
@@ -114,18 +127,16 @@ Known weaknesses
   so those figures are estimates.
 - The engine's reference register for its port delays differs between the hierarchical and the flat netlist, since
   flat timing counts the partitions' registers in the mean clock arrival that picks it. From ``egress_ready`` flat
-  timing reads +27.6 ps of setup and +27.2 ps of hold in r31, where the sign-off reads +36.3 ps or more and +4.8 ps
-  at the partitions' pins.
-- The engine's hold at FF is +4.8 ps and its setup at SS +15.7 ps; the partition's hold at FF is +4.4 ps. The hold
-  ECOs repair to 5 ps in the flow's own extraction, and the router's changes to nearby wires take part of that
-  margin.
-- The engine's clock insertion at SS is 598.6 ps against the 600 ps limit (1.4 ps to spare); skew passes with 13.5
-  ps to spare at SS and 13.8 ps at FF.
-- Against release 1.2 the partition's hold at FF, the flat hold, the engine's hold at FF and clock slew at TT, the
-  insertion at SS and the SRAM-path margin into the partition's macros (+59.4 ps against +98.5 ps) read worse, each
-  within its limit.
+  timing reads +22.3 ps of setup and +10.4 ps of hold in r32, where the sign-off reads +11.1 ps and +7.8 ps at the
+  partitions' pins.
+- The engine's setup at SS is +11.1 ps and the partition's +5.4 ps; the hold at FF is +7.8 ps and +6.5 ps.
+- Against release 1.2 two figures read worse, each within its limit: the engine's clock slew at TT (34.1 ps against
+  30.8 ps; limit 60 ps), where one clock gate's 32 registers fall into groups of 2 and 30 behind its two buffers and
+  a leaf buffer of the spine sits 21 um from the centre of its 16 registers, and the clock insertion at SS (588.2 ps
+  against 587.7 ps; limit 600 ps), set by a spine register and by the partition's own latest sinks (334.1 ps after
+  its pin).
 - 7 of the engine's ``scan_out`` ports read over 300 ps of slew at SS in r23 and r24, up to 1,213.6 ps; the ports
-  carry no slew limit, and r31 was not probed for this.
+  carry no slew limit, and r32 was not probed for this.
 - The deck checks a sample of windows of each layout (63 of the partition's 315, 588 of the engine's 2,940). A
   window outside the sample is not checked by sign-off.
 - The engine has no LEF or Liberty model of its own. The SRAM macros have no layout in the kit, so their cells are

@@ -7,16 +7,16 @@ each of 2,048 instruments and a first-pending list per client, and drains up to 
 egress port, so a slow client sees fewer updates but never a stale one. The engine carries memory BIST on all 106
 SRAMs and full scan in 100 chains.
 
-![Routed engine (r31): spine in the middle, four pairs of partitions, feed and test pins at the south end](runs/r31_engine_route.png)
+![Routed engine (r32): spine in the middle, four pairs of partitions, feed and test pins at the south end](runs/r32_engine_route.png)
 
-**The design is not signed off.** r31 is what `make signoff` builds at this commit: both levels of the RTL of
-e3b6b66 from an empty folder at 14 threads. `signoff run` in every mode reads SIGNOFF PASS at `tfe_partition` (28
-checks) and at `tfe_engine` (29 checks), and the project's own checks (`make own-checks`) pass but
-one: the port budgets, a target that three attempts have missed, where 23 of 42 entries do not hold in the eight
-placements (`signoff/pending`). No `signoff run --release` was made on r31. r31 is the hand-off, release 1.3; the
-hand-off set (`make handoff`), the chain map, the BIST map and the insertion table come from it.
+**The design is not signed off.** r32 is what `make signoff` builds at this commit: both levels of the RTL of
+e3b6b66 at 14 threads. `signoff run` in every mode reads SIGNOFF PASS at `tfe_partition` (28 checks) and at
+`tfe_engine` (29 checks), and the project's own checks (`make own-checks`) pass but one: the port budgets, a target
+that three attempts have missed, where 21 of 42 entries do not hold in the eight placements (`signoff/pending`). No
+`signoff run --release` was made on r32. r32 is the hand-off, release 1.4; the hand-off set (`make handoff`), the
+chain map, the BIST map and the insertion table come from it.
 
-r31 lays out the RTL of e3b6b66, which mends the query lockout of release 1.1 (a query on a bank that takes ticks
+r32 lays out the RTL of e3b6b66, which mends the query lockout of release 1.1 (a query on a bank that takes ticks
 at the full rate, and every host access behind it, waited for as long as the burst lasted).
 
 **RTL freeze** is declared at commit 45cd351, and after freeze an RTL change needs a reason from a report, a review
@@ -38,25 +38,25 @@ typical-only SRAM views with a 10% derate, so they are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, partition routed, SS | 943 ps | r31: setup +5.4 ps | signoff, r31 |
-| Hold, partition routed, FF | 0 ps | r31: +4.4 ps | signoff, r31 |
-| Core clock, engine routed, SS | 943 ps | r31: setup +15.7 ps, +36.3 ps or more at the `egress_ready` pins; flat +5.4 ps (inside `u_part0`), +27.6 ps from `egress_ready` (`[2]` into `u_part2/egress_data[15]`) | signoff, r31; scripts/check_timing.py, r31 |
-| Hold, engine, every mode | 0 ps | r31: +4.8 ps at FF, the least of them at `u_part3/egress_ready`; flat +4.4 ps (func, FF) and +6.7 ps (shift, FF), +27.2 ps from `egress_ready` | signoff, r31; scripts/check_timing.py, r31 |
-| Feed throughput | 2.0 cycles per message | 2.0 | bench workload, signoff r31 |
-| Drain peak | 1 update per cycle per partition | 1.0 | bench drain_peak, signoff r31 |
-| BIST run, all 106 macros | 24,000 cycles | 20,632 (START to done) | bench bist, signoff r31 |
-| Latency, feed beat to slot write in u_part7 | 11 cycles | 8 | scripts/check_latency.sh, r31 |
-| Functional SRAM-path setup slack, SS | 47 ps | +59.4 ps into partition macros, +137.8 ps into the directory | scripts/check_timing.py, r31 |
-| Utilization per partition | 52% at RTL freeze | 51.8% as the specification defines it, 54.7% routed | scripts/check_utilization.py and scripts/check_timing.py, r31 |
-| Scan chains within 10% | 12 per partition, 4 at the top | 429 to 449 flops (4.7%) | scripts/check_chains.py, r31 |
-| SLVT share | 32% | 2.7% of all cells (partition 2.7%, spine 2.8%) | scripts/check_timing.py, r31 |
-| Clock insertion and skew | 600 ps, 100 ps | SS 598.6 ps and 86.5 ps, FF 452.4 ps and 86.2 ps | scripts/check_timing.py, r31 |
-| Clock slew at TT | 60 ps | partition 44.4 ps, engine 36.1 ps | signoff clocks, r31 |
-| Port skew, engine | 47 ps at SS | 32.2 ps | signoff clocks, r31 |
-| Coverage | 90% lines and branches | 98.1% and 98.0% partition; 99.0% and 98.7% top | signoff coverage, r31 |
-| Mutants | 85% all, 70% control | partition 96.7% and 95.0%, engine 93.3% and 90.0% (sign-off's samples) | signoff mutants, r31 |
-| IR drop | 0.75% partition, 2.25% top | partition 0.51%, top 1.18% (8.3 mV) with the committed bump rows; with the rows from y = 45 um 1.90% and from 47.6 um 1.95% (r26, the same grid and 951 mW) | signoff, r31; make ir-bump-rows, r26 |
-| DRC and LVS | clean | clean at both levels (the deck's sampled windows) | signoff, r31 |
+| Core clock, partition routed, SS | 943 ps | r32: setup +5.4 ps | signoff, r32 |
+| Hold, partition routed, FF | 0 ps | r32: +6.5 ps | signoff, r32 |
+| Core clock, engine routed, SS | 943 ps | r32: setup +11.1 ps, the least of them at `u_part3/egress_ready`; flat +5.4 ps (inside `u_part1`), +22.3 ps from `egress_ready` (`[2]` into `u_part2/egress_data[15]`) | signoff, r32; scripts/check_timing.py, r32 |
+| Hold, engine, every mode | 0 ps | r32: +7.8 ps at FF, the least of them at `u_part0/egress_ready`; flat +6.5 ps (func, FF) and +8.5 ps (shift, FF), +10.4 ps from `egress_ready` | signoff, r32; scripts/check_timing.py, r32 |
+| Feed throughput | 2.0 cycles per message | 2.0 | bench workload, signoff r32 |
+| Drain peak | 1 update per cycle per partition | 1.0 | bench drain_peak, signoff r32 |
+| BIST run, all 106 macros | 24,000 cycles | 20,632 (START to done) | bench bist, signoff r32 |
+| Latency, feed beat to slot write in u_part7 | 11 cycles | 8 | scripts/check_latency.sh, r32 |
+| Functional SRAM-path setup slack, SS | 47 ps | +102.3 ps into partition macros, +141.9 ps into the directory | scripts/check_timing.py, r32 |
+| Utilization per partition | 52% at RTL freeze | 51.8% as the specification defines it, 54.7% routed | scripts/check_utilization.py and scripts/check_timing.py, r32 |
+| Scan chains within 10% | 12 per partition, 4 at the top | 429 to 449 flops (4.7%) | scripts/check_chains.py, r32 |
+| SLVT share | 32% | 2.8% of all cells (partition 2.8%, spine 2.6%) | scripts/check_timing.py, r32 |
+| Clock insertion and skew | 600 ps, 100 ps | SS 588.2 ps and 80.0 ps, FF 442.9 ps and 81.6 ps | scripts/check_timing.py, r32 |
+| Clock slew at TT | 60 ps | partition 44.4 ps, engine 34.1 ps | signoff clocks, r32 |
+| Port skew, engine | 47 ps at SS | 17.6 ps | signoff clocks, r32 |
+| Coverage | 90% lines and branches | 98.1% and 98.0% partition; 99.0% and 98.7% top | signoff coverage, r32 |
+| Mutants | 85% all, 70% control | partition 96.7% and 95.0%, engine 93.3% and 90.0% (sign-off's samples) | signoff mutants, r32 |
+| IR drop | 0.75% partition, 2.25% top | partition 0.51%, top 1.18% (8.3 mV) with the committed bump rows; with the rows from y = 45 um 1.90% and from 47.6 um 1.95% (r26, the same grid and 951 mW) | signoff, r32; make ir-bump-rows, r26 |
+| DRC and LVS | clean | clean at both levels (the deck's sampled windows) | signoff, r32 |
 
 ## Building and testing
 
@@ -90,7 +90,7 @@ legalize-demo`). Other targets:
 Every OpenROAD run of the flow takes 14 threads (`NUM_THREADS` in `flow/flow.mk`). Placement, timing repair and
 routing repeat exactly only at one thread count, so a build at another count gives another layout than the one that
 `runs/runs.rst` records, and can fail where that one passed; give another count only for an experiment. r28 was built
-at 8 threads, r29, r30 and r31 at 14. Every legalization goes through `flow/legalize.tcl`, which searches the whole core
+at 8 threads, r29 to r32 at 14. Every legalization goes through `flow/legalize.tcl`, which searches the whole core
 for a free site, names in the stage's log each cell moved beyond the detailed placer's default window of 27 um, and
 on a failure writes the database and the failed cells beside the stage's output before the stage stops.
 
@@ -111,41 +111,46 @@ on a failure writes the database and the failed cells beside the stage's output 
 
 ## Status
 
-Every figure above but the drop at other bump offsets (r26) comes from r31 (`runs/runs.rst`), and
-`runs/signoff.csv` holds its sign-off figures. r31 built both levels of e3b6b66 from an empty folder at 14 threads
-with the flow of 78f3b56. Its partition stages up to the clock gate balance (`5_2_balance`) were built by the flow
-of 0ca7ee0, whose files for those stages are this commit's; the stages from the swap ECO (`5_3_eco`) on and the
-whole engine were built by this commit's flow. Release 1.2 (r28) was built in steps with earlier flows; r31
-replaces it.
+Every figure above but the drop at other bump offsets (r26) comes from r32 (`runs/runs.rst`), and
+`runs/signoff.csv` holds its sign-off figures. r32 built both levels of e3b6b66 at 14 threads with the flow of
+c0913eb, whose files for the stages it rebuilt are this commit's. It started from a copy of r31's build folder, which
+was built from an empty folder: the partition's stages up to the clock gate balance (`5_2_balance`) are r31's, whose
+inputs this commit's flow leaves unchanged and which repeat exactly at 14 threads (r30 and r31 built them alike); the
+partition from its swap ECO (`5_3_eco`) on and the whole engine from its floorplan on were built again. Release 1.3
+(r31) replaced release 1.2 (r28); r32 replaces release 1.3.
 
 Closed: the specification and interface description, the Murphi models, the full RTL at 16 clients, the testbench
 with its runs, coverage and mutants in CI, and constraints for every mode at both levels. At both levels every
 check of `signoff run` passes in every mode: bench, equivalence, gate-level simulation, crossings, constraints,
 slack, clocks, port skew, electrical, power, IR drop, the deck, LVS, routing, mutants, the area goals and the
-levels check. The project's own checks (`make own-checks`) pass on r31 but the port budgets: chains, scan shift,
+levels check. The project's own checks (`make own-checks`) pass on r32 but the port budgets: chains, scan shift,
 reset X, latency, clock insertion and skew at SS and FF, SRAM-path margin, SLVT share, flat setup and hold in every
 mode, the reset-bypass proof, utilization and the BIST injection.
 
 Open, with its figures in `signoff/pending` and the release notes:
 
-- port budgets: the budgets do not hold in the eight placements (`make check-port-budgets`, 23 of 42 entries miss
-  in r31, the 23 that r24 missed; r28 missed 25). The setup excess is spine logic that only has to meet the
-  engine's timing (756.6 ps after `bist_fail` for the OR of all fail bits into `partition_fail_any`, 519.0 ps
-  before `rst_n`), and the outer edge's window (472 ps for setup, 0 ps for hold) is narrower than the port-to-pin
-  path's spread between SS and FF plus the offset between the engine's and each partition's mean register clock
-  (hold down to -53.3 ps at `client_ready`). Three attempts missed: a partition built to budgets derived from r21's
-  figures did not close in five configurations (r22); the shift budgets derived from the feedthroughs (70% of the
-  period, r24) fit, but not the shift hold; an engine repaired to budget views (r25) reached 23 of 42 on its routed
-  database (`rst_n` 465.6 ps, `bist_fail` 592.3 ps) and stopped at its hold ECO (DRT-1231). The engine's repair now
-  reads budget views for the tick inputs alone, which the spine's later registers would otherwise deliver past their
-  budget (442.1 ps at `u_part6/tick_valid` in a probe of r30's engine, 379.3 ps in r31). The rest needs a register
-  stage for the fail bits and status counters at each pair's tap (an RTL change); `runs/runs.rst` gives the figures
-  and causes.
+- port budgets: the budgets do not hold in the eight placements (`make check-port-budgets`, 21 of 42 entries miss
+  in r32, the 23 that r24 missed but the outputs at the outer edge in `func` and `bist`; r31 missed 23). The setup
+  excess is spine logic that only has to meet the engine's timing (707.1 ps after `bist_fail` for the OR of all
+  fail bits into `partition_fail_any`, 612.2 ps before `rst_n`), and the outer edge's window (472 ps for setup,
+  0 ps for hold) is narrower than the port-to-pin path's spread between SS and FF plus the offset between the
+  engine's and each partition's mean register clock (hold down to -48.9 ps at `client_ready`). Three attempts
+  missed: a partition built to budgets derived from r21's figures did not close in five configurations (r22); the
+  shift budgets derived from the feedthroughs (70% of the period, r24) fit, but not the shift hold; an engine
+  repaired to budget views (r25) reached 23 of 42 on its routed database (`rst_n` 465.6 ps, `bist_fail` 592.3 ps)
+  and stopped at its hold ECO (DRT-1231). The engine's repair now reads budget views for the tick inputs alone,
+  which the spine's later registers would otherwise deliver past their budget (442.1 ps at `u_part6/tick_valid` in
+  a probe of r30's engine, 387.2 ps in r32). The rest needs a register stage for the fail bits and status counters
+  at each pair's tap (an RTL change); `runs/runs.rst` gives the figures and causes.
 
-Figures of r31 that read worse than r28's, each within its limit: the partition's hold at FF (+4.4 ps against
-+5.0 ps) and flat hold at FF (+4.4 ps against +5.0 ps), the SRAM-path margin into the partition's macros (+59.4 ps
-against +98.5 ps), the clock insertion at SS (598.6 ps against 587.7 ps), the engine's hold at FF (+4.8 ps at
-`u_part3/egress_ready` against +5.2 ps) and the engine's clock slew at TT (36.1 ps against 30.8 ps).
+Figures of r32 that read worse than release 1.2's (r28), each within its limit: the engine's clock slew at TT
+(34.1 ps against 30.8 ps) and the clock insertion at SS (588.2 ps against 587.7 ps). The slew is set by one clock
+gate's registers in the spine (`u_registers.u_partition_gate`), whose 32 registers the tree stage splits into
+groups of 2 and 30 behind two BUFx8 buffers, and by a leaf buffer 21 um from the centre of its 16 station
+registers; the insertion by a spine register (`u_registers.row_select[1]`, 588.2 ps) and by `u_part0`'s latest
+sink (588.0 ps, the partition's own sinks reaching 334.1 ps after its pin). Mending either needs a change to the
+tree stages, whose gated-branch split and tree procedures the partition shares, and a partition tree built again;
+r32 made neither.
 
 Known weaknesses, found by probes and not repaired:
 
@@ -153,16 +158,21 @@ Known weaknesses, found by probes and not repaired:
   so a flush whose list holds an entry in a bank that takes ticks at the full rate ends only after that burst, and a
   `SUB_ACCESS` to its partition waits with it. The host reads `FLUSH_BUSY` first (interface, Subscriptions); the
   `reset_apb` run uses this wait to hold an access across an APB reset.
-- the engine's clock insertion at SS reads 598.6 ps against the 600 ps limit in r31, 1.4 ps to spare: the latest
-  sink is in `u_part0`, whose clock pin the clock reaches at 264.6 ps, and the partition's own sinks spread over
-  257.9 to 334.0 ps at SS.
+- the engine's clock insertion at SS reads 588.2 ps against the 600 ps limit in r32, 11.8 ps to spare: the
+  latest sink is a spine register, and `u_part0`'s latest sink, whose clock pin the clock reaches at 253.9 ps,
+  follows at 588.0 ps; the partition's own sinks spread over 257.9 to 334.1 ps at SS.
+- the partition's clock gate balance (`flow/eco_gate_balance.tcl`) counts 24 ps for each delay buffer, while in
+  r31's partition adding or taking away a gate's only buffer moved its registers by 36 to 52 ps: run again on
+  r32's routed partition, the stage's own measurement asks to take back 7 of the 14 buffers that it added and to
+  put back 4 of the 15 that it took away (gates at 276.5 to 339.4 ps against the ungated registers' 307.1 ps). The
+  latest gated registers (326 to 339 ps) are the groups whose line it lengthened.
 - seven of the engine's `scan_out` ports read over 300 ps of slew at SS in r23 and r24 (ten in r21), up to
   1,213.6 ps at `scan_out[89]`; the ports carry no slew limit. The partitions' input pins carry the kit's 320 ps
-  limit in the views. r31 was not probed for this.
+  limit in the views. r32 was not probed for this.
 - flat and hierarchical timing take different reference registers for a port's input delay, since the mean clock
-  arrival that picks the register counts the partitions' registers in flat timing only. In r31 flat timing reads
-  +27.6 ps of setup at SS and +27.2 ps of hold at FF from the `egress_ready` ports, where the sign-off reads +36.3 ps
-  or more and +4.8 ps at the partitions' pins.
+  arrival that picks the register counts the partitions' registers in flat timing only. In r32 flat timing reads
+  +22.3 ps of setup at SS and +10.4 ps of hold at FF from the `egress_ready` ports, where the sign-off reads
+  +11.1 ps and +7.8 ps at the partitions' pins.
 - the ECO stages' detailed routes take the non-default spacing rules off every net that keeps its wires
   (`flow/route_rules.tcl`), since the database keeps a clock net's rule but not the taper to the kit's rules at its
   pins; a net that an ECO routes beside the trunk or a tree root may then come closer than the doubled spacing that
