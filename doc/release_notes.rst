@@ -135,8 +135,8 @@ Known weaknesses
   a leaf buffer of the spine sits 21 um from the centre of its 16 registers, and the clock insertion at SS (588.2 ps
   against 587.7 ps; limit 600 ps), set by a spine register and by the partition's own latest sinks (334.1 ps after
   its pin).
-- 7 of the engine's ``scan_out`` ports read over 300 ps of slew at SS in r23 and r24, up to 1,213.6 ps; the ports
-  carry no slew limit, and r32 was not probed for this.
+- 8 of the engine's 100 ``scan_out`` ports read over 300 ps of slew at SS in r32, up to 896.1 ps at
+  ``scan_out[78]`` (7 in r23 and r24); the ports carry no slew limit.
 - The deck checks a sample of windows of each layout (63 of the partition's 315, 588 of the engine's 2,940). A
   window outside the sample is not checked by sign-off.
 - The engine has no LEF or Liberty model of its own. The SRAM macros have no layout in the kit, so their cells are

@@ -166,9 +166,9 @@ Known weaknesses, found by probes and not repaired:
   r32's routed partition, the stage's own measurement asks to take back 7 of the 14 buffers that it added and to
   put back 4 of the 15 that it took away (gates at 276.5 to 339.4 ps against the ungated registers' 307.1 ps). The
   latest gated registers (326 to 339 ps) are the groups whose line it lengthened.
-- seven of the engine's `scan_out` ports read over 300 ps of slew at SS in r23 and r24 (ten in r21), up to
-  1,213.6 ps at `scan_out[89]`; the ports carry no slew limit. The partitions' input pins carry the kit's 320 ps
-  limit in the views. r32 was not probed for this.
+- eight of the engine's 100 `scan_out` ports read over 300 ps of slew at SS in r32, up to 896.1 ps at
+  `scan_out[78]` (a probe with the check's SS session and the `func` constraints; seven in r23 and r24, ten in
+  r21); the ports carry no slew limit. The partitions' input pins carry the kit's 320 ps limit in the views.
 - flat and hierarchical timing take different reference registers for a port's input delay, since the mean clock
   arrival that picks the register counts the partitions' registers in flat timing only. In r32 flat timing reads
   +22.3 ps of setup at SS and +10.4 ps of hold at FF from the `egress_ready` ports, where the sign-off reads
