@@ -8,11 +8,12 @@ model, except in the run ``bist_fault``, where the testbench places stuck cells 
 that changes nothing at the engine's ports under those conditions survives every run, however thorough the run is.
 
 The sign-off's mutant check draws 30 mutants over all modules and 20 in control logic at each level. Seven mutants of
-the current draw survived the fault-free runs. Mutant 1 shows only with a defective macro, and ``bist_fault`` now
-catches it at both levels. For the other six we looked for a scenario that the specification defines and that
-would show the change at a port, and found none. Two change only what a defective macro would show, three are
-masked by the top before they reach an engine port, and one changes ``apb_prdata`` only between transfers. The rates
-hold with them (see the sign-off reports of both levels).
+the current draw survived the fault-free runs. Mutants 1 and 4 show only with a defective macro, and ``bist_fault``
+now catches them, mutant 4 in a run whose register-file models carry a bridged write-mask line. For the other five
+we looked for a scenario that the specification defines and that would show the change at a port, and found none.
+One changes only what a defective macro would show, three are masked by the top before they reach an engine port,
+and one changes ``apb_prdata`` only between transfers. The rates hold with them (see the sign-off reports of both
+levels).
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +38,7 @@ hold with them (see the sign-off reports of both levels).
    * - 4
      - ``tfe_part_regfile_port`` line 61, bit 1 of ``~EVEN_BITS`` inverted
      - Engine
-     - The missing write would store a 0 over a 0
+     - Caught by ``tfe_engine_tb +test=bist_fault +mask_bridge_source=1 +mask_bridge_column=0``
    * - 5
      - ``tfe_sram_256x64`` line 11, ``we_in`` stuck at 1 (ORD macro 1 of ``u_part2``)
      - Engine
@@ -73,9 +74,16 @@ bits then read 0, so the run fails.
 
 Mutant 4 removes bit 1 from the odd-bit mask of the PEND mask element. The element runs four steps on each word,
 which March C- has just left at 0: write 1 under the even-bit mask, read, write 0 under the odd-bit mask, read. The
-read in step 1 has checked that bit 1 is 0, and no access reaches the word before step 2, so writing 0 to bit 1 in
-step 2 stores the value the cell already holds. Outside BIST the mask is not used. No macro that keeps its data
-between accesses can tell the two designs apart.
+read in step 1 has checked that bit 1 is 0, and no access reaches the word before step 2, so in a fault-free macro
+writing 0 to bit 1 in step 2 stores the value the cell already holds. Outside BIST the mask is not used. The element
+exists to find a defect in the mask lines, so the run with ``+mask_bridge_source=1 +mask_bridge_column=0`` gives
+every register-file model a short by which a write with mask bit 1 set also writes column 0. March C- writes whole
+words and cannot see it. In the mask element the even-bit write sets column 0 and step 2 clears it again only
+through the bridged bit 1, so every PEND macro of the correct design reads 0 in step 3 and fails, and the run
+expects all four PEND fail bits of every partition. With the mutant, step 2 leaves column 0 at 1 in bank 0 of
+``u_part3``, whose fail bit then stays 0 (``BIST_FAIL_PART[3]`` reads 0x11c0 against 0x11e0), and the run fails.
+The model takes the defect from plusargs and behaves as before without them, because the own checks' simulations
+read it alone.
 
 Mutant 5 turns every read of one ORD macro into a read followed by a write of the last word that the macro's port
 wrote, and the read still returns the old word. In service a list reads each ORD word once, as its head comes near,

@@ -380,13 +380,17 @@
   endfunction
 
   // BIST with one stuck cell in an SRAM-port macro of each of seven partitions. Each partition's fail register
-  // must read exactly the bit of its own faulty macro, and partition 7 and the directory must pass.
+  // must read exactly the bit of its own faulty macro, and partition 7 and the directory must pass. With
+  // +mask_bridge_source and +mask_bridge_column every PEND macro also has a bridged write-mask line, and every
+  // partition must then report all its PEND macros as well.
   task automatic test_bist_fault();
     tfe_fault_pkg::fault_t list [$];
     tfe_fault_pkg::fault_t fault;
     int macros [7];
     int rows [7];
     int columns [7];
+    int bridge_source;
+    int bridge_column;
     longint cycles;
     watchdog_ns = 40000.0;
     fast_host(1'b1);
@@ -406,6 +410,19 @@
       bist_expect_part[p] = 32'h1 << macros[p];
     end
     tfe_fault_pkg::set_faults(list);
+
+    // A full-word write sets a column and its bridged neighbour alike, so only the mask element can find the
+    // bridge. It fails the read after the even-bit write when the source is even, else the read after the odd-bit
+    // write.
+    if ($value$plusargs("mask_bridge_source=%d", bridge_source) &&
+        $value$plusargs("mask_bridge_column=%d", bridge_column)) begin
+      if (bridge_source < 0 || bridge_source > 63 || bridge_column < 0 || bridge_column > 63 ||
+          bridge_source[0] == bridge_column[0])
+        error($sformatf("mask bridge from column %0d to %0d is not between an even and an odd column", bridge_source,
+                        bridge_column));
+      for (int p = 0; p < PARTS; p++)
+        bist_expect_part[p] |= ((32'h1 << PEND_MACROS) - 1) << (LVS_MACROS + SUB_MACROS);
+    end
 
     run_bist("bist_fault", cycles, 1'b0);
     bist_model_exit();
