@@ -21,6 +21,9 @@ Changes since release 1.3
   engine's hold at FF reads +7.8 ps (release 1.3: +4.8 ps).
 - The port budgets miss 21 of 42 entries (release 1.3: 23): the outputs at the outer edge now fit in ``func`` and
   ``bist``.
+- A BIST run with a bridged write-mask line in the register-file models tests the PEND macros' mask element, and
+  catches one more of the engine draw's mutants (``doc/mutants.rst``). The bench's runs now take about 48 s
+  together, over the sign-off's guidance of 40 s.
 
 Changes in release 1.3
 ----------------------
@@ -82,7 +85,8 @@ Sign-off
      - 29 checks pass, levels among them. Setup +11.1 ps at SS, hold +7.8 ps at FF, clock slew 34.1 ps at TT,
        port skew 17.6 ps, IR drop 1.18% (8.3 mV), 950.7 mW
 
-No ``signoff run --release`` was made on r32. ``make own-checks`` on r32 passes every check but the port budgets.
+Both runs were made at 312e85e, with the testbench of the release. No ``signoff run --release`` was made on r32.
+``make own-checks`` on r32 passes every check but the port budgets.
 
 Pending rows
 ------------

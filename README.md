@@ -53,8 +53,8 @@ typical-only SRAM views with a 10% derate, so they are estimates.
 | Clock insertion and skew | 600 ps, 100 ps | SS 588.2 ps and 80.0 ps, FF 442.9 ps and 81.6 ps | scripts/check_timing.py, r32 |
 | Clock slew at TT | 60 ps | partition 44.4 ps, engine 34.1 ps | signoff clocks, r32 |
 | Port skew, engine | 47 ps at SS | 17.6 ps | signoff clocks, r32 |
-| Coverage | 90% lines and branches | 98.1% and 98.0% partition; 99.0% and 98.7% top | signoff coverage, r32 |
-| Mutants | 85% all, 70% control | partition 96.7% and 95.0%, engine 93.3% and 90.0% (sign-off's samples) | signoff mutants, r32 |
+| Coverage | 90% lines and branches | 98.1% and 98.0% partition; 99.2% and 98.9% top | signoff coverage, r32 at 312e85e |
+| Mutants | 85% all, 70% control | partition 96.7% and 95.0%, engine 96.7% and 90.0% (sign-off's samples; the engine's design bench alone 90.0% of all) | signoff mutants, r32 at 312e85e |
 | IR drop | 0.75% partition, 2.25% top | partition 0.51%, top 1.18% (8.3 mV) with the committed bump rows; with the rows from y = 45 um 1.90% and from 47.6 um 1.95% (r26, the same grid and 951 mW) | signoff, r32; make ir-bump-rows, r26 |
 | DRC and LVS | clean | clean at both levels (the deck's sampled windows) | signoff, r32 |
 
@@ -113,7 +113,9 @@ on a failure writes the database and the failed cells beside the stage's output 
 
 Every figure above but the drop at other bump offsets (r26) comes from r32 (`runs/runs.rst`), and
 `runs/signoff.csv` holds its sign-off figures. r32 built both levels of e3b6b66 at 14 threads with the flow of
-c0913eb, whose files for the stages it rebuilt are this commit's. It started from a copy of r31's build folder, which
+c0913eb, whose files for the stages it rebuilt are this commit's. Both levels' `signoff run` were made again at
+312e85e, whose testbench adds a BIST run with a bridged mask line; their figures are those of the first runs but
+coverage and mutants. It started from a copy of r31's build folder, which
 was built from an empty folder: the partition's stages up to the clock gate balance (`5_2_balance`) are r31's, whose
 inputs this commit's flow leaves unchanged and which repeat exactly at 14 threads (r30 and r31 built them alike); the
 partition from its swap ECO (`5_3_eco`) on and the whole engine from its floorplan on were built again. Release 1.3
